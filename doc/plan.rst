@@ -1,0 +1,190 @@
+==================================
+Vanadinite-PHDP specification
+==================================
+
+Vanadinite-PHDP is the print-head data path of a wide-format scanning inkjet printer. It takes
+8-bit contone pixels from the main controller, halftones them to four levels with Floyd-Steinberg
+error diffusion and streams 2-bit drop codes to a print head with 256 nozzle rows for each of up
+to six inks. On every pass it halftones again the 256 rows under the head, starting from an error
+row stored above the band, so it never stores a band of dots. Weave masks decide which pass prints
+a dot, and the dots of a failed nozzle move to another pass over the same row.
+
+The chip is one flat level, ``phdp``, in IHP SG13G2 at an 85 MHz core clock. ``phdp_chip`` holds
+the pads, the TAP and the boundary register, and ``phdp_core`` everything else. The pins, packets,
+registers and frames are in the Vanadinite-PHDP interface note.
+
+Dimensions
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+   * - lanes (``LANES``)
+     - 4
+   * - tile
+     - 16 columns
+   * - band
+     - 256 rows, one per nozzle row
+   * - inks
+     - 1 to 6, enabled per pass
+   * - page
+     - up to 1,024 tiles (16,384 columns)
+   * - error
+     - 8-bit two's complement
+   * - passes N
+     - 1, 2, 4 or 8; paper advance A = 256 / N
+   * - drop code
+     - 2 bits, 0 is no drop
+
+Halftone
+========
+
+Jobs and the wavefront
+----------------------
+
+A job is one ink of one tile, 256 rows by 16 columns, done row by row from row 0. The jobs of a
+pass run in tile order and, within a tile, in ink order, so every ink of tile t is done before
+tile t+1 starts.
+
+All lanes work on one job as a wavefront. Lane l takes rows l, l + 4, l + 8 and so on, one pixel a
+cycle, and starts each row 3 cycles after the lane above it. A lane's left neighbour comes from its
+own previous cycle, which is the one-cycle recursion. The row above comes from the lane above,
+at least 2 cycles old, and lane 0 takes it from lane 3 of the previous row group, at least 4
+cycles old. A new job starts on lane 0 while lane 3 finishes the old one, so the lanes do not idle
+inside a pass. At four lanes that is 340 Mpixel/s, 1,024 cycles a job and 384 cycles a column at
+six inks.
+
+Kernel
+------
+
+For ink i, band row n (0 to 255) and page column c, with k = c mod 16 the column in its tile, the
+pixel p (0 to 255) and e the stored 8-bit errors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+     - Weight
+   * - left, eL
+     - e(n, c - 1)
+     - 7
+   * - up-left, eUL
+     - e(n - 1, c - 1)
+     - 1
+   * - up, eU
+     - e(n - 1, c)
+     - 8 when k = 0, else 5
+   * - up-right, eUR
+     - e(n - 1, c + 1)
+     - 3, except 0 when k = 15
+
+The up-right pixel of a tile's last column belongs to the next tile, which is not computed yet. Its
+3/16 share goes to the next tile's first column instead, which takes 8/16 of its up term. The rule
+is the same in every row and every tile, the first tile of the page included.
+
+- Outside the page, to the left of column 0, e is 0. The page is a whole number of tiles, so the
+  right edge needs no rule of its own.
+- Row n = -1 is the error row above the band (next section).
+- ``S = 16 p + 7 eL + eUL + wU eU + wUR eUR`` lies between -2,432 and 6,493, so it needs 14 bits.
+- ``v = floor((S + 8) / 16)``.
+- The level is 0 for v below 43, 1 below 128, 2 below 213 and 3 otherwise. That is S at or above
+  680, 2,040 and 3,400.
+- ``e(n, c) = v - 85 * level``, clamped to -128 to 127.
+- The drop code of the dot is the level.
+
+Error row and seam
+------------------
+
+Bank i holds ink i's error row, 8 columns a word: column c is bits ``8 * (c % 8) + 7`` to
+``8 * (c % 8)`` of word ``c / 8``, so tile t uses words 2t and 2t + 1.
+
+- At row 0 a job reads its two words as row -1. At row A - 1 it writes that row's errors over them,
+  which is row -1 of the next pass, whose base is A rows further on.
+- The first-pass bit of the pass context makes row -1 read as 0, and the reserved seam word too.
+- The seam memory holds, in word n for n from 0 to 255, the error of the tile's last column in row
+  n for each ink (bits ``8 * i + 7`` to ``8 * i``). Word 256 is the reserved seam word. It holds
+  the old row -1 value of the tile's last column, which the in-place write at row A - 1 destroys
+  and the next tile needs as its up-left term at row 0.
+- A row reads its seam word when it starts and writes it when it ends. Tile t + 1 of the same ink
+  runs a whole tile of jobs later, so it always finds tile t's values.
+- With N = 1 and a page of one tile and one ink, the next pass reads a bank word at row 0 right
+  after this pass wrote it at row 255. The read waits for the write, or takes its data.
+
+Two passes that share a paper row compute the same dots for it, since both start from the same
+stored row above and the kernel is the same everywhere.
+
+Mask and failed nozzles
+=======================
+
+In pass P with base b, band row n is paper row ``r = b + n``. Over its N passes a row sits under
+the nozzles ``(n % A) + j * A`` for j from 0 to N - 1, and in pass P it is at ``j = n / A``. The
+pass at position j' is pass ``P + d`` with ``d = j - j'``, so the row's passes are d from
+``j - N + 1`` to ``j`` around the current one (d = 0).
+
+For each mask plane m below N whose bit is set at (r % 64, c % 64):
+
+- ``d_m`` is the d in that range with ``(P + d) % N = m``.
+- The dot goes to the first pass in the order ``d_m``, ``d_m + 1``, ``d_m - 1``, ``d_m + 2``,
+  ``d_m - 2`` and so on, within the range, whose nozzle for this ink is good.
+- If every nozzle over the row has failed, the dot is dropped. A dot of level 1 or more is then
+  counted once, in the pass with ``d_m = 0``.
+
+Pass P prints the dot's level when some set plane sends the dot to d = 0, and code 0 otherwise.
+Planes m of N and above are ignored. One read of nozzle entry ``n % 32`` gives the failure flags of
+all nozzles over the row for all inks, because A is a multiple of 32, and one mask word gives all
+planes for eight columns.
+
+Ring and serializer
+===================
+
+The ring holds two tiles of drop codes in three 512x64 memories, two inks to a memory. A word is
+one column of 32 nozzle rows of one ink. Lane outputs are gathered over eight rows and written as
+16 bits of a column word under the bit mask, so a job takes half the write port of its ink's
+memory.
+
+- A job may write a ring half only after the serializer has released it, and the serializer opens a
+  tile only when all its jobs are written. These two pointers keep a write from overtaking a read.
+- The pass context (P, N, base, enabled inks, W, first-pass bit) is latched into each job when it
+  starts and travels with it to the mask unit, and with each ring half to the serializer.
+- The serializer sends the setup frame when it opens a pass's first tile, then one column frame
+  for each encoder edge. Disabled inks are not read and go out as 0.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - func, mbist, bscan
+     - scan_shift
+   * - core_clk
+     - pad
+     - 85 MHz, 11.7647 ns
+     - 20 MHz
+   * - link_clk
+     - pad
+     - 100 MHz
+     - 20 MHz
+   * - tck
+     - pad
+     - 10 MHz
+     - not used
+   * - head_clk
+     - core_clk divided by two
+     - 42.5 MHz
+     - not used
+
+core_clk, link_clk and tck are asynchronous to each other. The crossings are the link FIFO
+(Gray pointers), the reset synchronisers, the credit and ready levels, the encoder input, and the
+TAP's MBIST request and snapshot handshake.
+
+``rst_n`` is asserted asynchronously in both domains and released through a synchroniser in each.
+Every control register has an asynchronous reset, so the reset clears them at once and its
+minimum length only has to cover the synchronisers' own stages, 8 cycles of each running clock.
+Datapath registers and memories have no reset. Valid bits, the pass state and the ring pointers
+keep them unused until written.
