@@ -188,3 +188,75 @@ Every control register has an asynchronous reset, so the reset clears them at on
 minimum length only has to cover the synchronisers' own stages, 8 cycles of each running clock.
 Datapath registers and memories have no reset. Valid bits, the pass state and the ring pointers
 keep them unused until written.
+
+Link and FIFO
+=============
+
+The link side captures ``link_data`` and ``link_valid`` in registers beside the pads, decodes
+headers on ``link_clk`` and writes only payload words into the FIFO, each tagged with its packet
+type and a first-word flag (36 bits). Malformed packets are tagged for discard, so every error is
+counted on the core side. The FIFO is 32 words of flops with Gray pointers.
+
+We size the FIFO from the credit loop. A pop takes about 3 ``link_clk`` cycles to reach the link
+side as a credit, the sender needs a few cycles to react, and the word takes 2 cycles in the pad
+registers and the header decoder plus 3 ``core_clk`` cycles through the write pointer's
+synchroniser. That is about 15 link cycles, or 13 words at the core's pop rate, so 32 words keep
+the lanes fed with margin for a slow sender. The link's 100/85 headroom pays for headers and
+configuration packets.
+
+The packet decoder on the core side counts the words of each pass, cuts them into jobs and hands
+the pixel words and each job's context to the pixel stage. Table writes are held in the FIFO
+until the old pass has left the mask unit and its setup frame is read.
+
+Test
+====
+
+Boundary scan and status
+------------------------
+
+The TAP, its instruction register and the 64-cell boundary register sit in ``phdp_chip`` on
+``tck`` and stay off the scan chains. The BSDL is written from the RTL.
+
+STATUS and MBIST_STATUS cross from ``core_clk`` to ``tck`` through a snapshot. The TAP toggles a
+request at Update-IR and Update-DR, the core loads a snapshot register and then toggles an answer,
+and the TAP takes the snapshot at Capture-DR only once the answer has come back. Otherwise it sets
+the stale bit. The snapshot is held between answers, so the capture is a qualified crossing.
+
+Memory BIST
+-----------
+
+Each SRAM wrapper holds a March C- collar on the macro's own BIST port, with its own address
+counter over its own depth, so the 12 memories run together and the largest sets the time
+(``10 * 2048`` cycles). The controller takes the synchronised MBIST level, waits until the core is
+idle with new packets held in the FIFO, raises ``bist_run`` on every collar, collects the fail
+bits and releases the link. A_BIST_EN comes from the collar, which ``rst_n`` clears, and the
+wrapper keeps A_MEN and A_BIST_MEN low for a cycle on each side of every A_BIST_EN change.
+
+Scan
+----
+
+Flops are swapped for mux-D scan flops and stitched by our own scripts after placement. Eight
+``core_clk`` chains and one ``link_clk`` chain run from ``link_data[8:0]`` to ``head_data[8:0]``
+when ``test_mode`` is 1. Each chain starts and ends on a kept buffer in the RTL, so the netlist
+keeps its ends, and no chain ends on a synchroniser's first stage. The ``head_clk`` registers, the
+TAP and the boundary register are not scanned. In test mode the reset synchronisers pass
+``rst_n`` straight through, and ``scan_en`` opens every clock gate.
+
+Clock gating and power
+======================
+
+Every unit has its own clock gate where the trunk reaches it: each lane, the bank ports, the seam,
+the sequencer, the mask unit, the ring, the serializer, the FIFO read side, the BIST controller
+and the register file. Each gate's enable comes from a register set one cycle ahead, because a
+gate this close to the root has lost the tree's insertion delay from its enable path. Synthesis
+adds a second level of gates (``sg13g2_slgcp_1``, with its test enable) on register banks with an
+enable.
+
+At idle only the trunk, the synchronisers, the TAP, the head clock divider and the link capture
+registers toggle. In two-ink printing the lanes run a third of the time. Each SRAM is selected
+only in cycles that read or write it, which an assertion in each wrapper checks.
+
+We measure the three power figures from the bench's ``full_load``, ``two_ink`` and ``idle`` runs
+on the routed netlist with extracted parasitics at the typical corner. The limits are idle at
+most 15% and two-ink at most 45% of full-load core power, cells and SRAMs together, and at least
+92% of flops behind a gate.
