@@ -3,7 +3,8 @@ RTL          := $(ROOT)/rtl
 BUILD        := $(ROOT)/build/unit
 KIT_VERILOG  := $(FLOW_HOME)/platforms/ihp-sg13g2/verilog
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-IVERILOG     := iverilog -g2012 -DFUNCTIONAL
+IVERILOG     := iverilog -g2012 -gno-specify -DFUNCTIONAL $(CURDIR)/timescale.v
+CELLS        := -l $(KIT_VERILOG)/sg13g2_stdcell.v -l $(KIT_VERILOG)/sg13g2_io.v
 RUN          := $(CURDIR)/run_test.sh
 
 SRAM_MODEL_CORE := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -11,7 +12,7 @@ SRAM_MODELS     := $(foreach size,2048x64 512x64 256x48,$(SRAM_VERILOG)/RM_IHPSG
 SRAM_RTL        := $(RTL)/sram_2048x64.v $(RTL)/sram_512x64.v $(RTL)/sram_256x48.v $(RTL)/mbist_collar.v
 SRAM_BENCH      := sram_tb.v sram_harness.v
 
-TESTS := lint sram sram_stuck
+TESTS := lint sram sram_stuck mbist_ctrl
 
 .PHONY: all clean kit $(TESTS)
 
@@ -44,6 +45,11 @@ sram_stuck: kit
 	@$(RUN) sram_stuck sram $(BUILD)/sram_stuck.log sh -c '$(IVERILOG) -o $(BUILD)/sram_stuck.vvp $(SRAM_BENCH) \
 	  stuck_sram_512x64.v $(SRAM_RTL) $(filter-out %512x64_c2_bm_bist.v,$(SRAM_MODELS)) $(SRAM_MODEL_CORE) && \
 	  vvp -n $(BUILD)/sram_stuck.vvp +stuck_512x64'
+
+# BIST CONTROLLER
+mbist_ctrl: kit
+	@$(RUN) mbist_ctrl mbist_ctrl $(BUILD)/mbist_ctrl.log sh -c '$(IVERILOG) -o $(BUILD)/mbist_ctrl.vvp mbist_ctrl_tb.v \
+	  $(RTL)/mbist_ctrl.v $(RTL)/sync_2ff.v $(RTL)/clock_gate.v $(CELLS) && vvp -n $(BUILD)/mbist_ctrl.vvp'
 
 clean:
 	rm -rf $(BUILD)
