@@ -155,7 +155,7 @@ def failed_nozzles(rng):
 
     # Single pass page
     stream.send(nozzle_table_write(0, failure_entries([(3, 200)])))
-    stream.send(mask_write(0, single_plane_mask(rng, 0.0)))
+    stream.send(mask_write(0, partition_mask(rng, 4)))
     page = make_page(rng, ALL_INKS, 2, 0, 256)
     stream.print_page(page, page_contexts(13, 0, 2, 0, [ALL_INKS]), jobs_per_packet=12)
     return stream.words

@@ -112,6 +112,7 @@ def test_page_union_is_halftone_less_drops(log2_passes, failed, drops):
                         printed[index * advance + n, c] = code
             for dropped_ink, n, c in result.dropped:
                 if dropped_ink == ink:
+                    assert (index * advance + n, c) not in dropped
                     dropped.add((index * advance + n, c))
 
         for r in image:
@@ -233,6 +234,31 @@ def test_link_rules():
     chip.receive(nozzle_table_write(0, second_table) + pass_start(later) + jobs)
     assert chip.passes[1].setup == "".join("%012x" % entry for entry in second_table[32:])
     chip.finish()
+
+
+# WORDS AND FRAMES BY HAND
+def test_frame_of_hand_written_words():
+    table = [0] * 256
+    table[40] = 0xABCDEF012345
+    table_words = [0x20000201, 0x00000000]
+    for entry in table:
+        table_words += [entry & 0xFFFFFFFF, entry >> 32]
+    mask_words = [0x30000401, 0x00000000] + [0] * 1024
+    mask_words[2 + 2 * 24] = 0x00000004
+    pixels = [0] * 1024
+    pixels[12] = 0x00800000
+    pixels[13] = 0x0000FF00
+
+    chip = Chip()
+    chip.receive(table_words + mask_words + [0x40000002, 0x00400007, 0x80200001, 0x50000400] + pixels)
+    chip.finish()
+    frames = list(chip.frames())
+    assert len(frames) == 17
+    assert frames[0][:2] == ("S", 7)
+    assert frames[0][3] == "0" * 96 + "abcdef012345" + "0" * 2580
+    assert frames[3][:3] == ("C", 7, 2)
+    assert frames[3][3] == "0" * 641 + "2" + "0" * 126
+    assert all(frame[3] == "0" * 768 for index, frame in enumerate(frames[1:]) if index != 2)
 
 
 # GENERATED CASES
