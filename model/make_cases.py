@@ -287,7 +287,8 @@ def main(output):
         assert (chip.packet_error, chip.rejected) == (packet_error, rejected), name
         assert all(word < 1 << 32 for word in words), name
         write_case(output / name, words, chip)
-        print("%-15s %7d link words %5d frames %5d dropped" % (name, len(words), len(chip.passes) + sum(len(r.columns) for r in chip.passes), chip.dropped))
+        frames = sum(1 + len(result.columns) for result in chip.passes)
+        print("%-15s %7d link words %5d frames %5d dropped" % (name, len(words), frames, chip.dropped))
 
 
 if __name__ == "__main__":

@@ -336,7 +336,7 @@ class Chip:
             self.write_table(self.mask_words, payload[0] & 0x1FF, payload[1:], 0xFFFFFFFF)
         elif kind == PASS_START:
             self.start_pass(payload)
-        else:
+        elif kind == PIXELS:
             self.take_pixels(payload)
 
     def write_register(self, address, data):

@@ -70,8 +70,10 @@ def print_page(log2_passes, failed, seed):
     passes = 1 << log2_passes
     inks = (0, 1, 2)
     width = 2
-    page = make_cases.make_page(rng, inks, width, log2_passes, BAND_ROWS // passes)
-    contexts = make_cases.page_contexts(5, 33, width, log2_passes, [inks] * passes)
+
+    # Three advances of image make the later passes start from stored rows that are not white.
+    page = make_cases.make_page(rng, inks, width, log2_passes, 3 * BAND_ROWS // passes)
+    contexts = make_cases.page_contexts(5, 33, width, log2_passes, [inks] * (passes + 2))
 
     words = nozzle_table_write(0, make_cases.nozzle_table(rng, failed))
     words += mask_write(0, make_cases.partition_mask(rng, passes))
@@ -95,9 +97,9 @@ def print_page(log2_passes, failed, seed):
 )
 def test_page_union_is_halftone_less_drops(log2_passes, failed, drops):
     page, chip = print_page(log2_passes, failed, seed=log2_passes)
+    passes = 1 << log2_passes
     advance = BAND_ROWS >> log2_passes
-    image = range((len(chip.passes) - 1) * advance, len(chip.passes) * advance)
-    assert len(chip.passes) == 1 << log2_passes
+    image = range((passes - 1) * advance, (passes + 2) * advance)
     assert chip.dropped == sum(len(result.dropped) for result in chip.passes)
 
     for ink, rows in page.items():
@@ -264,6 +266,7 @@ def test_frame_of_hand_written_words():
 # GENERATED CASES
 def test_cases_are_current(tmp_path):
     make_cases.main(tmp_path)
+    committed = make_cases.REPOSITORY / "tests" / "cases"
     for case, *_ in make_cases.CASES:
         for name in ("link.txt", "frames.txt", "expect.txt"):
-            assert filecmp.cmp(tmp_path / case / name, make_cases.REPOSITORY / "tests" / "cases" / case / name, shallow=False)
+            assert filecmp.cmp(tmp_path / case / name, committed / case / name, shallow=False), (case, name)
