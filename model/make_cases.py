@@ -19,7 +19,6 @@ from phdp_model import (
     FIRE_SPACING,
     FIRE_WIDTH,
     INK_COUNT,
-    JOB_WORDS,
     MASK_SIZE,
     PIXELS,
     TILE_COLUMNS,
@@ -115,8 +114,8 @@ def check_page_coverage(contexts):
         if context.first:
             page = context
         assert page is not None, "pass %d comes before any first pass" % context.number
-        assert set(context.inks) <= set(page.inks), "pass %d uses an ink its page never set" % context.number
-        assert context.width <= page.width, "pass %d uses a tile its page never set" % context.number
+        assert set(context.inks) <= set(page.inks), "pass %d has an ink that its first pass lacks" % context.number
+        assert context.width <= page.width, "pass %d has a tile that its first pass lacks" % context.number
 
 
 # CASES

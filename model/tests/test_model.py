@@ -238,6 +238,43 @@ def test_link_rules():
     chip.finish()
 
 
+# STATE NEVER WRITTEN
+def test_unwritten_state_is_refused():
+    rng = random.Random(4)
+    page = make_cases.make_page(rng, (1,), 1, 0, BAND_ROWS, padded=False)
+    first = PassContext(0, 0, 1, (1,), 0, True)
+    later = PassContext(1, 256, 1, (1,), 0, False)
+    table = nozzle_table_write(0, make_cases.nozzle_table(rng))
+    mask = mask_write(0, make_cases.single_plane_mask(rng, 0.0))
+    tables = table + mask
+
+    for words in (
+        mask + pass_start(first) + pixel_packets(pass_jobs(first, page), 1),
+        table + pass_start(first) + pixel_packets(pass_jobs(first, page), 1),
+        tables + pass_start(later) + pixel_packets(pass_jobs(later, page), 1),
+    ):
+        with pytest.raises(ValueError):
+            Chip().receive(words)
+
+    chip = Chip()
+    chip.receive(tables + pass_start(first) + pixel_packets(pass_jobs(first, page), 1))
+    with pytest.raises(ValueError):
+        chip.receive(pass_start(later))
+        chip.finish()
+
+
+def test_page_coverage_check():
+    covered = make_cases.page_contexts(0, 0, 2, 1, [(0, 1), (1,), (0, 1)])
+    make_cases.check_page_coverage(covered)
+    for contexts in (
+        covered[1:],
+        make_cases.page_contexts(0, 0, 2, 1, [(0,), (0, 1)]),
+        covered[:1] + [PassContext(1, 128, 3, (0, 1), 1, False)],
+    ):
+        with pytest.raises(AssertionError):
+            make_cases.check_page_coverage(contexts)
+
+
 # WORDS AND FRAMES BY HAND
 def test_frame_of_hand_written_words():
     table = [0] * 256
