@@ -234,6 +234,8 @@ def link_errors(rng):
     # Errors between the passes
     stream.send(register_write([(FIRE_WIDTH, 4), (0x09, 1)]))
     stream.send(nozzle_table_write(250, [rng.getrandbits(48) for _ in range(10)]))
+    stream.send(pass_start(PassContext(1, 128, 0, (2,), 1, False)))
+    stream.send(pass_start(PassContext(1, 128, 1, (), 1, False)))
     stream.print_pass(contexts[1], page_bands(page, contexts[1], 1), 1)
     return stream.words
 
