@@ -136,7 +136,9 @@ def two_ink(rng):
     stream.send(nozzle_table_write(0, nozzle_table(rng)))
     stream.send(mask_write(0, partition_mask(rng, 2)))
 
-    page = make_page(rng, ALL_INKS, 4, 1, 384)
+    # Without white rows the first pass stores errors that are not zero, so the third pass shows
+    # whether the inks left out of the second pass kept them.
+    page = make_page(rng, ALL_INKS, 4, 1, 640, padded=False)
     contexts = page_contexts(20, 300, 4, 1, [ALL_INKS, (0, 3), ALL_INKS, (0, 3)])
     stream.print_page(page, contexts, jobs_per_packet=1)
     return stream.words
