@@ -30,6 +30,10 @@ parts[reset_sync]=""
 parts[keep_buffer]=""
 parts[mbist_collar]=""
 parts[mbist_ctrl]="sync_2ff clock_gate"
+parts[jtag_tap]="sync_2ff"
+parts[bsr_input_cell]=""
+parts[bsr_output_cell]=""
+parts[phdp_chip]="jtag_tap sync_2ff bsr_input_cell bsr_output_cell"
 parts[sram_2048x64]="mbist_collar"
 parts[sram_512x64]="mbist_collar"
 parts[sram_256x48]="mbist_collar"
@@ -42,15 +46,23 @@ for module in $(printf '%s\n' "${!parts[@]}" | sort); do
     files+=("$rtl/$part.v")
   done
 
-  if ! verilator --lint-only -Wall --timescale 1ns/1ps -DFUNCTIONAL "$here/kit_waivers.vlt" \
-       "${files[@]}" "${models[@]}" --top-module "$module" >"$build/$module.verilator.log" 2>&1; then
+  # The chip is linted around the core's stand-in, which synthesis keeps as a black box
+  lint_models=("${models[@]}")
+  stand_in=""
+  if [ "$module" = phdp_chip ]; then
+    lint_models=("$here/stub/phdp_core.v" "$here/lint_pads.v")
+    stand_in="read_verilog -sv $here/stub/phdp_core.v; blackbox phdp_core;"
+  fi
+
+  if ! verilator --lint-only -Wall --timescale 1ns/1ps -DFUNCTIONAL "$here/lint_waivers.vlt" \
+       "${files[@]}" "${lint_models[@]}" --top-module "$module" >"$build/$module.verilator.log" 2>&1; then
     echo "verilator $module failed:"
     grep -E '^%' "$build/$module.verilator.log" | head -n 20
     failed=$((failed + 1))
     continue
   fi
 
-  if ! yosys -q -l "$build/$module.yosys.log" -p "$liberty; read_verilog -sv ${files[*]}; synth -top $module; check -assert" \
+  if ! yosys -q -l "$build/$module.yosys.log" -p "$liberty; $stand_in read_verilog -sv ${files[*]}; synth -top $module; check -assert" \
        >/dev/null 2>&1; then
     echo "yosys $module failed:"
     grep -i -E 'error|warning' "$build/$module.yosys.log" | head -n 20

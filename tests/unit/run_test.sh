@@ -1,4 +1,5 @@
 #!/bin/bash
+# With EXPECT=failure the run must report at least one failed check, as a proof that the check bites.
 name=$1
 prefix=$2
 log=$3
@@ -7,16 +8,23 @@ shift 3
 mkdir -p "$(dirname "$log")"
 "$@" >"$log" 2>&1
 status=$?
+closing=$(grep -E "^$prefix: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
 
 verdict=passed
-if [ $status -ne 0 ]; then
-  verdict=failed
-elif grep -q -E '^(ERROR|FATAL|%Error|%Warning)' "$log"; then
-  verdict=failed
-elif ! grep -q -E "^$prefix: [0-9]+ passed, 0 failed$" "$log"; then
-  verdict=failed
+if [ "${EXPECT:-success}" = failure ]; then
+  if ! echo "$closing" | grep -q -E ' [1-9][0-9]* failed$'; then
+    verdict=failed
+  fi
+else
+  if [ $status -ne 0 ]; then
+    verdict=failed
+  elif grep -q -E '^(ERROR|FATAL|%Error|%Warning)' "$log"; then
+    verdict=failed
+  elif ! echo "$closing" | grep -q -E ' 0 failed$'; then
+    verdict=failed
+  fi
+  grep -E "^(FAIL|ERROR|FATAL|%Error|bsdl:)" "$log" | head -n 10
 fi
 
-grep -E "^(FAIL|ERROR|FATAL|%Error)" "$log" | head -n 10
 echo "$name $verdict" >>"$(dirname "$log")/results"
-echo "$name: $verdict ($(grep -E "^$prefix: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1 | cut -d' ' -f2-), log $log)"
+echo "$name: $verdict (${closing#*: }, log $log)"
