@@ -9,6 +9,7 @@ module mbist_ctrl (
   output [11:0] bist_run,
   input  [11:0] bist_done,
   input  [11:0] bist_fail,
+  output        bist_finished,   // one cycle at the end of a run
   output        mbist_done,
   output        mbist_running,
   output [11:0] mbist_fail
@@ -32,6 +33,7 @@ module mbist_ctrl (
   reg  [1:0]  state;
   reg         run;
   reg         done;
+  reg         finished;
   reg  [11:0] fail;
 
   // REQUEST EDGE
@@ -78,8 +80,11 @@ module mbist_ctrl (
       state <= STATE_IDLE;
       run <= 1'b0;
       done <= 1'b0;
+      finished <= 1'b0;
       fail <= 12'd0;
     end else begin
+      finished <= 1'b0;
+
       case (state)
         STATE_IDLE: begin
           if (take) begin
@@ -101,6 +106,7 @@ module mbist_ctrl (
             state <= STATE_IDLE;
             run <= 1'b0;
             done <= 1'b1;
+            finished <= 1'b1;
             fail <= bist_fail;
           end
         end
@@ -116,6 +122,7 @@ module mbist_ctrl (
   // OUTPUTS
   assign bist_hold = (state != STATE_IDLE);
   assign bist_run = {12{run}};
+  assign bist_finished = finished;
   assign mbist_done = done;
   assign mbist_running = run;
   assign mbist_fail = fail;

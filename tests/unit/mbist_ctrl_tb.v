@@ -11,10 +11,12 @@ module mbist_ctrl_tb;
   wire        bist_hold;
   wire [11:0] bist_run;
   reg  [11:0] bist_done;
+  wire        bist_finished;
   wire        mbist_done;
   wire        mbist_running;
   wire [11:0] mbist_fail;
   integer     run_count;
+  integer     finished_cycles;
   integer     collar_cycles;
   integer     gated_edges;
   integer     checks;
@@ -31,6 +33,7 @@ module mbist_ctrl_tb;
     .bist_run      (bist_run),
     .bist_done     (bist_done),
     .bist_fail     (fail_pattern),
+    .bist_finished (bist_finished),
     .mbist_done    (mbist_done),
     .mbist_running (mbist_running),
     .mbist_fail    (mbist_fail)
@@ -52,6 +55,12 @@ module mbist_ctrl_tb;
       if (collar_cycles == RUN_CYCLES) begin
         bist_done <= 12'hfff;
       end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (bist_finished) begin
+      finished_cycles <= finished_cycles + 1;
     end
   end
 
@@ -95,6 +104,7 @@ module mbist_ctrl_tb;
     checks = 0;
     errors = 0;
     run_count = 0;
+    finished_cycles = 0;
     gated_edges = 0;
     collar_cycles = 0;
     bist_done = 12'd0;
@@ -120,6 +130,7 @@ module mbist_ctrl_tb;
     check(!bist_hold && bist_run == 12'd0 && !mbist_running, "run ended");
     check(mbist_done && mbist_fail == 12'h5a3, "result captured");
     check(run_count == 1, "one run");
+    check(finished_cycles == 1, "one cycle of finished at the end");
     wait_cycles(20);
     check(run_count == 1, "level held high starts no second run");
 
@@ -180,6 +191,7 @@ module mbist_ctrl_tb;
     check(bist_run == 12'd0 && !bist_hold && !mbist_done && !mbist_running, "reset aborts the run");
     wait_cycles(30);
     check(run_count == 5, "no restart after abort");
+    check(finished_cycles == 4, "finished once for each completed run");
 
     $display("mbist_ctrl: %0d passed, %0d failed", checks - errors, errors);
     $finish;
