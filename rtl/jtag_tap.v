@@ -51,6 +51,8 @@ module jtag_tap (
   reg  [3:0]  next_state;
   reg  [3:0]  instruction_shift;
   reg  [3:0]  instruction;
+  reg         mbist_selected;
+  reg         extest_selected;
   reg         bypass;
   reg  [63:0] data_shift;
   reg  [62:0] status_hold;
@@ -110,13 +112,21 @@ module jtag_tap (
     end
   end
 
+  // The BIST request crosses into core_clk and EXTEST switches the pads, so both come from flops
+  // rather than from a decode that can glitch while the instruction changes.
   always @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= OPCODE_IDCODE;
+      mbist_selected <= 1'b0;
+      extest_selected <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
       instruction <= OPCODE_IDCODE;
+      mbist_selected <= 1'b0;
+      extest_selected <= 1'b0;
     end else if (state == UPDATE_IR) begin
       instruction <= instruction_shift;
+      mbist_selected <= (instruction_shift == OPCODE_MBIST);
+      extest_selected <= (instruction_shift == OPCODE_EXTEST);
     end
   end
 
@@ -127,8 +137,8 @@ module jtag_tap (
   assign select_snapshot = select_status || select_mbist_status;
   assign next_snapshot = (instruction_shift == OPCODE_STATUS) || (instruction_shift == OPCODE_MBIST_STATUS);
 
-  assign extest = (instruction == OPCODE_EXTEST);
-  assign mbist_request = (instruction == OPCODE_MBIST);
+  assign extest = extest_selected;
+  assign mbist_request = mbist_selected;
 
   // SNAPSHOT HANDSHAKE
   // The request toggles at Update-IR into a status instruction and at each Update-DR while one is

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Each module is linted with Verilator -Wall and synthesised alone with Yosys; kit cells come from the kit.
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=$(cd "$here/../../rtl" && pwd)
 build=$1
@@ -23,6 +22,7 @@ for size in 2048x64 512x64 256x48; do
 done
 
 # MODULES AND THEIR SUBMODULES
+# Each is linted with Verilator -Wall and synthesised alone with Yosys against the kit's views
 declare -A parts
 parts[clock_gate]=""
 parts[sync_2ff]=""

@@ -1,5 +1,4 @@
 #!/bin/bash
-# With EXPECT=failure the run must report at least one failed check, as a proof that the check bites.
 name=$1
 prefix=$2
 log=$3
@@ -10,6 +9,7 @@ mkdir -p "$(dirname "$log")"
 status=$?
 closing=$(grep -E "^$prefix: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
 
+# With EXPECT=failure the run must report a failed check, as proof that the check bites
 verdict=passed
 if [ "${EXPECT:-success}" = failure ]; then
   if ! echo "$closing" | grep -q -E ' [1-9][0-9]* failed$'; then
