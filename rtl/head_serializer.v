@@ -167,23 +167,24 @@ module head_serializer (
   reg  [7:0] setup_entry;
   reg        release_pending;
 
-  wire [5:0] inks_here    = read_half ? half_inks[11:6] : half_inks[5:0];
-  wire       last_here    = read_half ? half_last[1] : half_last[0];
-  wire       request_out  = ring_read_request | setup_read_request;
-  wire       table_granted = setup_read_request & setup_read_grant;
-  wire       granted      = (ring_read_request & ring_read_grant) | table_granted;
-  wire [2:0] occupied     = queue_count + {2'b00, grant_1} + {2'b00, grant_2} + {2'b00, zero_push} +
-                            {2'b00, granted};
-  wire       room         = occupied < 3'd4;
-  wire       issue_free   = ~request_out | granted;
-  wire       setup_issue  = (read_state == READ_SETUP) & issue_free & room;
-  wire       ink_enabled  = inks_here[read_ink];
-  wire       column_ready = (read_state == READ_COLUMN) & half_complete[read_half];
-  wire       ring_issue   = column_ready & ink_enabled & issue_free & room;
-  wire       zero_issue   = column_ready & ~ink_enabled & ~request_out & ~grant_1 & ~grant_2 & room;
-  wire       item_issued  = ring_issue | zero_issue;
-  wire       column_end   = item_issued & (read_ink == 3'd5) & (read_word == 3'd7);
-  wire       half_end     = column_end & (read_column == 4'd15);
+  wire [5:0] inks_here       = read_half ? half_inks[11:6] : half_inks[5:0];
+  wire       last_here       = read_half ? half_last[1] : half_last[0];
+  wire       pass_opening    = (read_state == READ_IDLE) & ~pass_open & half_complete[read_half];
+  wire       request_out     = ring_read_request | setup_read_request;
+  wire       table_granted   = setup_read_request & setup_read_grant;
+  wire       granted         = (ring_read_request & ring_read_grant) | table_granted;
+  wire [2:0] occupied        = queue_count + {2'b00, grant_1} + {2'b00, grant_2} + {2'b00, zero_push} +
+                               {2'b00, granted};
+  wire       room            = occupied < 3'd4;
+  wire       issue_free      = ~request_out | granted;
+  wire       setup_issue     = (read_state == READ_SETUP) & issue_free & room;
+  wire       ink_enabled     = inks_here[read_ink];
+  wire       column_ready    = (read_state == READ_COLUMN) & half_complete[read_half];
+  wire       ring_issue      = column_ready & ink_enabled & issue_free & room;
+  wire       zero_issue      = column_ready & ~ink_enabled & ~request_out & ~grant_1 & ~grant_2 & room;
+  wire       item_issued     = ring_issue | zero_issue;
+  wire       column_end      = item_issued & (read_ink == 3'd5) & (read_word == 3'd7);
+  wire       half_end        = column_end & (read_column == 4'd15);
   wire       read_last_frame = (read_state == READ_COLUMN) & (read_column == 4'd15) & last_here;
   wire       pass_close;
 
@@ -226,14 +227,14 @@ module head_serializer (
       // pass open and close
       if (pass_close)
         pass_open <= 1'b0;
-      else if (read_state == READ_IDLE && !pass_open && half_complete[read_half]) begin
+      else if (pass_opening) begin
         pass_open <= 1'b1;
         serializer_pass <= read_half ? half_pass[15:8] : half_pass[7:0];
       end
 
       case (read_state)
         READ_IDLE: begin
-          if (!pass_open && half_complete[read_half]) begin
+          if (pass_opening) begin
             read_state <= READ_SETUP;
             setup_entry <= 8'd32;
           end
@@ -335,7 +336,7 @@ module head_serializer (
       nibble_offset <= 4'd0;
       data_stage <= 20'd0;
     end else begin
-      if (read_state == READ_IDLE && !pass_open && half_complete[read_half])
+      if (pass_opening)
         setup_pending <= 1'b1;
 
       if (head_step) begin

@@ -20,9 +20,9 @@ VERILATOR_FLAGS := -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL $(HERE)/kit_
 BENCH := $(BUILD)/obj_dir/backend_tb
 RUN   := $(BENCH) +verilator+rand+reset+2 +verilator+seed+5
 
-.PHONY: test lint run broken_rule clean
+.PHONY: test lint run run_stall broken_rule clean
 
-test: lint run broken_rule
+test: lint run run_stall broken_rule
 
 # LINT
 lint:
@@ -40,7 +40,7 @@ lint:
 # BENCH
 $(BENCH): $(RTL) $(HERE)/backend_tb.sv $(HERE)/kit_models.vlt
 	@mkdir -p $(BUILD)
-	@cd $(BUILD) && verilator --binary --timing --assert -j 4 -O1 $(VERILATOR_FLAGS) \
+	@cd $(BUILD) && verilator --binary --timing --no-sched-zero-delay --assert -j 4 -O1 $(VERILATOR_FLAGS) \
 	  --x-assign unique --x-initial unique --top-module backend_tb -o backend_tb \
 	  $(HERE)/backend_tb.sv $(RTL) -v $(KIT_CELLS) $(foreach model,$(SRAM_MODELS),-v $(model)) \
 	  > $(BUILD)/build.log 2>&1 || { cat $(BUILD)/build.log; exit 1; }
@@ -52,6 +52,14 @@ $(BUILD)/data/expected.txt: $(HERE)/golden.py
 run: $(BENCH) $(BUILD)/data/expected.txt
 	@$(RUN) +data=$(BUILD)/data > $(BUILD)/run.log 2>&1 || { tail -20 $(BUILD)/run.log; exit 1; }
 	@python3 $(HERE)/golden.py check $(BUILD)/data
+
+# The same jobs with the lanes stalled in a fifth of the cycles and the encoder near full rate, so that columns
+# also wait for their tile
+run_stall: $(BENCH) $(BUILD)/data/expected.txt
+	@mkdir -p $(BUILD)/stall
+	@cp $(BUILD)/data/*.hex $(BUILD)/data/expected.txt $(BUILD)/stall
+	@$(RUN) +data=$(BUILD)/stall +stall=20 +encoder_ns=4600 > $(BUILD)/stall_run.log 2>&1 || { tail -20 $(BUILD)/stall_run.log; exit 1; }
+	@python3 $(HERE)/golden.py check $(BUILD)/stall
 
 # The reference with d_m - 1 tried before d_m + 1 must disagree with the RTL.
 broken_rule: $(BENCH)

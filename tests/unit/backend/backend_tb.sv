@@ -3,7 +3,6 @@
 module backend_tb;
 
   localparam real CORE_PERIOD    = 11.7647;
-  localparam real ENCODER_PERIOD = 5203.7;
   localparam integer MAX_JOBS    = 32;
   localparam integer FIRE_WIDTH  = 5;
   localparam integer FIRE_SPACING = 7;
@@ -109,13 +108,15 @@ module backend_tb;
 
   task automatic fail(input string message);
     errors = errors + 1;
-    $fwrite(log_file, "ERROR %0t ns: %s\n", $realtime, message);
-    $display("ERROR %0t ns: %s", $realtime, message);
+    $fwrite(log_file, "ERROR %0.1f ns: %s\n", $realtime, message);
+    $display("ERROR %0.1f ns: %s", $realtime, message);
   endtask
 
   // JOB FEED
   // Lane l takes rows l, l + 4, ... and starts each row three cycles after the lane above; the next job starts
-  // on lane 0 once lane 0 has finished, and a tile's first job waits for a free ring half.
+  // on lane 0 once lane 0 has finished, and a tile's first job waits for a free ring half. A stall freezes all
+  // lanes for a cycle, as a pixel stream that runs dry would.
+  integer   stall_percent = 0;
   integer   cycle = 0;
   integer   started = 0;
   integer   start_cycle [0:MAX_JOBS - 1];
@@ -127,11 +128,11 @@ module backend_tb;
     integer offset;
     integer row;
     reg [95:0] next_word;
-    cycle <= cycle + 1;
     job_start <= 1'b0;
     tile_start <= 1'b0;
     dot_valid <= 4'd0;
-    if (feeding) begin
+    if (feeding && (stall_percent == 0 || $urandom_range(99) >= stall_percent)) begin
+      cycle <= cycle + 1;
       next_word = job_image[started];
       if (started < job_count && (started == 0 || cycle >= start_cycle[started - 1] + 1024) &&
           (!next_word[13] || ring_tile_free)) begin
@@ -183,14 +184,15 @@ module backend_tb;
   end
 
   // ENCODER
-  reg encoder_running = 1'b0;
+  reg  encoder_running = 1'b0;
+  real encoder_period = 5203.7;
 
   initial begin
     wait (encoder_running);
     forever begin
-      #(ENCODER_PERIOD * 0.4);
+      #(encoder_period * 0.4);
       enc_pulse = 1'b1;
-      #(ENCODER_PERIOD * 0.6);
+      #(encoder_period * 0.6);
       enc_pulse = 1'b0;
     end
   end
@@ -332,6 +334,13 @@ module backend_tb;
     dropped = dropped + {29'd0, dropped_increment};
   end
 
+  // IDLE GATES
+  task automatic check_gates_off(input string moment);
+    if (dut.u_mask_unit.mask_enable || dut.u_nozzle_table.table_enable || dut.u_dot_ring.ring_enable ||
+        dut.u_head_serializer.serializer_enable || dut.u_head_serializer.head_enable)
+      fail({"unit clock gates not all off ", moment});
+  endtask
+
   // SEQUENCE
   string directory;
 
@@ -350,6 +359,10 @@ module backend_tb;
     log_file = $fopen({directory, "/head.log"}, "w");
     if (!$value$plusargs("passes=%d", passes))
       passes = 5;
+    if (!$value$plusargs("encoder_ns=%f", encoder_period))
+      encoder_period = 5203.7;
+    if (!$value$plusargs("stall=%d", stall_percent))
+      stall_percent = 0;
     if (!$value$plusargs("fires=%d", expected_fires))
       expected_fires = 96;
 
@@ -368,6 +381,7 @@ module backend_tb;
     repeat (20) @(posedge core_clk);
     if (backend_busy)
       fail("back end busy before any job");
+    check_gates_off("after the table load");
     feeding = 1'b1;
 
     limit = $realtime + 2.0e6;
@@ -379,6 +393,7 @@ module backend_tb;
       fail($sformatf("serializer_pass %0d after the last pass", serializer_pass));
     if (head_data != 20'd0 || head_fire != 4'd0)
       fail("head pins not low at the end");
+    check_gates_off("at the end");
 
     if (edge_open && !edge_answered)
       fail("last encoder edge got neither a fire nor an underrun");
