@@ -1,0 +1,4 @@
+`verilator_config
+// The kit's cell and memory models keep their own style; only project files are held to -Wall.
+lint_off -file "*/platforms/ihp-sg13g2/verilog/*"
+lint_off -file "*/libs.ref/sg13g2_sram/verilog/*"
