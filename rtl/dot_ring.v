@@ -153,11 +153,24 @@ module dot_ring (
   wire [7:0]  last_row    = dot_row[31:24];
   wire [2:0]  last_ink    = slot_ink[last_slot];
 
+  // rows of the completed column that arrive in the same cycle bypass the buffer
+  reg [13:0] gathered;
+  integer    group_row;
+
+  always @(*) begin
+    gathered = gather[{last_slot, last_column}];
+    for (group_row = 0; group_row < 7; group_row = group_row + 1) begin
+      if (dot_valid[group_row % 4] && dot_slot[group_row % 4] == last_slot &&
+          dot_column[4 * (group_row % 4) +: 4] == last_column && dot_row[8 * (group_row % 4) +: 3] == group_row[2:0])
+        gathered[2 * group_row +: 2] = dot_code[2 * (group_row % 4) +: 2];
+    end
+  end
+
   // entry: complete flag, memory, quarter, address, data
   wire [29:0] push_entry = {slot_last_of_tile[last_slot] & (last_row == 8'd255) & (last_column == 4'd15),
                             last_ink[2:1], last_row[4:3],
                             slot_half[last_slot], last_ink[0], last_column, last_row[7:5],
-                            dot_code[7:6], gather[{last_slot, last_column}]};
+                            dot_code[7:6], gathered};
 
   reg  [29:0] write_queue [0:7];
   reg  [2:0]  write_head;

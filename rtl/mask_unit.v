@@ -48,6 +48,8 @@ module mask_unit (
   output            bist_fail
 );
 
+  // Thirteen stages cover four lanes that start a row in the same cycle: the last of their lookups is accepted
+  // six cycles late and its result is staged six cycles after that.
   localparam DELAY = 13;
 
   // INPUT STAGE
@@ -253,7 +255,7 @@ module mask_unit (
     endcase
   end
 
-  // stage 3: does the search from each start position end on this pass
+  // stage 3: start positions whose search ends on this pass
   function [7:0] earlier_positions;
     input [2:0] start;
     input [2:0] target;

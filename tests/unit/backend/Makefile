@@ -20,9 +20,9 @@ VERILATOR_FLAGS := -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL $(HERE)/kit_
 BENCH := $(BUILD)/obj_dir/backend_tb
 RUN   := $(BENCH) +verilator+rand+reset+2 +verilator+seed+5
 
-.PHONY: test lint run run_stall broken_rule clean
+.PHONY: test lint run run_stall run_aligned broken_rule clean
 
-test: lint run run_stall broken_rule
+test: lint run run_stall run_aligned broken_rule
 
 # LINT
 lint:
@@ -60,6 +60,14 @@ run_stall: $(BENCH) $(BUILD)/data/expected.txt
 	@cp $(BUILD)/data/*.hex $(BUILD)/data/expected.txt $(BUILD)/stall
 	@$(RUN) +data=$(BUILD)/stall +stall=20 +encoder_ns=4600 > $(BUILD)/stall_run.log 2>&1 || { tail -20 $(BUILD)/stall_run.log; exit 1; }
 	@python3 $(HERE)/golden.py check $(BUILD)/stall
+
+# All four lanes start their rows in the same cycle, the worst case for the mask lookups and the ring gather
+run_aligned: $(BENCH) $(BUILD)/data/expected.txt
+	@mkdir -p $(BUILD)/aligned
+	@cp $(BUILD)/data/*.hex $(BUILD)/data/expected.txt $(BUILD)/aligned
+	@$(RUN) +data=$(BUILD)/aligned +stagger=0 > $(BUILD)/aligned_run.log 2>&1 || \
+	  { tail -20 $(BUILD)/aligned_run.log; exit 1; }
+	@python3 $(HERE)/golden.py check $(BUILD)/aligned
 
 # The reference with d_m - 1 tried before d_m + 1 must disagree with the RTL.
 broken_rule: $(BENCH)

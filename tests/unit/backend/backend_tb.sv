@@ -117,6 +117,7 @@ module backend_tb;
   // on lane 0 once lane 0 has finished, and a tile's first job waits for a free ring half. A stall freezes all
   // lanes for a cycle, as a pixel stream that runs dry would.
   integer   stall_percent = 0;
+  integer   stagger = 3;
   integer   cycle = 0;
   integer   started = 0;
   integer   start_cycle [0:MAX_JOBS - 1];
@@ -145,10 +146,10 @@ module backend_tb;
       end
       for (lane = 0; lane < 4; lane = lane + 1) begin
         job = started - 1;
-        while (job >= 0 && cycle < start_cycle[job] + 3 * lane)
+        while (job >= 0 && cycle < start_cycle[job] + stagger * lane)
           job = job - 1;
         if (job >= 0) begin
-          offset = cycle - start_cycle[job] - 3 * lane;
+          offset = cycle - start_cycle[job] - stagger * lane;
           if (offset < 1024) begin
             row = 4 * (offset / 16) + lane;
             dot_valid[lane] <= 1'b1;
@@ -361,6 +362,8 @@ module backend_tb;
       passes = 5;
     if (!$value$plusargs("encoder_ns=%f", encoder_period))
       encoder_period = 5203.7;
+    if (!$value$plusargs("stagger=%d", stagger))
+      stagger = 3;
     if (!$value$plusargs("stall=%d", stall_percent))
       stall_percent = 0;
     if (!$value$plusargs("fires=%d", expected_fires))
