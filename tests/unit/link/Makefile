@@ -5,6 +5,9 @@ HERE := $(ROOT)/tests/unit/link
 BUILD := $(ROOT)/build/link/unit
 KIT_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
 KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS := $(foreach size,2048x64 512x64 256x48,$(SRAM_VERILOG)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+               $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 UNITS := link_rx link_fifo packet_decoder config_regs
 RTL := $(addprefix $(ROOT)/rtl/,$(addsuffix .v,$(UNITS)) clock_gate.v sync_2ff.v reset_sync.v)
@@ -12,10 +15,15 @@ RTL := $(addprefix $(ROOT)/rtl/,$(addsuffix .v,$(UNITS)) clock_gate.v sync_2ff.v
 VERILATOR_FLAGS := -Wno-SPECIFYIGN --timescale 1ns/1ps $(HERE)/kit_cells.vlt
 BENCH := $(BUILD)/obj_dir/link_tb
 
+# The core smoke run takes every unit but the chip top, the TAP and the boundary cells.
+CORE_RTL := $(filter-out $(ROOT)/rtl/phdp_chip.v $(ROOT)/rtl/jtag_tap.v $(wildcard $(ROOT)/rtl/bsr_*.v), \
+              $(sort $(wildcard $(ROOT)/rtl/*.v)))
+SMOKE := $(BUILD)/core_obj/core_smoke_tb
+
 # Each fault run feeds the bench a bad input and must fail.
 FAULTS := length credit
 
-.PHONY: test bench run faults lint synth clean
+.PHONY: test bench run faults lint lint-core smoke synth clean
 
 test: lint run faults
 
@@ -40,10 +48,35 @@ faults: $(BENCH)
 	done
 
 lint:
+	@mkdir -p $(BUILD)
 	@for unit in $(UNITS); do \
 	  verilator --lint-only -Wall $(VERILATOR_FLAGS) --top-module $$unit $(RTL) -v $(KIT_CELLS) || exit 1; \
+	  yosys -q -l $(BUILD)/yosys_lint_$$unit.log -p "read_liberty -lib $(KIT_LIB); \
+	    read_slang $(RTL) --top $$unit; synth -top $$unit; check -assert" > /dev/null 2>&1 || \
+	    { grep -i error $(BUILD)/yosys_lint_$$unit.log; exit 1; }; \
 	done
 	@echo "PASS lint"
+
+lint-core:
+	verilator --lint-only -Wall $(VERILATOR_FLAGS) -DFUNCTIONAL --top-module phdp_core $(CORE_RTL) \
+	  -v $(KIT_CELLS) $(foreach model,$(SRAM_MODELS),-v $(model))
+	@echo "PASS lint-core"
+
+$(SMOKE): $(CORE_RTL) $(HERE)/core_smoke_tb.sv $(HERE)/kit_cells.vlt
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 4 $(VERILATOR_FLAGS) -DFUNCTIONAL -Wno-MULTIDRIVEN --Mdir $(BUILD)/core_obj \
+	  --x-assign unique --x-initial unique --top-module core_smoke_tb -o core_smoke_tb \
+	  $(HERE)/core_smoke_tb.sv $(CORE_RTL) -v $(KIT_CELLS) $(foreach model,$(SRAM_MODELS),-v $(model)) \
+	  > $(BUILD)/core_build.log 2>&1 || { grep -m 20 '%Error' $(BUILD)/core_build.log; exit 1; }
+
+# The smoke run must also fail when the pixel packet is one word short.
+smoke: $(SMOKE)
+	$(SMOKE) +verilator+rand+reset+2 +verilator+seed+3
+	@if $(SMOKE) +verilator+rand+reset+2 +fault=pixels > $(BUILD)/smoke_fault.log 2>&1; then \
+	  echo "FAIL smoke fault: a short pixel packet passed"; exit 1; \
+	else \
+	  echo "PASS smoke fault: the run failed as it should"; grep -m 3 "error at\|^FAIL" $(BUILD)/smoke_fault.log; \
+	fi
 
 synth:
 	mkdir -p $(BUILD)

@@ -1,3 +1,4 @@
 `verilator_config
-// The kit's cell models carry timing checks and primitives that Verilator does not model.
+// The kit's cell and SRAM models carry timing checks and ports that the behavioural views leave unused.
 lint_off -file "*/sg13g2_stdcell.v"
+lint_off -file "*/sg13g2_sram/verilog/*"
