@@ -197,7 +197,7 @@ module packet_decoder (
   assign word_rejected = word_first ? pass_active : packet_rejected;
   assign tables_quiet = (jobs_in_flight == 4'd0) && (passes_waiting_setup == 3'd0);
   assign output_free = !pixel_out_valid || pixel_ready;
-  assign hold_new = bist_hold && !pass_active;
+  assign hold_new = bist_hold && !pass_active && word_first;
 
   always @(*) begin
     if (tag_pixel && pass_active) begin
@@ -391,7 +391,8 @@ module packet_decoder (
   // OUTPUTS
   assign core_ready = ready;
   assign pass_in_progress = pass_active;
-  assign decoder_idle = !pass_active && (jobs_in_flight == 4'd0);
+  // A packet already begun is finished under BIST hold, so the core is not idle while its next word waits.
+  assign decoder_idle = !pass_active && (jobs_in_flight == 4'd0) && !(read_valid && !word_first);
 
   assign pixel_valid = pixel_out_valid;
   assign pixel_data = pixel_out_data;

@@ -776,6 +776,16 @@ module link_tb;
     bist_hold = 1'b0;
     drain();
     check(fire_width == 8'h77, "word behind the pass after BIST hold");
+    send_mask(0, 200, 1'b1);
+    send_register(8'h00, 24'h000088);
+    wait (mask_write_valid);
+    bist_hold = 1'b1;
+    core_cycles(1500);
+    check(expected_mask.size() == 0, "table write begun before BIST hold not finished");
+    check(fire_width == 8'h77, "packet behind a finished table write taken during BIST hold");
+    bist_hold = 1'b0;
+    drain();
+    check(fire_width == 8'h88, "register write after BIST hold");
     expect_all_delivered("BIST hold");
     phase_end("bist_hold");
 
