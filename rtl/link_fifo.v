@@ -7,7 +7,7 @@ module link_fifo (
   input         scan_en,
   input         write_valid,
   input  [35:0] write_word,
-  output [5:0]  read_pointer_link,   // Gray, in link_clk
+  output [5:0]  taken_pointer_link,  // words taken by the core, Gray, in link_clk
   output        read_valid,
   output [35:0] read_word,
   input         read_ready,
@@ -20,7 +20,7 @@ module link_fifo (
 
   reg         read_clock_enable;
   reg  [5:0]  read_pointer;
-  reg  [5:0]  read_gray;
+  reg  [5:0]  taken_gray;
   reg         word_valid;
   reg  [35:0] word;
 
@@ -30,9 +30,12 @@ module link_fifo (
   wire        write_enable;
   wire [5:0]  write_pointer_next;
   wire [5:0]  write_pointer_core;    // Gray, in core_clk
+  wire [5:0]  write_pointer_binary;
   wire        empty;
   wire        fetch;
+  wire        word_valid_next;
   wire [5:0]  read_pointer_next;
+  wire [5:0]  taken_next;
 
   // WRITE SIDE
   clock_gate u_write_gate (
@@ -43,7 +46,7 @@ module link_fifo (
   );
 
   // A word sent without a credit is dropped here rather than let the write pointer pass the read pointer.
-  assign full = (write_gray == {~read_pointer_link[5:4], read_pointer_link[3:0]});
+  assign full = (write_gray == {~taken_pointer_link[5:4], taken_pointer_link[3:0]});
   assign write_enable = write_valid && !full;
   assign write_pointer_next = write_pointer + 6'd1;
 
@@ -74,11 +77,11 @@ module link_fifo (
         .data_out (write_pointer_core[i])
       );
 
-      sync_2ff u_read_sync (
+      sync_2ff u_taken_sync (
         .clk      (link_clk),
         .rst_n    (link_rst_n),
-        .data_in  (read_gray[i]),
-        .data_out (read_pointer_link[i])
+        .data_in  (taken_gray[i]),
+        .data_out (taken_pointer_link[i])
       );
     end
   endgenerate
@@ -86,9 +89,22 @@ module link_fifo (
   // READ SIDE
   // The gate opens a cycle after the synchronised write pointer moves, which delays the first word by a
   // cycle but never a word behind it.
-  assign empty = (read_gray == write_pointer_core);
+  assign write_pointer_binary = {
+    write_pointer_core[5],
+    ^write_pointer_core[5:4],
+    ^write_pointer_core[5:3],
+    ^write_pointer_core[5:2],
+    ^write_pointer_core[5:1],
+    ^write_pointer_core[5:0]
+  };
+  assign empty = (read_pointer == write_pointer_binary);
   assign fetch = !empty && (!word_valid || read_ready);
-  assign read_pointer_next = read_pointer + 6'd1;
+  assign word_valid_next = fetch || (word_valid && !read_ready);
+  assign read_pointer_next = fetch ? read_pointer + 6'd1 : read_pointer;
+
+  // A word counts as taken, and its credit goes back, only when the decoder takes it from the output
+  // register, so a word held there under BIST hold keeps its credit.
+  assign taken_next = read_pointer_next - {5'd0, word_valid_next};
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -108,14 +124,12 @@ module link_fifo (
   always @(posedge read_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_pointer <= 6'd0;
-      read_gray <= 6'd0;
+      taken_gray <= 6'd0;
       word_valid <= 1'b0;
     end else begin
-      word_valid <= fetch || (word_valid && !read_ready);
-      if (fetch) begin
-        read_pointer <= read_pointer_next;
-        read_gray <= read_pointer_next ^ {1'b0, read_pointer_next[5:1]};
-      end
+      word_valid <= word_valid_next;
+      read_pointer <= read_pointer_next;
+      taken_gray <= taken_next ^ {1'b0, taken_next[5:1]};
     end
   end
 

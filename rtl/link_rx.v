@@ -7,7 +7,7 @@ module link_rx (
   input  [31:0] link_data,
   output        link_credit,
   input         core_ready,          // core domain level
-  input  [5:0]  read_pointer_gray,   // FIFO read pointer, already in link_clk
+  input  [5:0]  taken_pointer_gray,  // FIFO words taken by the core, already in link_clk
   output        fifo_write_valid,
   output [35:0] fifo_write_word
 );
@@ -28,7 +28,7 @@ module link_rx (
   reg         credit_clock_enable;
   reg         credits_started;
   reg  [5:0]  credit_pending;
-  reg  [5:0]  read_pointer_seen;
+  reg  [5:0]  taken_pointer_seen;
   reg         credit;
 
   wire        decode_clk;
@@ -40,8 +40,8 @@ module link_rx (
   wire [2:0]  header_tag;
   wire        header_decoded;
   wire        core_ready_link;
-  wire [5:0]  read_pointer;
-  wire [5:0]  words_popped;
+  wire [5:0]  taken_pointer;
+  wire [5:0]  words_taken;
   wire        credit_due;
 
   // PAD CAPTURE
@@ -128,26 +128,26 @@ module link_rx (
     .data_out (core_ready_link)
   );
 
-  assign read_pointer = {
-    read_pointer_gray[5],
-    ^read_pointer_gray[5:4],
-    ^read_pointer_gray[5:3],
-    ^read_pointer_gray[5:2],
-    ^read_pointer_gray[5:1],
-    ^read_pointer_gray[5:0]
+  assign taken_pointer = {
+    taken_pointer_gray[5],
+    ^taken_pointer_gray[5:4],
+    ^taken_pointer_gray[5:3],
+    ^taken_pointer_gray[5:2],
+    ^taken_pointer_gray[5:1],
+    ^taken_pointer_gray[5:0]
   };
-  assign words_popped = read_pointer - read_pointer_seen;
+  assign words_taken = taken_pointer - taken_pointer_seen;
   assign header_decoded = capture_valid && !payload_active;
   assign credit_due = (credit_pending != 6'd0);
 
   // CREDIT COUNTER
-  // The gate opens on link_valid a cycle before the header reaches the decoder, and on a changed read
+  // The gate opens on link_valid a cycle before the header reaches the decoder, and on a changed taken
   // pointer a cycle before it is counted, so no return is missed.
   always @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       credit_clock_enable <= 1'b0;
     end else begin
-      credit_clock_enable <= link_valid || (read_pointer != read_pointer_seen) || credit_due ||
+      credit_clock_enable <= link_valid || (taken_pointer != taken_pointer_seen) || credit_due ||
                              (core_ready_link && !credits_started);
     end
   end
@@ -163,16 +163,16 @@ module link_rx (
     if (!link_rst_n) begin
       credits_started <= 1'b0;
       credit_pending <= 6'd0;
-      read_pointer_seen <= 6'd0;
+      taken_pointer_seen <= 6'd0;
       credit <= 1'b0;
     end else begin
       credit <= credit_due;
-      read_pointer_seen <= read_pointer;
+      taken_pointer_seen <= taken_pointer;
       if (!credits_started) begin
         credits_started <= core_ready_link;
         credit_pending <= core_ready_link ? FIFO_DEPTH : 6'd0;
       end else begin
-        credit_pending <= credit_pending + words_popped + {5'd0, header_decoded} - {5'd0, credit_due};
+        credit_pending <= credit_pending + words_taken + {5'd0, header_decoded} - {5'd0, credit_due};
       end
     end
   end

@@ -27,7 +27,7 @@ module phdp_core (
 
   // LINK AND FIFO
   wire        core_ready;
-  wire [5:0]  read_pointer_link;
+  wire [5:0]  taken_pointer_link;
   wire        fifo_write_valid;
   wire [35:0] fifo_write_word;
   wire        read_valid;
@@ -138,31 +138,31 @@ module phdp_core (
 
   // LINK
   link_rx u_link_rx (
-    .link_clk          (link_clk),
-    .link_rst_n        (link_rst_n),
-    .scan_en           (scan_en),
-    .link_valid        (link_valid),
-    .link_data         (link_data),
-    .link_credit       (link_credit),
-    .core_ready        (core_ready),
-    .read_pointer_gray (read_pointer_link),
-    .fifo_write_valid  (fifo_write_valid),
-    .fifo_write_word   (fifo_write_word)
+    .link_clk           (link_clk),
+    .link_rst_n         (link_rst_n),
+    .scan_en            (scan_en),
+    .link_valid         (link_valid),
+    .link_data          (link_data),
+    .link_credit        (link_credit),
+    .core_ready         (core_ready),
+    .taken_pointer_gray (taken_pointer_link),
+    .fifo_write_valid   (fifo_write_valid),
+    .fifo_write_word    (fifo_write_word)
   );
 
   link_fifo u_link_fifo (
-    .link_clk          (link_clk),
-    .link_rst_n        (link_rst_n),
-    .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
-    .scan_en           (scan_en),
-    .write_valid       (fifo_write_valid),
-    .write_word        (fifo_write_word),
-    .read_pointer_link (read_pointer_link),
-    .read_valid        (read_valid),
-    .read_word         (read_word),
-    .read_ready        (read_ready),
-    .read_active       (read_active)
+    .link_clk           (link_clk),
+    .link_rst_n         (link_rst_n),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .scan_en            (scan_en),
+    .write_valid        (fifo_write_valid),
+    .write_word         (fifo_write_word),
+    .taken_pointer_link (taken_pointer_link),
+    .read_valid         (read_valid),
+    .read_word          (read_word),
+    .read_ready         (read_ready),
+    .read_active        (read_active)
   );
 
   // DECODER

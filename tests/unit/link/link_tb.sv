@@ -35,7 +35,7 @@ module link_tb;
   logic [31:0] link_data = 32'd0;
   wire         link_credit;
   wire         core_ready;
-  wire [5:0]   read_pointer_link;
+  wire [5:0]   taken_pointer_link;
   wire         fifo_write_valid;
   wire [35:0]  fifo_write_word;
   wire         read_valid;
@@ -87,31 +87,31 @@ module link_tb;
   wire [7:0]   fire_spacing;
 
   link_rx u_link_rx (
-    .link_clk          (link_clk),
-    .link_rst_n        (link_rst_n),
-    .scan_en           (1'b0),
-    .link_valid        (link_valid),
-    .link_data         (link_data),
-    .link_credit       (link_credit),
-    .core_ready        (core_ready),
-    .read_pointer_gray (read_pointer_link),
-    .fifo_write_valid  (fifo_write_valid),
-    .fifo_write_word   (fifo_write_word)
+    .link_clk           (link_clk),
+    .link_rst_n         (link_rst_n),
+    .scan_en            (1'b0),
+    .link_valid         (link_valid),
+    .link_data          (link_data),
+    .link_credit        (link_credit),
+    .core_ready         (core_ready),
+    .taken_pointer_gray (taken_pointer_link),
+    .fifo_write_valid   (fifo_write_valid),
+    .fifo_write_word    (fifo_write_word)
   );
 
   link_fifo u_link_fifo (
-    .link_clk          (link_clk),
-    .link_rst_n        (link_rst_n),
-    .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
-    .scan_en           (1'b0),
-    .write_valid       (fifo_write_valid),
-    .write_word        (fifo_write_word),
-    .read_pointer_link (read_pointer_link),
-    .read_valid        (read_valid),
-    .read_word         (read_word),
-    .read_ready        (read_ready),
-    .read_active       (read_active)
+    .link_clk           (link_clk),
+    .link_rst_n         (link_rst_n),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .scan_en            (1'b0),
+    .write_valid        (fifo_write_valid),
+    .write_word         (fifo_write_word),
+    .taken_pointer_link (taken_pointer_link),
+    .read_valid         (read_valid),
+    .read_word          (read_word),
+    .read_ready         (read_ready),
+    .read_active        (read_active)
   );
 
   packet_decoder u_decoder (
@@ -760,6 +760,7 @@ module link_tb;
     send_register(8'h00, 24'h000055);
     core_cycles(300);
     check(fire_width == 8'h33, "register write taken during BIST hold");
+    check(credits == 31, $sformatf("%0d credits held while a word waits under BIST hold", credits));
     bist_hold = 1'b0;
     drain();
     check(fire_width == 8'h55, "register write after BIST hold");
