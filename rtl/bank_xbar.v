@@ -244,4 +244,10 @@ module bank_xbar #(
   assign copy_ink = read_bank;
   assign copy_data = above_word[63:56];
 
+  // ASSERTIONS
+  always @(posedge bank_clk or negedge core_rst_n) begin
+    if (core_rst_n)
+      assert (!(prepare && prepare_state != PREPARE_IDLE));
+  end
+
 endmodule

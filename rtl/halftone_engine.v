@@ -1,6 +1,6 @@
 // Halftone front end: pixel buffers, sequencer, error diffusion lanes, error banks and seam memory.
 module halftone_engine #(
-  parameter LANES = 4                 // 1, 2 or 4
+  parameter LANES = 4                 // 2 or 4
 ) (
   input                  core_clk,
   input                  core_rst_n,

@@ -217,4 +217,11 @@ module job_sequencer #(
     end
   end
 
+  // ASSERTIONS
+  // The pixel buffers hold two groups, so a job has always started before the next one's first word.
+  always @(posedge stage_clk or negedge core_rst_n) begin
+    if (core_rst_n)
+      assert (!(capture && pending));
+  end
+
 endmodule

@@ -217,4 +217,14 @@ module seam_store #(
 
   assign seam_data = data_zero ? 8'd0 : read_data[8*data_ink +: 8];
 
+  // ASSERTIONS
+  // Row ends come at least three cycles apart and reads at most one in three, so one held write is enough.
+  always @(posedge seam_clk or negedge core_rst_n) begin
+    if (core_rst_n) begin
+      assert (!(row_end && copy_valid));
+      assert (!((row_end || copy_valid) && write_pending && !issue_write));
+      assert (!(prepare && corner_wanted));
+    end
+  end
+
 endmodule

@@ -66,7 +66,7 @@ broken_kernel: kit $(BENCH)
 	@if python3 $(HERE)/golden.py check $(BUILD)/broken > $(BUILD)/broken_check.log; then \
 	  echo "FAIL broken_kernel: the check passed a reference with the wrong up weight"; exit 1; \
 	else \
-	  echo "PASS broken_kernel: the check caught the wrong up weight"; head -2 $(BUILD)/broken_check.log; \
+	  echo "PASS broken_kernel: the check caught the wrong up weight"; head -2 $(BUILD)/broken_check.log | sed "s/^/  caught: /"; \
 	fi
 
 clean:

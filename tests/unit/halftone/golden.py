@@ -53,7 +53,7 @@ def halftone_ink(pixels, above, width, advance, broken):
 # Each pass: log2n, width, inks, first, flow (full: no bubbles; bubbly: random gaps), ring hold,
 # gap before the pass, and for a pass that reads stored rows it did not write, a preload pattern.
 PASSES = [
-    dict(log2n=2, width=2, inks=[4, 5], first=0, flow="full", hold=0, gap=0, preload="extreme"),
+    dict(log2n=2, width=4, inks=[4, 5], first=0, flow="full", hold=0, gap=0, preload="extreme"),
     dict(log2n=1, width=3, inks=[0, 2, 5], first=1, flow="full", hold=0, gap=40, preload=None),
     dict(log2n=1, width=3, inks=[0, 2, 5], first=0, flow="bubbly", hold=7000, gap=3, preload=None),
     dict(log2n=3, width=2, inks=[1, 3], first=1, flow="bubbly", hold=0, gap=0, preload=None),
@@ -94,7 +94,7 @@ def build(seed, broken):
             for ink in inks:
                 row = []
                 for t in range(width):
-                    row += [-128] * 16 if t % 2 == 0 else [127] * 16
+                    row += [-128] * 16 if t < width // 2 else [127] * 16
                 row[3] = 5
                 row[16 * width - 2] = -77
                 bank_rows[ink] = row
@@ -110,7 +110,7 @@ def build(seed, broken):
         for t in range(width):
             for ink in inks:
                 if spec["preload"]:
-                    style = "dark" if t % 2 == 0 else "light"
+                    style = "dark" if t < width // 2 else "light"
                 else:
                     style = rng.choice(("random", "random", "ramp", "dark", "light"))
                 block = make_pixels(rng, style)
@@ -243,6 +243,10 @@ def check(directory):
                      f"{expected[number][row][column]}")
         elif kind == "T":
             tile_starts += 1
+        elif kind == "W":
+            number, count = int(parts[1]), int(parts[2])
+            if number < len(full) and full[number] and count:
+                fail(f"job {number}: pixel_ready held back {count} words at full rate")
         elif kind == "E":
             fail(" ".join(parts[1:]))
         elif kind == "END":

@@ -110,7 +110,7 @@ module halftone_tb;
     .ring_tile_free      (ring_tile_free),
     .tile_start          (tile_start),
     .jobs_busy           (jobs_busy),
-    .bist_run            (7'd0),
+    .bist_run            (bist_run),
     .bist_done           (bist_done),
     .bist_fail           (bist_fail)
   );
@@ -254,6 +254,21 @@ module halftone_tb;
 
   // MONITORS
   integer l;
+  integer stalls = 0;
+  integer stalled_job = 0;
+
+  // Cycles in which a word waits for pixel_ready, reported once per job.
+  always @(posedge core_clk) begin
+    if (core_rst_n && !sending_done) begin
+      if (job != stalled_job) begin
+        $fwrite(out, "W %0d %0d\n", stalled_job, stalls);
+        stalled_job <= job;
+        stalls <= (pixel_valid && !pixel_ready) ? 1 : 0;
+      end else if (pixel_valid && !pixel_ready) begin
+        stalls <= stalls + 1;
+      end
+    end
+  end
 
   always @(posedge core_clk) begin
     if (core_rst_n) begin
@@ -272,6 +287,7 @@ module halftone_tb;
   // RUN
   integer idle;
   reg gates_on;
+  reg [6:0] bist_run = 7'd0;
 
   initial begin
     idle = 0;
@@ -280,12 +296,25 @@ module halftone_tb;
       idle = (sending_done && !jobs_busy) ? idle + 1 : 0;
     end
     gates_on = dut.u_job_sequencer.stage_enable | dut.u_seam_store.seam_enable | dut.u_bank_xbar.bank_enable |
-               (|dut.lane[0].u_ed_lane.lane_enable) | (|dut.lane[1].u_ed_lane.lane_enable) |
-               (|dut.lane[2].u_ed_lane.lane_enable) | (|dut.lane[3].u_ed_lane.lane_enable);
+               (|dut.lane_enable);
     if (idle < 200)
       $fwrite(out, "E cycle %0d: still busy at the time limit\n", cycle);
     if (gates_on)
       $fwrite(out, "E cycle %0d: a clock gate is still open with no job\n", cycle);
+
+    // Memory BIST on all seven memories runs through the unit clock gates.
+    bist_run = 7'h7f;
+    while (bist_done != 7'h7f && cycle < 500000)
+      @(posedge core_clk);
+    if (bist_done != 7'h7f)
+      $fwrite(out, "E cycle %0d: memory BIST did not finish, done %b\n", cycle, bist_done);
+    if (bist_fail != 7'd0)
+      $fwrite(out, "E cycle %0d: memory BIST failed %b\n", cycle, bist_fail);
+    bist_run = 7'd0;
+    repeat (10) @(posedge core_clk);
+    gates_on = dut.u_job_sequencer.stage_enable | dut.u_seam_store.seam_enable | dut.u_bank_xbar.bank_enable;
+    if (gates_on)
+      $fwrite(out, "E cycle %0d: a clock gate is still open after memory BIST\n", cycle);
     $fwrite(out, "END %0d\n", cycle);
     $fclose(out);
     $display("bench finished at cycle %0d", cycle);
