@@ -79,10 +79,12 @@ module bank_xbar #(
   wire       top_reading = launch | top_active;
   wire [3:0] top_position = launch ? 4'd0 : top_index;
 
-  // CLOCK GATE
+  // CHANNEL REQUESTS
+  // A row A-1 write has a fixed time; the reads for a coming job take the channel around it.
   wire issue_read = ~write_due & ((prepare_state == PREPARE_FIRST) | (prepare_state == PREPARE_SECOND));
   wire issue = write_due | issue_read;
 
+  // CLOCK GATE
   assign bank_busy = (tail != 3'd0) | (prepare_state != PREPARE_IDLE) | write_due;
 
   always @(posedge core_clk or negedge core_rst_n) begin

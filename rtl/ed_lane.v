@@ -28,8 +28,8 @@ module ed_lane (
 
   wire lane_clk;
 
-  reg        prep_active;
-  reg  [3:0] prep_column;
+  reg        precompute_active;
+  reg  [3:0] precompute_column;
   reg  [7:0] above;                   // e(n-1, c) at the precompute of column c
   reg  [7:0] above_left;              // e(n-1, c-1)
   reg        loop_active;
@@ -42,7 +42,7 @@ module ed_lane (
     if (!core_rst_n)
       lane_enable <= 1'b0;
     else
-      lane_enable <= follow_early_in | follow_start_in | prep_active | loop_active;
+      lane_enable <= follow_early_in | follow_start_in | precompute_active | loop_active;
   end
 
   clock_gate u_clock_gate (
@@ -53,12 +53,12 @@ module ed_lane (
   );
 
   // PRECOMPUTE STAGE
-  assign opening = prep_active & (prep_column == 4'd0);
-  assign pixel_take = prep_active;
-  assign pixel_column = prep_column;
+  assign opening = precompute_active & (precompute_column == 4'd0);
+  assign pixel_take = precompute_active;
+  assign pixel_column = precompute_column;
 
-  wire first_column = prep_column == 4'd0;
-  wire last_column = prep_column == 4'd15;
+  wire first_column = precompute_column == 4'd0;
+  wire last_column = precompute_column == 4'd15;
 
   wire  [7:0] corner_error = first_column ? up_left : above_left;
   wire [13:0] pixel_term = {2'b00, pixel, 4'b1001};
@@ -71,14 +71,14 @@ module ed_lane (
 
   always @(posedge lane_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      prep_active <= 1'b0;
+      precompute_active <= 1'b0;
       loop_active <= 1'b0;
       follow_early <= 1'b0;
       follow_start <= 1'b0;
       dot_valid <= 1'b0;
     end else begin
-      prep_active <= follow_start_in | (prep_active & ~last_column);
-      loop_active <= prep_active;
+      precompute_active <= follow_start_in | (precompute_active & ~last_column);
+      loop_active <= precompute_active;
       follow_early <= opening;
       follow_start <= follow_early;
       dot_valid <= loop_active;
@@ -88,11 +88,11 @@ module ed_lane (
   always @(posedge lane_clk) begin
     above <= up_error;
     above_left <= above;
-    prep_column <= follow_start_in ? 4'd0 : prep_column + 4'd1;
-    if (prep_active) begin
+    precompute_column <= follow_start_in ? 4'd0 : precompute_column + 4'd1;
+    if (precompute_active) begin
       loop_base <= base;
       loop_first <= first_column;
-      loop_column <= prep_column;
+      loop_column <= precompute_column;
     end
     if (opening)
       seam_left <= seam_data;

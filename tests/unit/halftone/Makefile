@@ -20,7 +20,7 @@ VERILATOR_FLAGS := -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL $(HERE)/kit_
 BENCH := $(BUILD)/obj_dir/halftone_tb
 RUN   := $(BENCH) +verilator+rand+reset+2 +verilator+seed+7
 
-.PHONY: test kit lint run broken_kernel clean
+.PHONY: test kit lint run broken_kernel synth clean
 
 test: lint run broken_kernel
 
@@ -68,6 +68,26 @@ broken_kernel: kit $(BENCH)
 	else \
 	  echo "PASS broken_kernel: the check caught the wrong up weight"; head -2 $(BUILD)/broken_check.log | sed "s/^/  caught: /"; \
 	fi
+
+# TRIAL SYNTHESIS
+# Maps the block flat at the slow corner with the flow's clock gating of enable flops, reports cells and
+# area, then times the lane recursion and the worst register paths with an ideal clock.
+SYNTH_LIB := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+synth: kit
+	@mkdir -p $(BUILD)/synth
+	@yosys -q -l $(BUILD)/synth/yosys.log -p "$(foreach lib,$(KIT_LIBERTY),read_liberty -lib $(lib);) \
+	  read_verilog -sv -noassert $(RTL); synth -top halftone_engine -flatten; \
+	  clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4; \
+	  dfflibmap -liberty $(SYNTH_LIB); abc -D 11765 -liberty $(SYNTH_LIB); opt_clean; \
+	  hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO; delete t:\$$scopeinfo; autoname; \
+	  tee -o $(BUILD)/synth/stat.txt stat $(foreach lib,$(KIT_LIBERTY),-liberty $(lib)); \
+	  write_verilog -noattr $(BUILD)/synth/halftone_engine.v" > /dev/null
+	@sed -i 's/ wire signed / wire /' $(BUILD)/synth/halftone_engine.v
+	@grep -E "cells$$|Chip area|sequential" $(BUILD)/synth/stat.txt
+	@NETLIST=$(BUILD)/synth/halftone_engine.v sta -no_splash -exit $(HERE)/recursion_sta.tcl > $(BUILD)/synth/sta.log 2>&1
+	@grep -E "^Startpoint|^Endpoint|data arrival time$$|slack \(" $(BUILD)/synth/sta.log | head -4
+	@grep -m 3 -E "\((MET|VIOLATED)\)$$" $(BUILD)/synth/sta.log
 
 clean:
 	rm -rf $(BUILD)
