@@ -1,0 +1,61 @@
+SHELL := /bin/bash
+
+ROOT := $(abspath $(CURDIR)/..)
+BUILD ?= $(ROOT)/build/tb
+BINARY := $(BUILD)/obj/Vphdp_tb
+TEST ?= one_tile_n1
+PLUSARGS ?=
+PERIOD_NS ?= 11.7647
+SEED ?= 1
+
+TESTS := full_load two_ink idle failed_nozzles pass_boundary one_tile_n1 two_pages link_errors resets jtag mbist
+
+BENCH := tb/phdp_tb.sv tb/link_sender.sv tb/head_monitor.sv tb/encoder_driver.sv tb/jtag_driver.sv
+RTL ?= $(sort $(wildcard $(ROOT)/rtl/*.v))
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2/verilog
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+MODELS := $(KIT)/sg13g2_stdcell.v $(KIT)/sg13g2_io.v \
+  $(SRAM)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ASSIGNIN -Wno-ZERODLY -Wno-UNOPTFLAT -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  --top-module phdp_tb -I$(ROOT) -j 4 -O2
+
+# The bench's own lint: testbench processes use blocking assignments and initialised variables.
+LINT_FLAGS := --lint-only -Wall --timing -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-ZERODLY -Wno-SYNCASYNCNET \
+  -Wno-UNUSEDSIGNAL --top-module phdp_tb -I$(ROOT)
+
+.PHONY: build run all lint clean
+
+build: $(BINARY)
+
+$(BINARY): $(addprefix $(ROOT)/,$(BENCH)) $(RTL)
+	mkdir -p $(BUILD)
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj -o Vphdp_tb $(RTL) $(MODELS) $(BENCH) \
+	  > $(BUILD)/build.log 2>&1 || { grep -m 20 '%Error' $(BUILD)/build.log; exit 1; }
+
+# One run; the verdict is the last line before Verilator's closing report.
+run: $(BINARY)
+	cd $(ROOT) && $(BINARY) +verilator+seed+$(SEED) +test=$(TEST) $(PLUSARGS) +period_ns=$(PERIOD_NS) \
+	  > $(BUILD)/run.$(TEST).log 2>&1; \
+	grep -v '^- ' $(BUILD)/run.$(TEST).log | tail -n 40; \
+	test "$$(grep -v '^- ' $(BUILD)/run.$(TEST).log | grep -v '^FIGURE ' | tail -n 1)" = "BENCH PASS"
+
+all: $(BINARY)
+	@passed=0; failed=0; \
+	for test in $(TESTS); do \
+	  start=$$(date +%s.%N); \
+	  if $(MAKE) -s run TEST=$$test > $(BUILD)/summary.$$test.log 2>&1; then \
+	    verdict=pass; passed=$$((passed + 1)); else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  cpu=$$(grep -o 'cpu [0-9.]* s' $(BUILD)/run.$$test.log | tail -n 1); \
+	  printf '%-16s %-5s %s\n' $$test $$verdict "$$cpu"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+lint:
+	cd $(ROOT) && verilator $(LINT_FLAGS) $(BENCH) rtl/phdp_chip.v
+
+clean:
+	rm -rf $(BUILD)/obj
