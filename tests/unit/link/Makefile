@@ -29,9 +29,10 @@ test: lint run faults
 
 bench: $(BENCH)
 
+# The bench is compiled without optimisation: its run takes under a second and the C++ build dominates.
 $(BENCH): $(RTL) $(HERE)/link_tb.sv $(HERE)/kit_cells.vlt
 	mkdir -p $(BUILD)
-	cd $(BUILD) && verilator --binary --timing -j 4 $(VERILATOR_FLAGS) \
+	cd $(BUILD) && verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" $(VERILATOR_FLAGS) \
 	  --x-assign unique --x-initial unique --top-module link_tb -o link_tb \
 	  $(HERE)/link_tb.sv $(RTL) -v $(KIT_CELLS) > $(BUILD)/build.log 2>&1 || (cat $(BUILD)/build.log; exit 1)
 
@@ -58,13 +59,13 @@ lint:
 	@echo "PASS lint"
 
 lint-core:
-	verilator --lint-only -Wall $(VERILATOR_FLAGS) -DFUNCTIONAL --top-module phdp_core $(CORE_RTL) \
+	@verilator --lint-only -Wall $(VERILATOR_FLAGS) -DFUNCTIONAL --top-module phdp_core $(CORE_RTL) \
 	  -v $(KIT_CELLS) $(foreach model,$(SRAM_MODELS),-v $(model))
 	@echo "PASS lint-core"
 
 $(SMOKE): $(CORE_RTL) $(HERE)/core_smoke_tb.sv $(HERE)/kit_cells.vlt
-	mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 $(VERILATOR_FLAGS) -DFUNCTIONAL -Wno-MULTIDRIVEN --Mdir $(BUILD)/core_obj \
+	@mkdir -p $(BUILD)
+	@verilator --binary --timing -j 4 $(VERILATOR_FLAGS) -DFUNCTIONAL --Mdir $(BUILD)/core_obj \
 	  --x-assign unique --x-initial unique --top-module core_smoke_tb -o core_smoke_tb \
 	  $(HERE)/core_smoke_tb.sv $(CORE_RTL) -v $(KIT_CELLS) $(foreach model,$(SRAM_MODELS),-v $(model)) \
 	  > $(BUILD)/core_build.log 2>&1 || { grep -m 20 '%Error' $(BUILD)/core_build.log; exit 1; }
