@@ -636,12 +636,17 @@ module phdp_tb;
     return core_time > 80.0 ? core_time : 80.0;
   endfunction
 
-  // A simulated flop takes its asynchronous reset on a falling edge only. From a random start the
-  // reset synchronisers may already sit at 0 and give none, so rst_n first stays high for a few
-  // cycles of both clocks, with every check off until it falls.
+  // A simulated flop takes its asynchronous reset on a falling edge only. rst_n falls before the
+  // first clock edge, which resets what starts at 1; a reset synchroniser that starts at 0 gives no
+  // falling edge, so a second reset follows once both synchronisers have filled. Checks start with
+  // the second.
   task automatic power_up();
     pins_functional = 0;
-    #(60.0);
+    #(1.0);
+    rst_n_source = 1'b0;
+    #(200.0);
+    rst_n_source = 1'b1;
+    #(8.0 * period_ns);
     rst_n_source = 1'b0;
     #(1.0);
     pins_functional = 1;
@@ -1096,6 +1101,40 @@ module phdp_tb;
     return 0;
   endfunction
 
+  // A snapshot must be taken after its request. The packet error bit is set or cleared between
+  // two requests, and a fresh answer to the second must show the change. The second request
+  // moves across a core clock period, since the answer's arrival against tck depends on it.
+  task automatic snapshot_order();
+    logic [127:0] data_out;
+    logic [63:0]  earlier;
+    bit           error_set;
+    read_status(earlier);
+    error_set = earlier[2];
+    for (int phase = 0; phase < 8; phase++) begin
+      if (error_set) begin
+        sender.push(32'h1000_0001);
+        sender.push(32'h0200_0000);
+      end else begin
+        sender.push(32'h7000_0001);
+        sender.push(32'h0000_0000);
+      end
+      jtag.idle(30);
+      jtag.dr_scan(64, '0, data_out);
+      earlier = data_out[63:0];
+      if (earlier[0] || earlier[2] != error_set)
+        fail($sformatf("STATUS %016h answering a request made before the packet error bit changed", earlier));
+
+      #(phase * 1.5);
+      jtag.dr_scan(64, '0, data_out);
+      if (!data_out[0] && data_out[2] == error_set)
+        fail($sformatf("STATUS %016h read fresh after a request made once the packet error bit had changed",
+                       data_out[63:0]));
+      if (data_out[0] && data_out[63:1] != earlier[63:1])
+        fail($sformatf("stale STATUS %016h differs from the snapshot before it, %016h", data_out[63:0], earlier));
+      error_set = !error_set;
+    end
+  endtask
+
   task automatic test_jtag();
     logic [127:0] data_out;
     logic [3:0]   unlisted [9] = '{4'b0011, 4'b0100, 4'b0101, 4'b0110, 4'b0111, 4'b1011, 4'b1100, 4'b1101, 4'b1110};
@@ -1137,6 +1176,8 @@ module phdp_tb;
     status_while_printing();
     wait_case_done(case_budget());
     finish_case(0);
+
+    snapshot_order();
   endtask
 
   // MBIST TESTS
