@@ -1,0 +1,73 @@
+SHELL := /bin/bash
+
+NUM_CORES ?= 8
+BUILD_DIR ?= build/phdp
+OUT := $(CURDIR)/$(BUILD_DIR)
+ORFS_RESULTS := $(OUT)/orfs/results/ihp-sg13g2/phdp/base
+
+VERILOG_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
+export VERILOG_FILES BUILD_DIR NUM_CORES
+
+# The platform appends sg13g2_slgcp_1 to any list set in the design configuration, so the list goes on
+# make's command line.
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*
+
+ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(OUT)/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, a value in farads, which stops repair_design
+# (RSZ-0169). The flow reads run-time copies that give 0.064 pF, the end of the views' own load tables.
+KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_VIEWS := $(foreach m,2048x64 512x64 256x48,$(foreach c,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,\
+  $(BUILD_DIR)/kit/RM_IHPSG13_1P_$(m)_c2_bm_bist_$(c).lib))
+
+$(BUILD_DIR)/kit/%.lib: $(KIT_LIB)/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	grep -q 'max_capacitance  : 0.064' $@
+
+STAGE_SCRIPTS := flow/setup.tcl $(SRAM_VIEWS)
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+.PHONY: synth floorplan pdn place ci-flow check-floorplan test-check-floorplan clean
+
+# SYNTHESIS
+synth: $(BUILD_DIR)/synth.v
+
+$(BUILD_DIR)/synth.v: $(VERILOG_FILES) flow/config.mk flow/synth.tcl constraints/phdp_func.sdc
+	mkdir -p $(BUILD_DIR)/logs
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(OUT)/orfs/reports/ihp-sg13g2/phdp/base/synth_stat.txt $(BUILD_DIR)/synth_stat.txt
+
+# FLOOR PLAN, GRID AND PLACEMENT
+floorplan: $(BUILD_DIR)/floorplan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place: $(BUILD_DIR)/place.odb
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/logs/pdn.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb flow/place.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/place.log; test $${PIPESTATUS[0]} -eq 0
+
+# CHECKS
+check-floorplan: $(BUILD_DIR)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a database with a macro turned away from its channel.
+test-check-floorplan: $(BUILD_DIR)/place.odb
+	CHECK_CASE=tests/cases/macro_turned.tcl $(OPENROAD) scripts/check_floorplan.tcl; \
+	  if [ $$? -eq 0 ]; then echo "check_floorplan passed a bad floor plan"; exit 1; fi
+
+# CONTINUOUS INTEGRATION
+ci-flow:
+	$(MAKE) place NUM_CORES=$(NUM_CORES)
+	$(MAKE) check-floorplan test-check-floorplan NUM_CORES=$(NUM_CORES)
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,89 @@
+# CORE CLOCK
+create_clock -name core_clk -period 11.7647 [get_ports core_clk]
+
+# HEAD CLOCK
+# head_clk starts at the kept buffer after the divide-by-two register: a generated clock on the register's
+# own output stops the clock tree builder.
+create_generated_clock -name head_clk -source [get_ports core_clk] -divide_by 2 \
+  [get_pins u_core.u_backend.u_head_serializer.u_head_clk_buf/X]
+
+# The forwarded copy at the pad is the reference for the head outputs, which the print head samples with it.
+create_generated_clock -name head_clk_port -source [get_pins u_core.u_backend.u_head_serializer.u_head_clk_buf/X] \
+  -master_clock head_clk -divide_by 1 [get_ports head_clk]
+
+# LINK CLOCK
+create_clock -name link_clk -period 10.0 [get_ports link_clk]
+
+# TEST CLOCK
+create_clock -name tck -period 100.0 [get_ports tck]
+
+# UNCERTAINTY AND DERATES
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Mission mode holds the scan and test controls at 0, so the scan paths and test muxes carry no timing here.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The TAP's EXTEST register is 0 outside EXTEST, so the boundary cells pass the core to the pads.
+set_case_analysis 0 [get_pins {u_tap.extest_selected*/Q}]
+
+# MBIST is not running in mission mode; its run register holds the collars off the SRAMs.
+set_case_analysis 0 [get_pins {u_core.u_mbist.run*/Q}]
+
+# PAD EDGES AND LOADS
+set_input_transition 1.0 [all_inputs]
+# A board load of 5 pF on every output, beyond the pads' own Liberty limits but inside their tables.
+set_load 5.0 [all_outputs]
+
+# LINK INTERFACE
+set link_inputs [get_ports {link_data[*] link_valid}]
+set_input_delay -clock link_clk -max 4.5 $link_inputs
+set_input_delay -clock link_clk -min 0.0 $link_inputs
+
+# The link partner samples the credit on its next link_clk edge and needs 2 ns of setup there.
+set_output_delay -clock link_clk -max 2.0 [get_ports link_credit]
+set_output_delay -clock link_clk -min 0.0 [get_ports link_credit]
+
+# HEAD INTERFACE
+set head_outputs [get_ports {head_data[*] head_fire[*]}]
+set_output_delay -clock head_clk_port -max 10.0 $head_outputs
+set_output_delay -clock head_clk_port -min 0.0 $head_outputs
+
+# TAP INTERFACE
+# The tester drives tms and tdi and samples tdo within 20 ns of its tck edge, a fifth of the period.
+set_input_delay -clock tck -max 20.0 [get_ports {tms tdi}]
+set_input_delay -clock tck -min 0.0 [get_ports {tms tdi}]
+set_output_delay -clock tck -max 20.0 [get_ports tdo]
+set_output_delay -clock tck -min 0.0 [get_ports tdo]
+
+# ASYNCHRONOUS INPUTS
+# rst_n and trst_n are asserted asynchronously and released through synchronisers; enc_pulse comes from the
+# encoder unrelated to any clock and enters a synchroniser. Each is bounded to one core_clk period so that
+# the synchroniser sees a new value within a cycle; hold has no meaning for them.
+set_max_delay 11.7647 -ignore_clock_latency -from [get_ports {rst_n enc_pulse}]
+set_false_path -hold -from [get_ports {rst_n enc_pulse}]
+
+set_max_delay 11.7647 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# CLOCK CROSSINGS
+# core_clk, link_clk and tck are asynchronous; every crossing goes through a synchroniser or a handshake.
+# Each is bounded by the shorter period of its two clocks so that data is stable before it is sampled,
+# and its hold check is cut.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks {core_clk head_clk}]
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks {core_clk head_clk}]
+
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {core_clk head_clk}] -to [get_clocks link_clk]
+set_false_path -hold -from [get_clocks {core_clk head_clk}] -to [get_clocks link_clk]
+
+set_max_delay 11.7647 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
+
+set_max_delay 11.7647 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]

@@ -1,0 +1,148 @@
+source flow/setup.tcl
+
+read_verilog $build_dir/synth.v
+link_design phdp_chip
+read_sdc constraints/phdp_func.sdc
+
+# NETLIST CLEAN-UP
+# The kept buffers must survive: head_clk is defined on the head clock buffer's output, and the scan stage
+# stitches the chains to the scan end buffers. dont_touch is lifted again so that global_connect powers them.
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
+set kept_buffers [get_cells -quiet {*u_head_clk_buf u_core.u_scan_in_*.u_cell u_core.u_scan_out_*.u_cell}]
+set_dont_touch $kept_buffers
+puts "CELLS before buffer removal [llength [get_cells *]]"
+remove_buffers
+puts "CELLS after buffer removal [llength [get_cells *]]"
+unset_dont_touch $kept_buffers
+
+# OUTLINE
+set synth_cell_area 543777
+set repair_growth 1.02
+set utilization 0.53
+set macro_area 3771173
+set halo_area 280000
+set pad_ring_depth 320
+set core_margin 30
+set aspect_ratio 1.3
+set notch_fraction 0.2
+set notch_clearance 30
+
+set placed_cell_area [expr {$synth_cell_area * $repair_growth}]
+set free_area [expr {$placed_cell_area / $utilization}]
+set die_width 1000.0
+while {1} {
+  set die_height [expr {$aspect_ratio * $die_width}]
+  set core_width [expr {$die_width - 2 * ($pad_ring_depth + $core_margin)}]
+  set core_height [expr {$die_height - 2 * ($pad_ring_depth + $core_margin)}]
+  set notch_side [expr {$notch_fraction * $die_width - $pad_ring_depth - $core_margin + $notch_clearance}]
+  set core_free [expr {$core_width * $core_height - $notch_side * $notch_side - $macro_area - $halo_area}]
+  if {$core_free >= $free_area} break
+  set die_width [expr {$die_width + 10.0}]
+}
+set die_height [expr {10.0 * round($die_height / 10.0)}]
+puts [format "OUTLINE die %.0f x %.0f um, core %.0f x %.0f um, free %.0f um2 for %.0f um2 of cells" \
+  $die_width $die_height $core_width $core_height $core_free $placed_cell_area]
+
+set core_left [expr {$pad_ring_depth + $core_margin}]
+set core_bottom $core_left
+set core_right [expr {$die_width - $core_left}]
+set core_top [expr {$die_height - $core_left}]
+set notch_left [expr {(1.0 - $notch_fraction) * $die_width}]
+set notch_bottom [expr {$die_height - $notch_fraction * $die_width}]
+set core_notch_left [expr {$notch_left - $notch_clearance}]
+set core_notch_bottom [expr {$notch_bottom - $notch_clearance}]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width 0 $die_width $die_height 0 $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_bottom $core_right $core_notch_bottom \
+                $core_notch_left $core_notch_bottom $core_notch_left $core_top $core_left $core_top]
+
+source $platform/make_tracks.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc dbu {microns} {
+  global dbu
+  return [expr {round($microns * $dbu)}]
+}
+
+# PAD RING
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+make_fake_io_site -name IOLibSite -width 1 -height 180
+make_fake_io_site -name IOLibCSite -width 180 -height 180
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset 140
+
+proc bits {name high low} {
+  set names {}
+  for {set bit $high} {$bit != $low - ($high >= $low ? 1 : -1)} {incr bit [expr {$high >= $low ? -1 : 1}]} {
+    lappend names pad_${name}_$bit
+  }
+  return $names
+}
+
+set north_pads [list pad_core_clk pad_vdd_n0 pad_vss_n0 pad_rst_n pad_enc_pulse pad_iovdd_n0 pad_test_mode \
+  pad_scan_en pad_iovss_n0 pad_tck pad_tms pad_vdd_n1 pad_vss_n1 pad_tdi pad_tdo pad_trst_n]
+set east_pads [concat [bits head_data 9 5] pad_iovss_e0 pad_iovdd_e0 [bits head_data 4 0] pad_head_clk \
+  [bits head_data 19 16] pad_iovdd_e1 pad_iovss_e1 [bits head_data 15 10] [bits head_fire 3 0]]
+set south_pads [concat [bits link_data 31 28] pad_vdd_s0 pad_vss_s0 [bits link_data 27 24] pad_iovss_s0 \
+  [bits link_data 23 20] pad_vdd_s1 pad_vss_s1 [bits link_data 19 16]]
+set west_pads [concat pad_link_clk pad_vdd_w0 pad_vss_w0 pad_link_valid [bits link_data 15 10] pad_iovss_w0 \
+  pad_iovdd_w0 [bits link_data 9 4] pad_vdd_w1 pad_vss_w1 [bits link_data 3 0] pad_link_credit]
+
+# Pads are spread evenly over the free length of each side; the north and east sides end at the square.
+proc spread_pads {row names first last} {
+  set pitch [expr {($last - $first) / double([llength $names])}]
+  set index 0
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "pad $name is missing from the netlist" }
+    set width [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
+    set start [expr {round($first + ($index + 0.5) * $pitch - $width / 2)}]
+    place_pad -row $row -location $start $name
+    incr index
+  }
+}
+set pad_ring_start [expr {$pad_ring_depth - 140 + 180}]
+spread_pads IO_NORTH $north_pads $pad_ring_start $notch_left
+spread_pads IO_EAST $east_pads $pad_ring_start $notch_bottom
+spread_pads IO_SOUTH $south_pads $pad_ring_start [expr {$die_width - $pad_ring_start}]
+spread_pads IO_WEST $west_pads $pad_ring_start [expr {$die_height - $pad_ring_start}]
+
+place_corners sg13g2_Corner
+set io_fill {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$io_fill
+}
+connect_by_abutment
+place_bondpad -bond bondpad_70x70 pad_* -offset {5.0 -70.0}
+remove_io_rows
+
+# MACROS
+source flow/macros.tcl
+
+# NORTHEAST SQUARE
+# Nothing of ours but fill may enter the square: every routing layer is blocked there, and placement in the
+# corner of the core next to it, where the ring turns round the notch. The pad ring's corner cell and fillers
+# pass through it and count as fill.
+set square [list [dbu $notch_left] [dbu $notch_bottom] [dbu $die_width] [dbu $die_height]]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT} && [$layer getRoutingLevel] >= 0} {
+    odb::dbObstruction_create $block $layer {*}$square
+  }
+}
+set notch_corner [list [dbu $core_notch_left] [dbu $core_notch_bottom] [dbu $core_right] [dbu $core_top]]
+odb::dbBlockage_create $block {*}$notch_corner
+
+# ROWS AND BLOCKAGES
+cut_rows -halo_width_x 0 -halo_width_y 0
+
+if {[info exists ::env(SCAN_SWAP_TCL)] && $::env(SCAN_SWAP_TCL) ne ""} {
+  source $::env(SCAN_SWAP_TCL)
+}
+
+save_stage floorplan
