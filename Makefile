@@ -30,7 +30,7 @@ $(BUILD_DIR)/kit/%.lib: $(KIT_LIB)/%.lib
 STAGE_SCRIPTS := flow/setup.tcl $(SRAM_VIEWS)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan test-check-floorplan clean
+.PHONY: synth floorplan pdn place ci-flow check-floorplan test-check-floorplan groute-probe clean
 
 # SYNTHESIS
 synth: $(BUILD_DIR)/synth.v
@@ -71,3 +71,8 @@ ci-flow:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# GLOBAL ROUTE PROBE
+# Judges a placement by global-route overflow and slack with route parasitics, on a scratch session.
+groute-probe: $(BUILD_DIR)/place.odb
+	$(OPENROAD) flow/global_route_probe.tcl 2>&1 | tee $(BUILD_DIR)/logs/groute_probe.log; test $${PIPESTATUS[0]} -eq 0

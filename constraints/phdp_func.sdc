@@ -73,17 +73,21 @@ set_max_delay 11.7647 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # CLOCK CROSSINGS
-# core_clk, link_clk and tck are asynchronous; every crossing goes through a synchroniser or a handshake.
-# Each is bounded by the shorter period of its two clocks so that data is stable before it is sampled,
-# and its hold check is cut.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks {core_clk head_clk}]
-set_false_path -hold -from [get_clocks link_clk] -to [get_clocks {core_clk head_clk}]
+# core_clk, link_clk and tck are asynchronous; every crossing goes through a synchroniser, a handshake or
+# the boundary register's capture stages, which sample the pins and the core's outputs on tck. Each is
+# bounded by the shorter period of its two clocks so that data is stable before it is sampled, and its hold
+# check is cut.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {core_clk head_clk}] -to [get_clocks link_clk]
-set_false_path -hold -from [get_clocks {core_clk head_clk}] -to [get_clocks link_clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 
 set_max_delay 11.7647 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 
-set_max_delay 11.7647 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+set_max_delay 11.7647 -ignore_clock_latency -from [get_clocks {core_clk head_clk}] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks {core_clk head_clk}] -to [get_clocks tck]
+
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks tck]

@@ -70,8 +70,8 @@ set_false_path -hold -from [get_ports {rst_n enc_pulse}]
 # CLOCK CROSSINGS
 # core_clk and link_clk come from separate tester channels and are not aligned; each crossing is bounded
 # by the shift period and its hold check is cut.
-set_max_delay 50.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks {core_clk head_clk}]
-set_false_path -hold -from [get_clocks link_clk] -to [get_clocks {core_clk head_clk}]
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 
-set_max_delay 50.0 -ignore_clock_latency -from [get_clocks {core_clk head_clk}] -to [get_clocks link_clk]
-set_false_path -hold -from [get_clocks {core_clk head_clk}] -to [get_clocks link_clk]
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]

@@ -141,6 +141,47 @@ odb::dbBlockage_create $block {*}$notch_corner
 # ROWS AND BLOCKAGES
 cut_rows -halo_width_x 0 -halo_width_y 0
 
+# Rows under the halos and the notch corner go too, so that neither the placer nor the grid's rail repair
+# meets rows that no cell may use.
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { lappend hard_blockages [$blockage getBBox] }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set cuts {}
+  foreach blocked $hard_blockages {
+    if {[$blocked xMin] < [$box xMax] && [$box xMin] < [$blocked xMax] && [$blocked yMin] < [$box yMax] && [$box yMin] < [$blocked yMax]} {
+      lappend cuts [list [$blocked xMin] [$blocked xMax]]
+    }
+  }
+  if {![llength $cuts]} continue
+  set site [$row getSite]
+  set pitch [$site getWidth]
+  set pieces {}
+  set start [$box xMin]
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut from to
+    if {$from > $start} { lappend pieces [list $start $from] }
+    set start [expr {max($start, $to)}]
+  }
+  if {$start < [$box xMax]} { lappend pieces [list $start [$box xMax]] }
+  set name [$row getName]
+  set origin [$box xMin]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece from to
+    set from [expr {$origin + (($from - $origin + $pitch - 1) / $pitch) * $pitch}]
+    set sites [expr {($to - $from) / $pitch}]
+    if {$sites < 10} continue
+    odb::dbRow_create $block ${name}_$index $site $from $y $orient HORIZONTAL $sites $pitch
+    incr index
+  }
+}
+
 if {[info exists ::env(SCAN_SWAP_TCL)] && $::env(SCAN_SWAP_TCL) ne ""} {
   source $::env(SCAN_SWAP_TCL)
 }

@@ -34,7 +34,6 @@ set nozzle_width 596.48
 set nozzle_height 118.78
 set halo 20.0
 set channel 80.0
-set link_band 245.0
 
 # The signal pins lie on the south edge of every SRAM in R0, so the orientation follows from the side the
 # pins must face.
@@ -62,16 +61,18 @@ proc place_sram {name side x y} {
 }
 
 # CANDIDATE COLUMNS
-# Two unrotated columns either side of a spine, as first planned. The east column holds one ring memory only,
-# since three banks and two small memories overrun the notch; the other two ring memories stand in the spine,
-# and the nozzle table in the link band, where no stretch of the spine between channel mouths is tall enough.
+# Two unrotated columns either side of a spine, as first planned, with the west column flush under the top
+# of the core and the link band below it. The east column holds one ring memory only, since three banks and
+# two small memories overrun the notch; the other two ring memories stand in the spine, and the nozzle table
+# in the link band, where no stretch of the spine between channel mouths is tall enough.
 proc place_columns {} {
   global banks rings seam mask nozzle bank_width bank_height small_height nozzle_width nozzle_height
-  global halo channel link_band core_x0 core_y0 core_y1 core_notch_bottom
+  global halo channel core_x0 core_y0 core_y1 core_notch_bottom
   set spine 260.0
   set west [expr {$core_x0 + $halo}]
   set east [expr {$west + $bank_width + $spine}]
-  set base [expr {$core_y0 + $link_band}]
+  set base [expr {$core_y1 - $halo - 3 * $bank_height - 2 * $small_height - 2 * $channel - 2 * $halo}]
+  puts [format "LINK BAND %.1f um tall" [expr {$base - $core_y0}]]
 
   set y $base
   place_sram $mask south $west $y

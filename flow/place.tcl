@@ -3,7 +3,6 @@ load_stage pdn
 read_sdc constraints/phdp_func.sdc
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
-set_dont_touch [get_cells -quiet {*u_head_clk_buf u_core.u_scan_in_*.u_cell u_core.u_scan_out_*.u_cell}]
 
 # GLOBAL PLACEMENT
 set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
