@@ -58,6 +58,9 @@ module jtag_tap (
   reg  [62:0] status_hold;
   reg  [14:0] mbist_hold;
   reg         request;
+  reg         request_again;
+  wire        update_snapshot;
+  wire        outstanding;
   wire        answer;
   wire        stale;
   reg         tdo_value;
@@ -142,13 +145,21 @@ module jtag_tap (
 
   // SNAPSHOT HANDSHAKE
   // The request toggles at Update-IR into a status instruction and at each Update-DR while one is
-  // current. An update while a request is outstanding joins it: a second toggle would cancel the
-  // first before the core has seen it, and an old snapshot would read as fresh.
+  // current. An update while a request is outstanding is kept and sent once the answer is in,
+  // because a second toggle would cancel the first before the core has seen it.
+  assign update_snapshot = (state == UPDATE_IR && next_snapshot) || (state == UPDATE_DR && select_snapshot);
+
   always @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       request <= 1'b0;
-    end else if (((state == UPDATE_IR && next_snapshot) || (state == UPDATE_DR && select_snapshot)) && !stale) begin
+      request_again <= 1'b0;
+    end else if (update_snapshot && !outstanding) begin
       request <= !request;
+    end else if (update_snapshot) begin
+      request_again <= 1'b1;
+    end else if (request_again && !outstanding) begin
+      request <= !request;
+      request_again <= 1'b0;
     end
   end
 
@@ -159,7 +170,8 @@ module jtag_tap (
     .data_out (answer)
   );
 
-  assign stale = (request != answer);
+  assign outstanding = (request != answer);
+  assign stale = outstanding || request_again;
   assign snapshot_request = request;
 
   // The core holds both snapshots from its answer until it sees the next request, so they are
