@@ -48,9 +48,12 @@ set_input_delay -clock tck -min 0.0 $board_inputs
 set_output_delay -clock tck -max 20.0 $board_outputs
 set_output_delay -clock tck -min 0.0 $board_outputs
 
-# Under EXTEST the link pins carry the tester's boundary pattern on tck, and the core's link logic, which
-# still samples them, has no use for that data.
-set_false_path -from $board_inputs -to [get_clocks link_clk]
+# Under EXTEST the link pins carry the tester's boundary pattern on tck, and the core's link logic still
+# samples them on link_clk; that crossing is bounded by link_clk and has no hold check.
+# tester pattern into the link logic, bounded by link_clk
+set_max_delay 10.0 -ignore_clock_latency -from $board_inputs -to [get_clocks link_clk]
+# tester pattern into the link logic, no hold check
+set_false_path -hold -from $board_inputs -to [get_clocks link_clk]
 
 # TAP INTERFACE
 # The tester drives tms and tdi and samples tdo within 20 ns of its tck edge, a fifth of the period.
@@ -63,10 +66,14 @@ set_output_delay -clock tck -min 0.0 [get_ports tdo]
 # rst_n and trst_n are asserted asynchronously and released through synchronisers; enc_pulse comes from the
 # encoder unrelated to any clock and enters a synchroniser. Each is bounded to one core_clk period so that
 # the synchroniser sees a new value within a cycle; hold has no meaning for them.
+# reset and encoder pulse, bounded by core_clk
 set_max_delay 11.7647 -ignore_clock_latency -from [get_ports {rst_n enc_pulse}]
+# reset and encoder pulse, no hold check
 set_false_path -hold -from [get_ports {rst_n enc_pulse}]
 
+# TAP reset, bounded by core_clk
 set_max_delay 11.7647 -ignore_clock_latency -from [get_ports trst_n]
+# TAP reset, no hold check
 set_false_path -hold -from [get_ports trst_n]
 
 # CLOCK CROSSINGS
@@ -74,17 +81,27 @@ set_false_path -hold -from [get_ports trst_n]
 # the boundary register's capture stages, which sample the pins and the core's outputs on tck. Each is
 # bounded by the shorter period of its two clocks so that data is stable before it is sampled, and its hold
 # check is cut.
+# link FIFO into the core, bounded by link_clk
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+# link FIFO into the core, no hold check
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 
+# core back to the link, bounded by link_clk
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+# core back to the link, no hold check
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 
+# TAP requests into the core, bounded by core_clk
 set_max_delay 11.7647 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+# TAP requests into the core, no hold check
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 
+# core status and boundary capture on tck, bounded by core_clk
 set_max_delay 11.7647 -ignore_clock_latency -from [get_clocks {core_clk head_clk}] -to [get_clocks tck]
+# core status and boundary capture on tck, no hold check
 set_false_path -hold -from [get_clocks {core_clk head_clk}] -to [get_clocks tck]
 
+# link pins into the boundary capture, bounded by link_clk
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks tck]
+# link pins into the boundary capture, no hold check
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks tck]

@@ -48,30 +48,40 @@ set_output_delay -clock link_clk -max 10.0 [get_ports {head_data[8]}]
 set_output_delay -clock link_clk -min 0.0 [get_ports {head_data[8]}]
 
 # LINK INTERFACE
-set link_inputs [get_ports {link_data[8] link_data[9] link_data[1?] link_data[2?] link_data[3?] link_valid}]
+set link_inputs [get_ports link_valid]
+for {set bit 8} {$bit < 32} {incr bit} { lappend link_inputs [get_ports "link_data\[$bit\]"] }
 set_input_delay -clock link_clk -max 10.0 $link_inputs
 set_input_delay -clock link_clk -min 0.0 $link_inputs
 set_output_delay -clock link_clk -max 2.0 [get_ports link_credit]
 set_output_delay -clock link_clk -min 0.0 [get_ports link_credit]
 
 # HEAD INTERFACE
-set head_outputs [get_ports {head_data[9] head_data[1?] head_fire[*]}]
+set head_outputs [get_ports {head_fire[*]}]
+for {set bit 9} {$bit < 20} {incr bit} { lappend head_outputs [get_ports "head_data\[$bit\]"] }
 set_output_delay -clock head_clk_port -max 10.0 $head_outputs
 set_output_delay -clock head_clk_port -min 0.0 $head_outputs
 
-# The TAP is held in reset, so tdo is not driven and carries no timing.
+# The TAP is held in reset, so tdo stays off; it keeps the tester's 10 ns budget on the shift clock.
+set_output_delay -clock core_clk -max 10.0 [get_ports tdo]
+set_output_delay -clock core_clk -min 0.0 [get_ports tdo]
 
 # ASYNCHRONOUS INPUTS
 # rst_n reaches the registers directly in test mode and enc_pulse enters a synchroniser; both are bounded
 # to one shift period and have no hold check.
+# reset and encoder pulse, bounded by the shift period
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports {rst_n enc_pulse}]
+# reset and encoder pulse, no hold check
 set_false_path -hold -from [get_ports {rst_n enc_pulse}]
 
 # CLOCK CROSSINGS
 # core_clk and link_clk come from separate tester channels and are not aligned; each crossing is bounded
 # by the shift period and its hold check is cut.
+# link to core crossings, bounded by the shift period
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+# link to core crossings, no hold check
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 
+# core to link crossings, bounded by the shift period
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+# core to link crossings, no hold check
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
