@@ -22,9 +22,10 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
   -Wno-TIMESCALEMOD -Wno-ASSIGNIN -Wno-ZERODLY -Wno-UNOPTFLAT -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --top-module phdp_tb -I$(ROOT) -j 4 -O2
 
-# The bench's own lint: testbench processes use blocking assignments and initialised variables.
+# The bench's own lint, on the bench files alone: its processes use blocking assignments and
+# initialised variables, and its scan buffers are wider than most registers.
 LINT_FLAGS := --lint-only -Wall --timing -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-ZERODLY -Wno-SYNCASYNCNET \
-  -Wno-UNUSEDSIGNAL --top-module phdp_tb -I$(ROOT)
+  -Wno-UNUSEDSIGNAL -Wno-ASSIGNIN -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --timescale 1ns/1ps -DFUNCTIONAL --top-module phdp_tb -I$(ROOT)
 
 .PHONY: build run all lint clean
 
@@ -55,7 +56,7 @@ all: $(BINARY)
 	test $$failed -eq 0
 
 lint:
-	cd $(ROOT) && verilator $(LINT_FLAGS) $(BENCH) rtl/phdp_chip.v
+	cd $(ROOT) && verilator $(LINT_FLAGS) tb/lint.vlt $(RTL) $(MODELS) $(BENCH)
 
 clean:
 	rm -rf $(BUILD)/obj

@@ -12,6 +12,7 @@ module jtag_driver (
 );
 
   localparam realtime HALF_PERIOD = 50.0;
+  localparam realtime CHANGE_DELAY = 1.0;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
 
   int      failures = 0;
@@ -33,12 +34,13 @@ module jtag_driver (
 
   // TEST CLOCK
   // tck runs only while the driver works and rests high in Run-Test/Idle. In each cycle tms and
-  // tdi change on the falling edge and tdo is taken just before the rising edge.
+  // tdi change just after the falling edge and tdo is taken just before the rising edge.
   task automatic step(input logic tms_value, input logic tdi_value, output logic tdo_value);
     tck = 1'b0;
-    tms <= tms_value;
-    tdi <= tdi_value;
-    #(HALF_PERIOD);
+    #(CHANGE_DELAY);
+    tms = tms_value;
+    tdi = tdi_value;
+    #(HALF_PERIOD - CHANGE_DELAY);
     tdo_value = tdo;
     tck = 1'b1;
     #(HALF_PERIOD);

@@ -121,7 +121,6 @@ module phdp_tb;
   int      failures = 0;
   int      max_failures = 30;
   realtime watchdog_ns = 1.0e6;
-  bit      core_clock_run = 1;
   bit      link_clock_run = 1;
 
   function automatic int total_failures();
@@ -148,13 +147,10 @@ module phdp_tb;
   // The half period is rounded down to the picosecond so that the core clock is never slower
   // than the period asked for.
   initial begin
-    if ($value$plusargs("period_ns=%f", period_ns)) begin end
+    void'($value$plusargs("period_ns=%f", period_ns));
     half_period = $floor(period_ns * 500.0) / 1000.0;
     #3.1;
-    forever begin
-      #(half_period);
-      if (core_clock_run) core_clk_source = ~core_clk_source;
-    end
+    forever #(half_period) core_clk_source = ~core_clk_source;
   end
 
   initial begin
@@ -165,8 +161,6 @@ module phdp_tb;
     end
   end
 
-  // Core cycles are counted from the time, since the clock runs throughout a run but for a
-  // short stop in boundary scan.
   function automatic longint elapsed_core_cycles();
     return longint'($floor($realtime / (2.0 * half_period)));
   endfunction
@@ -580,7 +574,7 @@ module phdp_tb;
       monitor.fire_registers_unsure = sent > applied;
       #(200.0);
     end
-    monitor.fire_registers_unsure = 0;
+    if (encoder_epoch == epoch) monitor.fire_registers_unsure = 0;
   endtask
 
   // LINK
@@ -735,6 +729,7 @@ module phdp_tb;
     underruns_provoked = 0;
     send_case();
     start_encoder(mode);
+    monitor.fire_registers_unsure = 0;
     fork
       follow_fire_registers(encoder_epoch);
     join_none
@@ -1294,7 +1289,7 @@ module phdp_tb;
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    if ($value$plusargs("cases=%s", cases_dir)) begin end
+    void'($value$plusargs("cases=%s", cases_dir));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     monitor.core_period = 2.0 * $floor(period_ns * 500.0) / 1000.0;
     encoder.core_period = monitor.core_period;
