@@ -76,3 +76,25 @@ clean:
 # Judges a placement by global-route overflow and slack with route parasitics, on a scratch session.
 groute-probe: $(BUILD_DIR)/place.odb
 	$(OPENROAD) flow/global_route_probe.tcl 2>&1 | tee $(BUILD_DIR)/logs/groute_probe.log; test $${PIPESTATUS[0]} -eq 0
+
+# VERIFICATION
+SIGNOFF_CONFIG := signoff/phdp.toml
+
+.PHONY: ci test-model test-units signoff-ci early
+
+test-model:
+	python3 -m pytest -q model/tests
+
+test-units:
+	$(MAKE) -C tests/unit
+	$(MAKE) -C tests/unit/halftone
+	$(MAKE) -C tests/unit/backend
+	$(MAKE) -C tests/unit/link
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci
+
+early: $(BUILD_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb -j $(NUM_CORES) --out build/signoff/early
+
+ci: test-model test-units signoff-ci ci-flow early

@@ -38,3 +38,129 @@ sdc = ["constraints/phdp_bscan.sdc"]
 
 [power]
 workload = "test=full_load"
+
+# HEAD CLOCK IN SCAN SHIFT, where core_clk runs at 20 MHz and the divider still runs
+[[timing.clock]]
+name = "head_clk"
+modes = ["scan_shift"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "head_clk_port"
+modes = ["scan_shift"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 0.3]
+
+# TEST ACCESS PORT, tester budgets on tck
+[[timing.port]]
+name = "tms"
+modes = ["func", "mbist", "bscan"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "tdi"
+modes = ["func", "mbist", "bscan"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "tdo"
+modes = ["func", "mbist", "bscan"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "tdo"
+modes = ["scan_shift"]
+output_ns = [0.0, 10.0]
+
+# LINK CREDIT, sampled by the sender on link_clk
+[[timing.port]]
+name = "link_credit"
+modes = ["func", "mbist", "scan_shift"]
+output_ns = [0.0, 2.0]
+
+# MEMORY BIST MODE keeps the functional link and head budgets
+[[timing.port]]
+name = "link_data*"
+modes = ["mbist"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "link_valid"
+modes = ["mbist"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "head_data*"
+modes = ["mbist"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "head_fire*"
+modes = ["mbist"]
+output_ns = [0.0, 10.0]
+
+# SCAN SHIFT, tester budgets at 20 MHz
+[[timing.port]]
+name = "link_data*"
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "link_valid"
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "head_data*"
+modes = ["scan_shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "head_fire*"
+modes = ["scan_shift"]
+output_ns = [0.0, 10.0]
+
+# BOUNDARY SCAN, every pad on tck
+[[timing.port]]
+name = "link_data*"
+modes = ["bscan"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "link_valid"
+modes = ["bscan"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "enc_pulse"
+modes = ["bscan"]
+input_ns = [0.0, 20.0]
+optional = true
+
+[[timing.port]]
+name = "scan_en"
+modes = ["bscan"]
+input_ns = [0.0, 20.0]
+optional = true
+
+[[timing.port]]
+name = "rst_n"
+modes = ["bscan"]
+input_ns = [0.0, 20.0]
+optional = true
+
+[[timing.port]]
+name = "head_*"
+modes = ["bscan"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "link_credit"
+modes = ["bscan"]
+output_ns = [0.0, 20.0]
+
+# BOARD LOAD on every output
+[[timing.port]]
+name = "*"
+load_ff = 5000.0
