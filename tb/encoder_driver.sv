@@ -14,7 +14,6 @@ module encoder_driver (
 
   int      failures = 0;
   realtime core_period = 11.7647;
-  int      edges = 0;
   int      fires = 0;
   int      resets = 0;
   bit      edge_pending = 0;
@@ -37,7 +36,6 @@ module encoder_driver (
     resets_before = resets;
     edge_time = $realtime;
     edge_pending = 1;
-    edges++;
     enc_pulse = 1'b1;
     #(FIRE_LATENCY * core_period + 0.01);
     edge_pending = 0;

@@ -42,15 +42,12 @@ module head_monitor (
   int      next_frame = 0;
   int      frames_complete = 0;
   int      columns_complete = 0;
-  int      setups_complete = 0;
   int      setups_started = 0;
   int      columns_fired = 0;
   bit      in_setup_frame = 0;
   bit      frame_active = 0;
   realtime setup_start_times [$];
   realtime fire_times [$];
-  int      fired_frame [$];
-  int      column_frame_index [$];
 
   frame_state_t state = LANES_IDLE;
   bit      setup_frame = 0;
@@ -123,7 +120,6 @@ module head_monitor (
     next_frame = 0;
     frames_complete = 0;
     columns_complete = 0;
-    setups_complete = 0;
     setups_started = 0;
     columns_fired = 0;
     state = LANES_IDLE;
@@ -132,8 +128,6 @@ module head_monitor (
     clear_strobes();
     setup_start_times.delete();
     fire_times.delete();
-    fired_frame.delete();
-    column_frame_index.delete();
   endtask
 
   task automatic clear_strobes();
@@ -225,6 +219,7 @@ module head_monitor (
                      frame_name(next_frame), differences, first_difference, where, first_difference % LANES,
                      first_difference / LANES, !first_expected, first_expected));
     end
+
     // Disabled inks
     if (!setup_frame && next_frame < frame_inks.size())
       for (int ink = 0; ink < 6; ink++)
@@ -236,7 +231,6 @@ module head_monitor (
               break;
             end
 
-    if (!setup_frame) column_frame_index.push_back(next_frame);
     next_frame++;
   endtask
 
@@ -269,10 +263,7 @@ module head_monitor (
         if (payload_cycle == (setup_frame ? SETUP_CYCLES : COLUMN_CYCLES)) begin
           compare_frame();
           frames_complete++;
-          if (setup_frame)
-            setups_complete++;
-          else
-            columns_complete++;
+          if (!setup_frame) columns_complete++;
           in_setup_frame = 0;
           frame_active = 0;
           state = LANES_IDLE;
@@ -354,7 +345,6 @@ module head_monitor (
       if (columns_fired >= columns_complete)
         fail("head_fire[0] rose with no complete column frame on the lanes");
       fire_times.push_back($realtime);
-      fired_frame.push_back(columns_fired < column_frame_index.size() ? column_frame_index[columns_fired] : -1);
       columns_fired++;
     end
   end

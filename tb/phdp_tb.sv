@@ -1308,23 +1308,23 @@ module phdp_tb;
         test_idle();
       end
       "two_ink", "failed_nozzles", "one_tile_n1", "two_pages", "link_errors": begin
-        watchdog_ns = 4.0e6;
+        watchdog_ns = 3.0e6;
         test_case_plain(test_name);
       end
       "pass_boundary": begin
-        watchdog_ns = 4.0e6;
+        watchdog_ns = 3.0e6;
         test_case_with_underrun(test_name);
       end
       "resets": begin
-        watchdog_ns = 10.0e6;
+        watchdog_ns = 6.0e6;
         test_resets();
       end
       "jtag": begin
-        watchdog_ns = 4.0e6;
+        watchdog_ns = 2.0e6;
         test_jtag();
       end
       "mbist": begin
-        watchdog_ns = 4.0e6;
+        watchdog_ns = 3.0e6;
         test_mbist();
       end
       default: fail($sformatf("unknown test '%s'", test_name));
