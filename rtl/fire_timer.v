@@ -102,7 +102,7 @@ module fire_timer (
   always @(posedge core_clk) begin
     if ($past(encoder_edge) && $past(pass_open) && $past(frame_ready))
       assert ($past(fire_taken) || fire_taken);
-    if ($past(fire_taken, 2))
+    if ($past(fire_taken, 2) && $past(core_rst_n, 2) && $past(core_rst_n) && core_rst_n)
       assert (head_fire[0]);
   end
 

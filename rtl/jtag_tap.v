@@ -195,11 +195,13 @@ module jtag_tap (
   end
 
   // IDCODE, STATUS and MBIST_STATUS share one shift register, entered at bit 31, 63 or 15.
+  // The hold registers lag the answer by one edge, so a fresh capture takes the core's held
+  // snapshot itself, which is stable from the answer until the next request.
   always @(posedge tck) begin
     if (state == CAPTURE_DR && select_status) begin
-      data_shift <= {status_hold, stale};
+      data_shift <= {stale ? status_hold : status_snapshot, stale};
     end else if (state == CAPTURE_DR && select_mbist_status) begin
-      data_shift <= {48'd0, mbist_hold, stale};
+      data_shift <= {48'd0, stale ? mbist_hold : mbist_snapshot, stale};
     end else if (state == CAPTURE_DR && select_idcode) begin
       data_shift <= {32'd0, IDCODE};
     end else if (state == SHIFT_DR && (select_idcode || select_snapshot)) begin
