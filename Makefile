@@ -30,7 +30,7 @@ $(BUILD_DIR)/kit/%.lib: $(KIT_LIB)/%.lib
 STAGE_SCRIPTS := flow/setup.tcl $(SRAM_VIEWS)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan test-check-floorplan groute-probe clean
+.PHONY: synth floorplan pdn place ci-flow check-floorplan test-check-floorplan groute-probe picture clean
 
 # SYNTHESIS
 synth: $(BUILD_DIR)/synth.v
@@ -75,7 +75,14 @@ clean:
 # GLOBAL ROUTE PROBE
 # Judges a placement by global-route overflow and slack with route parasitics, on a scratch session.
 groute-probe: $(BUILD_DIR)/place.odb
-	$(OPENROAD) flow/global_route_probe.tcl 2>&1 | tee $(BUILD_DIR)/logs/groute_probe.log; test $${PIPESTATUS[0]} -eq 0
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/global_route_probe.tcl 2>&1 | tee $(BUILD_DIR)/logs/groute_probe.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# LAYOUT PICTURE
+# Saves build/phdp/pictures/STAGE.png of a stage's database, place by default.
+PICTURE_STAGE ?= place
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(PICTURE_STAGE) $(OPENROAD) scripts/layout_picture.tcl
 
 # VERIFICATION
 SIGNOFF_CONFIG := signoff/phdp.toml
@@ -92,7 +99,7 @@ test-units:
 	$(MAKE) -C tests/unit/link
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci
 
 early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb -j $(NUM_CORES) --out build/signoff/early
