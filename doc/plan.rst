@@ -260,3 +260,46 @@ We measure the three power figures from the bench's ``full_load``, ``two_ink`` a
 on the routed netlist with extracted parasitics at the typical corner. The limits are idle at
 most 15% and two-ink at most 45% of full-load core power, cells and SRAMs together, and at least
 92% of flops behind a gate.
+
+Timing budgets
+==============
+
+Every path is timed at the slow corner (1.08 V, 125 C) with 5% derates on cells and nets, 300 ps
+of setup uncertainty and 50 ps of hold uncertainty. The core period is 11.765 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Derivation
+   * - bank read
+     - 1.9 ns for wire and setup
+     - 9.0 ns clock to output, 9.45 ns derated, 0.3 ns uncertainty; the capture register sits
+       at the macro's pins. Feeding the macro clock 0.7 ns early adds 0.7 ns.
+   * - 512x64 and 256x48 reads
+     - 4.7 and 5.8 ns
+     - 6.4 and 5.3 ns clock to output; the data is captured before any logic
+   * - error recursion
+     - one cycle
+     - carry-save add of 7 eL into the precomputed sum, a 14-bit add, three threshold compares
+       and the select and clamp; 3.6 ns in the first synthesis, about 8 ns allowed
+   * - link inputs
+     - 5.5 ns to the capture register
+     - 10 ns period less 4.5 ns input delay; the registers sit beside the pads. Hold is met
+       against a minimum input delay of 0.
+   * - head outputs
+     - about 13 ns
+     - 23.53 ns head_clk period less 10 ns output delay, launched on head_clk's rising edge;
+       a minimum output delay of 0 needs the data about 0.3 ns behind the forwarded clock
+   * - unit gate enables
+     - one cycle
+     - from a register at the unit to the gate near the trunk
+   * - fire strobe
+     - 6 core cycles
+     - two synchroniser stages, the edge detect, at most two cycles to the head_clk edge, the
+       strobe register and two pads
+
+The SRAM inputs need about 1.05 ns of hold at the slow corner (A_DIN, A_BM) and 0.97 ns
+(A_ADDR), against about 0.38 ns from a wrapper register, so each macro's clock pin is fed about
+0.7 ns ahead of its wrapper registers.
