@@ -213,6 +213,11 @@ module phdp_tb;
     if (pins_functional && !rst_n && link_credit !== 1'b0) fail("link_credit high in reset");
   end
 
+  // head_clk stays low until the core domain has left reset.
+  always @(posedge head_clk) begin
+    if (pins_functional && !core_out_of_reset) fail("head_clk rose before the core domain left reset");
+  end
+
   // BOUNDARY CELLS
   function automatic logic [31:0] boundary_link_data(input logic [63:0] cells);
     logic [31:0] data;
@@ -281,6 +286,7 @@ module phdp_tb;
   int          first_pass_inks = 0;
   int          last_status_clear = -1;
   int          last_pass_start = -1;
+  int          pass_start_index [$];
   bit          case_writes_nozzle = 0;
   bit          case_writes_mask = 0;
   int          pass_columns [$];
@@ -355,6 +361,7 @@ module phdp_tb;
     first_pass_inks = 0;
     last_status_clear = -1;
     last_pass_start = -1;
+    pass_start_index.delete();
     case_writes_nozzle = 0;
     case_writes_mask = 0;
     ink_mask_of_pass.delete();
@@ -383,6 +390,7 @@ module phdp_tb;
           end
           pass_seen = 1;
           last_pass_start = index;
+          pass_start_index.push_back(index);
           ink_mask_of_pass[int'(case_words[index + 1][15:0])] = int'(payload[21:16]);
         end
       end
@@ -578,8 +586,8 @@ module phdp_tb;
   endtask
 
   // LINK
-  task automatic send_case();
-    foreach (case_words[i]) sender.push(case_words[i]);
+  task automatic send_case_words(input int first, input int last);
+    for (int i = first; i < last && i < case_words.size(); i++) sender.push(case_words[i]);
   endtask
 
   // The first credits after a reset: exactly FIFO_DEPTH of them in consecutive cycles, then
@@ -723,11 +731,12 @@ module phdp_tb;
     check_case_status(underruns);
   endtask
 
-  task automatic start_case(input encoder_mode_t mode);
+  // Only the first words of the case go out when words is given; the caller sends the rest.
+  task automatic start_case(input encoder_mode_t mode, input int words = -1);
     monitor.restart();
     sender.words_sent = 0;
     underruns_provoked = 0;
-    send_case();
+    send_case_words(0, words < 0 ? case_words.size() : words);
     start_encoder(mode);
     monitor.fire_registers_unsure = 0;
     fork
@@ -1210,6 +1219,62 @@ module phdp_tb;
     else if (!seen_done) fail($sformatf("memory BIST %s not done in time", what));
   endtask
 
+  // Polls MBIST_STATUS until the condition given by stop_columns or stop_time is met and fails if
+  // the run shows as running meanwhile.
+  task automatic expect_bist_waiting(input string what, input int stop_columns, input realtime stop_time);
+    logic [127:0] data_out;
+    jtag.ir_scan(MBIST_STATUS);
+    while (monitor.columns_fired < stop_columns && $realtime < stop_time) begin
+      jtag.idle(60);
+      jtag.dr_scan(16, '0, data_out);
+      if (!data_out[0] && data_out[2] && monitor.columns_fired < stop_columns) begin
+        fail($sformatf("memory BIST running %s", what));
+        break;
+      end
+    end
+  endtask
+
+  // The link pauses after the first pass, so the second starts from an idle front end, and again
+  // after the pass start of the last pass. MBIST is requested in that second pause, with the pass
+  // in progress and nothing else to do; the run must wait until the pass has been printed.
+  task automatic held_pass_mbist();
+    int      second_start;
+    int      last_pixels;
+    int      last_pass;
+    realtime deadline;
+
+    load_case("one_tile_n1");
+    if (pass_start_index.size() < 3) begin
+      fail($sformatf("case %s has %0d passes, too few to pause between them", case_name, pass_start_index.size()));
+      return;
+    end
+    if (case_writes_nozzle) expect_lost[0] = 0;
+    if (case_writes_mask) expect_lost[1] = 0;
+    last_pass = pass_columns.size() - 1;
+    second_start = pass_start_index[1];
+    last_pixels = pass_start_index[pass_start_index.size() - 1] + 3;
+
+    // First pass, then the rest up to the last pass start
+    start_case(ENCODER_REACTIVE, second_start);
+    wait_fires(pass_columns[0], case_budget());
+    #(5000.0);
+    send_case_words(second_start, last_pixels);
+    wait_fires(pass_first_column[last_pass], case_budget());
+    #(5000.0);
+
+    // Request with the last pass waiting for its pixels
+    jtag.ir_scan(IDCODE);
+    jtag.ir_scan(MBIST);
+    expect_bist_waiting("while a pass waits for its pixels", expect_columns, $realtime + 30000.0);
+    send_case_words(last_pixels, case_words.size());
+    deadline = $realtime + case_budget();
+    expect_bist_waiting("before the held pass closed", expect_columns, deadline);
+    wait_case_done(case_budget());
+    wait_bist_done("after the held pass", monitor.fire_times.size() > 0 ? monitor.fire_times[monitor.fire_times.size() - 1] : 0.0);
+    expect_lost = 2'b11;
+    finish_case(0);
+  endtask
+
   task automatic test_mbist();
     logic [127:0] data_out;
     logic [63:0]  value;
@@ -1259,6 +1324,8 @@ module phdp_tb;
       fail($sformatf("%0d credits back after memory BIST for 4 words", sender.credits_received - credits_before));
     expect_lost = 2'b11;
     finish_case(0);
+
+    held_pass_mbist();
 
     // trst_n in the middle of a run does not stop it
     jtag.ir_scan(IDCODE);
