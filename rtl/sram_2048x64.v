@@ -13,7 +13,6 @@ module sram_2048x64 (
   output        bist_fail
 );
 
-  wire        functional_enable;
   wire        memory_enable;
   wire        macro_write_enable;
   wire        macro_read_enable;
@@ -25,14 +24,6 @@ module sram_2048x64 (
   wire [63:0] bist_write_data;
   wire [63:0] bist_mask;
   wire [63:0] macro_read_data;
-  reg         read_pending;
-  reg  [63:0] read_data_hold;
-  reg         previous_bist_enable;
-  reg         previous_access;
-
-  assign memory_enable = select && functional_enable;
-  assign macro_write_enable = select && write;
-  assign macro_read_enable = select && !write;
 
   // MACRO
   RM_IHPSG13_1P_2048x64_c2_bm_bist u_macro (
@@ -55,58 +46,31 @@ module sram_2048x64 (
     .A_BIST_BM   (bist_mask)
   );
 
-  // BIST COLLAR
-  mbist_collar #(
+  // PORT CONTROL AND COLLAR
+  sram_port #(
     .ADDR_WIDTH (11),
     .DATA_WIDTH (64),
     .DEPTH      (2048)
-  ) u_collar (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .bist_run           (bist_run),
-    .read_data          (read_data_hold),
-    .functional_enable  (functional_enable),
-    .bist_enable        (bist_enable),
-    .bist_memory_enable (bist_memory_enable),
-    .bist_write_enable  (bist_write_enable),
-    .bist_read_enable   (bist_read_enable),
-    .bist_addr          (bist_addr),
-    .bist_write_data    (bist_write_data),
-    .bist_mask          (bist_mask),
-    .bist_done          (bist_done),
-    .bist_fail          (bist_fail)
+  ) u_port (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .select              (select),
+    .write               (write),
+    .read_data           (read_data),
+    .bist_run            (bist_run),
+    .bist_done           (bist_done),
+    .bist_fail           (bist_fail),
+    .macro_memory_enable (memory_enable),
+    .macro_write_enable  (macro_write_enable),
+    .macro_read_enable   (macro_read_enable),
+    .macro_read_data     (macro_read_data),
+    .bist_enable         (bist_enable),
+    .bist_memory_enable  (bist_memory_enable),
+    .bist_write_enable   (bist_write_enable),
+    .bist_read_enable    (bist_read_enable),
+    .bist_addr           (bist_addr),
+    .bist_write_data     (bist_write_data),
+    .bist_mask           (bist_mask)
   );
-
-  // READ DATA REGISTER
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= (memory_enable && macro_read_enable) || (bist_memory_enable && bist_read_enable);
-    end
-  end
-
-  always @(posedge clk) begin
-    if (read_pending) begin
-      read_data_hold <= macro_read_data;
-    end
-  end
-
-  assign read_data = read_data_hold;
-
-  // ASSERTIONS
-  // A change of A_BIST_EN is seen one cycle late, when the cycles before and after it are both known.
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      previous_bist_enable <= 1'b0;
-      previous_access <= 1'b0;
-    end else begin
-      previous_bist_enable <= bist_enable;
-      previous_access <= memory_enable || bist_memory_enable;
-      assert (!memory_enable || macro_write_enable || macro_read_enable);
-      assert (!(memory_enable && bist_enable));
-      assert (bist_enable == previous_bist_enable || !(memory_enable || bist_memory_enable || previous_access));
-    end
-  end
 
 endmodule

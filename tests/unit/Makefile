@@ -10,7 +10,7 @@ BSDL         := $(ROOT)/doc/phdp_chip.bsd
 
 SRAM_MODEL_CORE := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SRAM_MODELS     := $(foreach size,2048x64 512x64 256x48,$(SRAM_VERILOG)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
-SRAM_RTL        := $(RTL)/sram_2048x64.v $(RTL)/sram_512x64.v $(RTL)/sram_256x48.v $(RTL)/mbist_collar.v
+SRAM_RTL        := $(RTL)/sram_2048x64.v $(RTL)/sram_512x64.v $(RTL)/sram_256x48.v $(RTL)/sram_port.v $(RTL)/mbist_collar.v
 SRAM_BENCH      := sram_tb.v sram_harness.v
 CTRL_RTL        := $(RTL)/sync_2ff.v $(RTL)/clock_gate.v
 CHIP_RTL        := $(RTL)/phdp_chip.v $(RTL)/jtag_tap.v $(RTL)/sync_2ff.v $(RTL)/bsr_input_cell.v $(RTL)/bsr_output_cell.v

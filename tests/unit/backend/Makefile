@@ -13,7 +13,7 @@ SRAM_MODELS  := $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_VERILOG
                 $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 UNITS  := print_backend mask_unit nozzle_table dot_ring head_serializer fire_timer
-SHARED := clock_gate sync_2ff sram_512x64 sram_256x48 mbist_collar
+SHARED := clock_gate sync_2ff sram_512x64 sram_256x48 sram_port mbist_collar
 RTL    := $(foreach unit,$(UNITS) $(SHARED),$(ROOT)/rtl/$(unit).v)
 
 VERILATOR_FLAGS := -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL $(HERE)/kit_models.vlt

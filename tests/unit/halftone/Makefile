@@ -13,7 +13,7 @@ SRAM_MODELS  := $(SRAM_VERILOG)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $(SRAM_VERILO
                 $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 UNITS  := halftone_engine pixel_stage job_sequencer ed_lane bank_xbar error_bank seam_store
-SHARED := clock_gate sram_2048x64 sram_512x64 mbist_collar
+SHARED := clock_gate sram_2048x64 sram_512x64 sram_port mbist_collar
 RTL    := $(foreach unit,$(UNITS) $(SHARED),$(ROOT)/rtl/$(unit).v)
 
 VERILATOR_FLAGS := -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL $(HERE)/kit_models.vlt
