@@ -132,6 +132,71 @@ module jtag_driver (
     finish_scan();
   endtask
 
+  // SCANS THROUGH PAUSE
+  // The shift leaves for Exit1 after pause_after bits, waits two cycles in Pause and goes on from Exit2.
+  task automatic shift_with_pause(input int length, input int pause_after, input logic [127:0] data_in,
+                                  output logic [127:0] data_out);
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      step(i == length - 1 || i == pause_after - 1, data_in[i], data_out[i]);
+      if (i == pause_after - 1 && i != length - 1) begin
+        move(1'b0);
+        move(1'b0);
+        move(1'b1);
+        move(1'b0);
+      end
+    end
+  endtask
+
+  task automatic ir_scan_paused(input logic [3:0] code, input int pause_after);
+    logic [127:0] captured;
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    shift_with_pause(4, pause_after, {124'b0, code}, captured);
+    finish_scan();
+    if (captured[3:0] !== IR_CAPTURE)
+      fail($sformatf("instruction register captured %b in a paused scan, expected %b", captured[3:0], IR_CAPTURE));
+  endtask
+
+  task automatic dr_scan_paused(input int length, input int pause_after, input logic [127:0] data_in,
+                                output logic [127:0] data_out);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    last_capture_time = $realtime;
+    shift_with_pause(length, pause_after, data_in, data_out);
+    finish_scan();
+  endtask
+
+  // UPDATES WITHOUT SHIFT
+  // Capture, then Exit1, Pause, Exit2 and Update: the register updates with what it captured.
+  task automatic ir_update_unshifted();
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b1);
+    move(1'b0);
+    move(1'b1);
+    move(1'b1);
+    last_update_time = $realtime;
+    move(1'b0);
+  endtask
+
+  task automatic dr_update_unshifted();
+    move(1'b1);
+    move(1'b0);
+    last_capture_time = $realtime;
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    move(1'b1);
+    move(1'b1);
+    last_update_time = $realtime;
+    move(1'b0);
+  endtask
+
 endmodule
 
 `endif

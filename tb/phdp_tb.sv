@@ -1181,7 +1181,45 @@ module phdp_tb;
     wait_case_done(case_budget());
     finish_case(0);
 
+    test_tap_pause();
     snapshot_order();
+  endtask
+
+  // Scans through Pause, and updates with nothing shifted.
+  task automatic test_tap_pause();
+    logic [127:0] data_out;
+    logic [127:0] pattern;
+    logic [63:0]  value;
+
+    // An instruction update with nothing shifted loads the captured 0101, an unlisted code
+    jtag.ir_update_unshifted();
+    check_bypass("after an instruction update with nothing shifted");
+
+    // Instruction and data scans that stop in Pause
+    jtag.ir_scan_paused(IDCODE, 2);
+    pattern = {64'h0, 32'h0, 32'h5A0F_C396};
+    jtag.dr_scan_paused(64, 13, pattern, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE read through Pause-DR is %08h, expected %08h", data_out[31:0], IDCODE_VALUE));
+    if (data_out[63:32] !== pattern[31:0]) fail("IDCODE register read through Pause-DR is not 32 bits long");
+    jtag.ir_scan_paused(BYPASS, 3);
+    pattern = 128'h2C7;
+    jtag.dr_scan_paused(10, 4, pattern, data_out);
+    if (data_out[9:0] !== {pattern[8:0], 1'b0})
+      fail($sformatf("BYPASS through Pause-DR shifted out %03h for %03h, expected a one-bit delay", data_out[9:0],
+                     pattern[9:0]));
+
+    // A data update with nothing shifted still asks for a new snapshot
+    read_status(value);
+    sender.push(value[2] ? 32'h1000_0001 : 32'h7000_0001);
+    sender.push(value[2] ? 32'h0200_0000 : 32'h0000_0000);
+    #(5000.0);
+    jtag.dr_update_unshifted();
+    jtag.idle(ANSWER_TCK_CYCLES);
+    jtag.dr_scan(64, '0, data_out);
+    if (data_out[0] || data_out[2] == value[2])
+      fail($sformatf("STATUS %016h: the update with nothing shifted did not ask for a snapshot after the packet error bit changed from %0d",
+                     data_out[63:0], value[2]));
   endtask
 
   // MBIST TESTS
