@@ -13,6 +13,7 @@ module link_sender (
 );
 
   localparam int FIFO_DEPTH = 32;
+  localparam logic [31:0] RESET_WORD = 32'h7000_0001;   // a header that would set the packet error bit
 
   int          failures = 0;
   logic [31:0] words [$];
@@ -24,6 +25,8 @@ module link_sender (
   int          cycles_without_credit = 0;
   bit          hold = 0;
   bit          scramble_idle = 0;
+  bit          words_in_reset = 0;
+  int          edges_since_release = 0;
 
   task automatic fail(input string what);
     failures++;
@@ -69,11 +72,16 @@ module link_sender (
         link_data <= words.pop_front();
         credits--;
         words_sent++;
+      end else if (words_in_reset && (!rst_n || edges_since_release < 2)) begin
+        // Sampled on an edge that the link side spends in reset, so the chip must ignore it.
+        link_valid <= 1'b1;
+        link_data <= RESET_WORD;
       end else begin
         link_valid <= 1'b0;
         if (scramble_idle) link_data <= $urandom;
       end
     end
+    if (rst_n) edges_since_release++;
   end
 
   // A chip reset voids every credit held and starts a new initial burst.
@@ -82,6 +90,7 @@ module link_sender (
     credits_received = 0;
     first_burst = 0;
     first_burst_done = 0;
+    edges_since_release = 0;
   end
 
 endmodule

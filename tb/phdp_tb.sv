@@ -863,6 +863,9 @@ module phdp_tb;
       return;
     end
 
+    // Words offered on every link edge in reset must all be ignored.
+    sender.words_in_reset = 1;
+
     // rst_n alone in mid-pass at the minimum length, the TAP left as it is
     for (int repetition = 0; repetition < 3; repetition++) begin
       jtag.ir_scan(BYPASS);
