@@ -105,3 +105,5 @@ early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb -j $(NUM_CORES) --out build/signoff/early
 
 ci: test-model test-units signoff-ci ci-flow early
+
+include mk/checks.mk
