@@ -1221,7 +1221,7 @@ module phdp_tb;
     jtag.idle(ANSWER_TCK_CYCLES);
     jtag.dr_scan(64, '0, data_out);
     if (data_out[0] || data_out[2] == value[2])
-      fail($sformatf("STATUS %016h: the update with nothing shifted did not ask for a snapshot after the packet error bit changed from %0d",
+      fail($sformatf("STATUS %016h after an update with nothing shifted, made once the packet error bit had left %0d",
                      data_out[63:0], value[2]));
   endtask
 
@@ -1260,8 +1260,8 @@ module phdp_tb;
     else if (!seen_done) fail($sformatf("memory BIST %s not done in time", what));
   endtask
 
-  // Polls MBIST_STATUS until the condition given by stop_columns or stop_time is met and fails if
-  // the run shows as running meanwhile.
+  // Polls MBIST_STATUS until stop_columns have fired or stop_time has come, and fails if the run
+  // shows as running before that.
   task automatic expect_bist_waiting(input string what, input int stop_columns, input realtime stop_time);
     logic [127:0] data_out;
     jtag.ir_scan(MBIST_STATUS);
@@ -1311,7 +1311,8 @@ module phdp_tb;
     deadline = $realtime + case_budget();
     expect_bist_waiting("before the held pass closed", expect_columns, deadline);
     wait_case_done(case_budget());
-    wait_bist_done("after the held pass", monitor.fire_times.size() > 0 ? monitor.fire_times[monitor.fire_times.size() - 1] : 0.0);
+    wait_bist_done("after the held pass",
+                   monitor.fire_times.size() > 0 ? monitor.fire_times[monitor.fire_times.size() - 1] : 0.0);
     expect_lost = 2'b11;
     finish_case(0);
   endtask
