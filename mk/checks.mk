@@ -1,1 +1,78 @@
 # OWN CHECKS
+# Each check prints one PASS or FAIL line an item and exits non-zero on a miss or when it cannot run.
+# Each test-check-NAME runs its check on a broken input under tests/cases and passes only if it fails.
+
+CHECKS_OUT := build/checks
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_LIB := $(CHECK_PLATFORM)/lib
+CHECK_SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CHECK_NETLIST ?= build/phdp/synth.v
+CHECK_PYTHON := python3
+
+.PHONY: checks test-checks check-xprop check-xprop-rtl check-xprop-netlist test-check-xprop \
+  check-gating test-check-gating
+
+# SIMULATION MODELS
+# The kit's flops get 100 ps from clock to Q, since with none a flop behind a longer clock path than
+# its neighbour's takes the neighbour's new value. Icarus cannot parse the ifnone paths of the scan
+# flops' specify blocks, which -gno-specify leaves unused anyway.
+CHECK_CELL_MODEL := $(CHECKS_OUT)/models/sg13g2_stdcell.v
+CHECK_MODELS := $(CHECK_CELL_MODEL) $(CHECK_PLATFORM)/verilog/sg13g2_io.v \
+  $(foreach size,2048x64 512x64 256x48,$(CHECK_SRAM_VERILOG)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+  $(CHECK_SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_IVERILOG := iverilog -g2012 -gno-specify -DFUNCTIONAL -Iscripts/checks
+
+$(CHECK_CELL_MODEL): $(CHECK_PLATFORM)/verilog/sg13g2_stdcell.v
+	mkdir -p $(@D)
+	sed -e 's/^\(\s*\)buf (\(Q\|Q_N\), /\1buf #0.1 (\2, /' -e '/^\s*ifnone /d' $< > $@.tmp
+	test $$(grep -c 'buf #0.1 (Q, ' $@.tmp) -ge 16
+	mv $@.tmp $@
+
+# ICARUS COPY OF THE RTL
+# $(1) output folder, $(2) RTL folder
+define icarus_rtl
+rm -rf $(1) && $(CHECK_PYTHON) scripts/checks/icarus_rtl.py $(1) $(2)/*.v
+endef
+
+# X PROPAGATION
+# $(1) name, $(2) design files
+define xprop_run
+mkdir -p $(CHECKS_OUT)/xprop && $(CHECK_PYTHON) scripts/checks/run_sim.py --name xprop-$(1) --items 7 --timeout 900 \
+  --log $(CHECKS_OUT)/xprop/$(1).log \
+  --build "$(CHECK_IVERILOG) -s xprop_tb -o $(CHECKS_OUT)/xprop/$(1).vvp scripts/checks/xprop_tb.v $(2) $(CHECK_MODELS)" \
+  --run "vvp -n $(CHECKS_OUT)/xprop/$(1).vvp"
+endef
+
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+check-xprop-rtl: $(CHECK_CELL_MODEL)
+	$(call icarus_rtl,$(CHECKS_OUT)/xprop/rtl,rtl)
+	$(call xprop_run,rtl,$(CHECKS_OUT)/xprop/rtl/*.v)
+
+check-xprop-netlist: $(CHECK_CELL_MODEL)
+	@test -f $(CHECK_NETLIST) || { echo "FAIL xprop-netlist: $(CHECK_NETLIST) missing"; exit 1; }
+	$(call xprop_run,netlist,$(CHECK_NETLIST))
+
+test-check-xprop: $(CHECK_CELL_MODEL)
+	bash tests/cases/xprop_credit_unreset.sh $(CHECKS_OUT)/tests/xprop/source
+	$(call icarus_rtl,$(CHECKS_OUT)/tests/xprop/rtl,$(CHECKS_OUT)/tests/xprop/source)
+	if $(call xprop_run,credit_unreset,$(CHECKS_OUT)/tests/xprop/rtl/*.v); then \
+	  echo "FAIL test-check-xprop: the check passed an unreset credit register"; exit 1; fi
+	@echo "PASS test-check-xprop: the check fails on an unreset credit register"
+
+# CLOCK GATING
+CHECK_GATING_LIBERTY := --liberty $(CHECK_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --liberty $(CHECK_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib
+
+check-gating:
+	$(CHECK_PYTHON) scripts/checks/gating.py $(CHECK_NETLIST) $(CHECK_GATING_LIBERTY)
+
+test-check-gating:
+	if $(CHECK_PYTHON) scripts/checks/gating.py tests/cases/gating_half_ungated.v $(CHECK_GATING_LIBERTY); then \
+	  echo "FAIL test-check-gating: the check passed a netlist with half its flops ungated"; exit 1; fi
+	@echo "PASS test-check-gating: the check fails on a netlist with half its flops ungated"
+
+# ALL CHECKS
+checks: check-xprop check-gating
+
+test-checks: test-check-xprop test-check-gating
