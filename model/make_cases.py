@@ -201,6 +201,18 @@ def one_tile_n1(rng):
     return stream.words
 
 
+def n1_inks(rng):
+    stream = CaseStream()
+    stream.send(nozzle_table_write(0, nozzle_table(rng, [(2, 40)])))
+    stream.send(mask_write(0, single_plane_mask(rng, 0.25)))
+
+    # With N = 1 a job writes its error row at row 255, its last, so the next job's read of row -1
+    # can meet that write still pending.
+    page = make_page(rng, (1, 2, 5), 2, 0, 768)
+    stream.print_page(page, page_contexts(30, 1000, 2, 0, [(1, 2, 5)] * 3), jobs_per_packet=6)
+    return stream.words
+
+
 def two_pages(rng):
     stream = CaseStream()
     stream.send(nozzle_table_write(0, nozzle_table(rng)))
@@ -250,6 +262,7 @@ CASES = [
     ("one_tile_n1", one_tile_n1, 105, False, False),
     ("two_pages", two_pages, 106, False, False),
     ("link_errors", link_errors, 107, True, True),
+    ("n1_inks", n1_inks, 108, False, False),
 ]
 
 

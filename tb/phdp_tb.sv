@@ -1416,9 +1416,14 @@ module phdp_tb;
         watchdog_ns = 0.2e6;
         test_idle();
       end
-      "two_ink", "failed_nozzles", "one_tile_n1", "two_pages", "link_errors": begin
+      "two_ink", "failed_nozzles", "two_pages", "link_errors": begin
         watchdog_ns = 3.0e6;
         test_case_plain(test_name);
+      end
+      "one_tile_n1": begin
+        watchdog_ns = 3.0e6;
+        test_case_plain("one_tile_n1");
+        test_case_plain("n1_inks");
       end
       "pass_boundary": begin
         watchdog_ns = 3.0e6;
