@@ -10,7 +10,7 @@ CHECK_NETLIST ?= build/phdp/synth.v
 CHECK_PYTHON := python3
 
 .PHONY: checks test-checks check-xprop check-xprop-rtl check-xprop-netlist test-check-xprop \
-  check-gating test-check-gating
+  check-gating test-check-gating check-bsdl test-check-bsdl
 
 # SIMULATION MODELS
 # The kit's flops get 100 ps from clock to Q, since with none a flop behind a longer clock path than
@@ -72,7 +72,40 @@ test-check-gating:
 	  echo "FAIL test-check-gating: the check passed a netlist with half its flops ungated"; exit 1; fi
 	@echo "PASS test-check-gating: the check fails on a netlist with half its flops ungated"
 
-# ALL CHECKS
-checks: check-xprop check-gating
+# BOUNDARY SCAN AND MEMORY BIST THROUGH THE TAP
+# The bench takes opcodes, capture value, IDCODE and cell order from the BSDL. BSDL_NETLIST empty
+# runs the RTL; set it to the final netlist later. $(1) name, $(2) BSDL, $(3) design files
+CHECK_BSDL ?= doc/phdp_chip.bsd
+BSDL_NETLIST ?=
 
-test-checks: test-check-xprop test-check-gating
+define bsdl_run
+mkdir -p $(CHECKS_OUT)/bsdl/$(1) && \
+$(CHECK_PYTHON) scripts/checks/bsdl_header.py $(2) $(CHECKS_OUT)/bsdl/$(1)/bsdl_cells.vh && \
+$(CHECK_PYTHON) scripts/checks/run_sim.py --name bsdl-$(1) --items 8 --timeout 1800 \
+  --log $(CHECKS_OUT)/bsdl/$(1)/run.log \
+  --build "$(CHECK_IVERILOG) -I$(CHECKS_OUT)/bsdl/$(1) -s bsdl_tb -o $(CHECKS_OUT)/bsdl/$(1)/bsdl.vvp \
+    scripts/checks/bsdl_tb.v $(3) $(CHECK_MODELS)" \
+  --run "vvp -n $(CHECKS_OUT)/bsdl/$(1)/bsdl.vvp"
+endef
+
+check-bsdl: $(CHECK_CELL_MODEL)
+ifeq ($(BSDL_NETLIST),)
+	$(call icarus_rtl,$(CHECKS_OUT)/bsdl/rtl_copy,rtl)
+	$(call bsdl_run,rtl,$(CHECK_BSDL),$(CHECKS_OUT)/bsdl/rtl_copy/*.v)
+else
+	@test -f $(BSDL_NETLIST) || { echo "FAIL bsdl: $(BSDL_NETLIST) missing"; exit 1; }
+	$(call bsdl_run,netlist,$(CHECK_BSDL),$(BSDL_NETLIST))
+endif
+
+test-check-bsdl: $(CHECK_CELL_MODEL)
+	mkdir -p $(CHECKS_OUT)/tests/bsdl
+	bash tests/cases/bsdl_cells_swapped.sh $(CHECKS_OUT)/tests/bsdl/cells_swapped.bsd
+	$(call icarus_rtl,$(CHECKS_OUT)/tests/bsdl/rtl_copy,rtl)
+	if $(call bsdl_run,cells_swapped,$(CHECKS_OUT)/tests/bsdl/cells_swapped.bsd,$(CHECKS_OUT)/tests/bsdl/rtl_copy/*.v); \
+	  then echo "FAIL test-check-bsdl: the check passed a BSDL with two pairs of cells swapped"; exit 1; fi
+	@echo "PASS test-check-bsdl: the check fails on a BSDL with two pairs of cells swapped"
+
+# ALL CHECKS
+checks: check-xprop check-gating check-bsdl
+
+test-checks: test-check-xprop test-check-gating test-check-bsdl

@@ -47,7 +47,7 @@ def main():
     lines = output.splitlines()
     verdicts = [line for line in lines if re.match(r"(PASS|FAIL) ", line)]
     for line in lines:
-        if re.match(r"(PASS|FAIL|note:) ", line):
+        if re.match(r"(PASS|FAIL|note:) |  \S", line):
             print(line)
 
     failed = False
