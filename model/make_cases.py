@@ -206,8 +206,8 @@ def n1_inks(rng):
     stream.send(nozzle_table_write(0, nozzle_table(rng, [(2, 40)])))
     stream.send(mask_write(0, single_plane_mask(rng, 0.25)))
 
-    # With N = 1 a job writes its error row at row 255, its last, so the next job's read of row -1
-    # can meet that write still pending.
+    # With N = 1 every job of a later pass reads as row -1 what the same ink and tile wrote at row
+    # 255 of the pass before, here over two tiles and three inks.
     page = make_page(rng, (1, 2, 5), 2, 0, 768)
     stream.print_page(page, page_contexts(30, 1000, 2, 0, [(1, 2, 5)] * 3), jobs_per_packet=6)
     return stream.words
