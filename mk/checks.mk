@@ -10,7 +10,8 @@ CHECK_NETLIST ?= build/phdp/synth.v
 CHECK_PYTHON := python3
 
 .PHONY: checks test-checks check-xprop check-xprop-rtl check-xprop-netlist test-check-xprop \
-  check-gating test-check-gating check-bsdl test-check-bsdl
+  check-gating test-check-gating check-bsdl test-check-bsdl \
+  check-tm2 test-check-tm2
 
 # SIMULATION MODELS
 # The kit's flops get 100 ps from clock to Q, since with none a flop behind a longer clock path than
@@ -105,7 +106,26 @@ test-check-bsdl: $(CHECK_CELL_MODEL)
 	  then echo "FAIL test-check-bsdl: the check passed a BSDL with two pairs of cells swapped"; exit 1; fi
 	@echo "PASS test-check-bsdl: the check fails on a BSDL with two pairs of cells swapped"
 
-# ALL CHECKS
-checks: check-xprop check-gating check-bsdl
+# TOPMETAL2 SPACING
+# TM2.bR of the kit: 5 um beside a line wider than 5 um over a parallel run above 50 um.
+CHECK_GDS ?= build/phdp/final.gds
+CHECK_KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-test-checks: test-check-xprop test-check-gating test-check-bsdl
+check-tm2:
+	$(CHECK_KLAYOUT_PYTHON) scripts/checks/tm2_spacing.py $(CHECK_GDS)
+
+# Wide lines 3 um apart must fail and 6 um apart must pass.
+test-check-tm2:
+	mkdir -p $(CHECKS_OUT)/tests/tm2
+	$(CHECK_KLAYOUT_PYTHON) tests/cases/tm2_lines.py $(CHECKS_OUT)/tests/tm2/lines_3um.gds 3
+	$(CHECK_KLAYOUT_PYTHON) tests/cases/tm2_lines.py $(CHECKS_OUT)/tests/tm2/lines_6um.gds 6
+	if $(CHECK_KLAYOUT_PYTHON) scripts/checks/tm2_spacing.py $(CHECKS_OUT)/tests/tm2/lines_3um.gds; then \
+	  echo "FAIL test-check-tm2: the check passed wide lines 3 um apart"; exit 1; fi
+	$(CHECK_KLAYOUT_PYTHON) scripts/checks/tm2_spacing.py $(CHECKS_OUT)/tests/tm2/lines_6um.gds || \
+	  { echo "FAIL test-check-tm2: the check failed wide lines 6 um apart"; exit 1; }
+	@echo "PASS test-check-tm2: the check fails on wide lines 3 um apart and passes them at 6 um"
+
+# ALL CHECKS
+checks: check-xprop check-gating check-bsdl check-tm2
+
+test-checks: test-check-xprop test-check-gating test-check-bsdl test-check-tm2
