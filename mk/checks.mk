@@ -11,7 +11,7 @@ CHECK_PYTHON := python3
 
 .PHONY: checks test-checks check-xprop check-xprop-rtl check-xprop-netlist test-check-xprop \
   check-gating test-check-gating check-bsdl test-check-bsdl \
-  check-tm2 test-check-tm2
+  check-tm2 test-check-tm2 check-scan test-check-scan
 
 # SIMULATION MODELS
 # The kit's flops get 100 ps from clock to Q, since with none a flop behind a longer clock path than
@@ -125,7 +125,31 @@ test-check-tm2:
 	  { echo "FAIL test-check-tm2: the check failed wide lines 6 um apart"; exit 1; }
 	@echo "PASS test-check-tm2: the check fails on wide lines 3 um apart and passes them at 6 um"
 
-# ALL CHECKS
-checks: check-xprop check-gating check-bsdl check-tm2
+# SCAN SHIFT
+# Shifts a pattern with a marker through all nine chains at once on the stitched netlist and
+# compares what comes out after each chain's length from the flow's list.
+CHECK_FINAL_NETLIST ?= build/phdp/final.v
+CHECK_SCAN_CHAINS ?= build/phdp/scan_chains.txt
 
-test-checks: test-check-xprop test-check-gating test-check-bsdl test-check-tm2
+# $(1) output folder, $(2) chain list, $(3) netlist
+define scan_run
+$(CHECK_PYTHON) scripts/checks/scan_check.py --chains $(2) --netlist $(3) --out $(1) \
+  --iverilog "$(CHECK_IVERILOG)" --models $(CHECK_MODELS)
+endef
+
+check-scan: $(CHECK_CELL_MODEL)
+	$(call scan_run,$(CHECKS_OUT)/scan,$(CHECK_SCAN_CHAINS),$(CHECK_FINAL_NETLIST))
+
+# The hand-made netlist must pass with its own list and fail with a list that gives chain 2 one
+# flop too many.
+test-check-scan: $(CHECK_CELL_MODEL)
+	$(call scan_run,$(CHECKS_OUT)/tests/scan/right,tests/cases/scan_small/scan_chains.txt,tests/cases/scan_small/phdp_chip.v) || \
+	  { echo "FAIL test-check-scan: the check failed the hand-made netlist with its own chain list"; exit 1; }
+	if $(call scan_run,$(CHECKS_OUT)/tests/scan/wrong,tests/cases/scan_small/scan_chains_wrong_length.txt,tests/cases/scan_small/phdp_chip.v); \
+	  then echo "FAIL test-check-scan: the check passed a chain list one flop off"; exit 1; fi
+	@echo "PASS test-check-scan: the check passes the hand-made chains and fails a list one flop off"
+
+# ALL CHECKS
+checks: check-xprop check-gating check-bsdl check-tm2 check-scan
+
+test-checks: test-check-xprop test-check-gating test-check-bsdl test-check-tm2 test-check-scan
