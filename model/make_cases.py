@@ -213,6 +213,18 @@ def n1_inks(rng):
     return stream.words
 
 
+def eight_passes(rng):
+    stream = CaseStream()
+    alternate = [(0, 3 + 32 * j) for j in (0, 2, 4, 6)]
+    whole_class = [(4, 9 + 32 * j) for j in range(8)]
+    stream.send(nozzle_table_write(0, nozzle_table(rng, alternate + whole_class)))
+    stream.send(mask_write(0, partition_mask(rng, 8)))
+
+    page = make_page(rng, (0, 4), 1, 3, 64)
+    stream.print_page(page, page_contexts(50, 0, 1, 3, [(0, 4)] * 9), jobs_per_packet=2)
+    return stream.words
+
+
 def two_pages(rng):
     stream = CaseStream()
     stream.send(nozzle_table_write(0, nozzle_table(rng)))
@@ -263,6 +275,7 @@ CASES = [
     ("two_pages", two_pages, 106, False, False),
     ("link_errors", link_errors, 107, True, True),
     ("n1_inks", n1_inks, 108, False, False),
+    ("eight_passes", eight_passes, 109, False, False),
 ]
 
 

@@ -792,6 +792,14 @@ module phdp_tb;
     run_case(name, ENCODER_REACTIVE);
   endtask
 
+  // A second case in the same run starts from cleared sticky bits and counts.
+  task automatic test_next_case(input string name);
+    sender.push(32'h1000_0001);
+    sender.push(32'h0200_0000);
+    #(REGISTER_SETTLE);
+    run_case(name, ENCODER_REACTIVE);
+  endtask
+
   // The underrun edge goes into the setup frame of a pass that starts after the last status clear.
   task automatic test_case_with_underrun(input string name);
     load_case(name);
@@ -1416,14 +1424,19 @@ module phdp_tb;
         watchdog_ns = 0.2e6;
         test_idle();
       end
-      "two_ink", "failed_nozzles", "two_pages", "link_errors": begin
+      "two_ink", "two_pages", "link_errors": begin
         watchdog_ns = 3.0e6;
         test_case_plain(test_name);
+      end
+      "failed_nozzles": begin
+        watchdog_ns = 4.0e6;
+        test_case_plain("failed_nozzles");
+        test_next_case("eight_passes");
       end
       "one_tile_n1": begin
         watchdog_ns = 3.0e6;
         test_case_plain("one_tile_n1");
-        test_case_plain("n1_inks");
+        test_next_case("n1_inks");
       end
       "pass_boundary": begin
         watchdog_ns = 3.0e6;
