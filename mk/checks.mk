@@ -11,7 +11,7 @@ CHECK_PYTHON := python3
 
 .PHONY: checks test-checks check-xprop check-xprop-rtl check-xprop-netlist test-check-xprop \
   check-gating test-check-gating check-bsdl test-check-bsdl \
-  check-tm2 test-check-tm2 check-scan test-check-scan
+  check-tm2 test-check-tm2 check-scan test-check-scan check-clock-slew test-check-clock-slew
 
 # SIMULATION MODELS
 # The kit's flops get 100 ps from clock to Q, since with none a flop behind a longer clock path than
@@ -149,7 +149,50 @@ test-check-scan: $(CHECK_CELL_MODEL)
 	  then echo "FAIL test-check-scan: the check passed a chain list one flop off"; exit 1; fi
 	@echo "PASS test-check-scan: the check passes the hand-made chains and fails a list one flop off"
 
-# ALL CHECKS
-checks: check-xprop check-gating check-bsdl check-tm2 check-scan
+# CLOCK SLEW
+# Every corner in every mode on the final database with its extracted parasitics. A SPEF name with
+# CORNER in it is read with the corner's name put in.
+CHECK_ODB ?= build/phdp/final.odb
+CHECK_SPEF ?= build/phdp/final.spef
+CHECK_MODES ?= func scan_shift mbist bscan
+CHECK_CORNERS := slow typ fast
+CHECK_MACROS := 2048x64 512x64 256x48
+CHECK_CORNER_LIBS_slow := $(CHECK_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECK_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach m,$(CHECK_MACROS),$(CHECK_LIB)/RM_IHPSG13_1P_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+CHECK_CORNER_LIBS_typ := $(CHECK_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(CHECK_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach m,$(CHECK_MACROS),$(CHECK_LIB)/RM_IHPSG13_1P_$(m)_c2_bm_bist_typ_1p20V_25C.lib)
+CHECK_CORNER_LIBS_fast := $(CHECK_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach m,$(CHECK_MACROS),$(CHECK_LIB)/RM_IHPSG13_1P_$(m)_c2_bm_bist_fast_1p32V_m55C.lib)
 
-test-checks: test-check-xprop test-check-gating test-check-bsdl test-check-tm2 test-check-scan
+# $(1) corner, $(2) mode, $(3) SDC, $(4) database, $(5) SPEF, $(6) libraries, $(7) output folder
+define clock_slew_run
+$(CHECK_PYTHON) scripts/checks/liberty_limits.py $(6) > $(7)/limits_$(1).tcl && \
+CHECK_ODB=$(4) CHECK_SPEF=$(subst CORNER,$(1),$(5)) CHECK_LIBS="$(6)" CHECK_LIMITS=$(7)/limits_$(1).tcl \
+  scripts/checks/clock_slew_run.sh $(1) $(2) $(3) $(7)/$(1)_$(2).log
+endef
+
+check-clock-slew:
+	mkdir -p $(CHECKS_OUT)/clock_slew
+	@status=0; \
+	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
+	  $(call clock_slew_run,$(corner),$(mode),constraints/phdp_$(mode).sdc,$(CHECK_ODB),$(CHECK_SPEF),$(CHECK_CORNER_LIBS_$(corner)),$(CHECKS_OUT)/clock_slew) || status=1;)) \
+	exit $$status
+
+# A small placed clock tree must pass with its SDC and fail with a copy that tightens the clock path.
+CHECK_SLEW_CASE := $(CHECKS_OUT)/tests/clock_slew
+
+test-check-clock-slew:
+	mkdir -p $(CHECK_SLEW_CASE)
+	CASE_OUT=$(CHECK_SLEW_CASE) openroad -no_init -exit tests/cases/clock_slew_small.tcl > $(CHECK_SLEW_CASE)/build.log 2>&1
+	bash tests/cases/clock_slew_tighten.sh tests/cases/clock_slew_small.sdc $(CHECK_SLEW_CASE)/tight.sdc
+	$(call clock_slew_run,slow,small,tests/cases/clock_slew_small.sdc,$(CHECK_SLEW_CASE)/clock_slew_small.odb,$(CHECK_SLEW_CASE)/clock_slew_small.spef,$(CHECK_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib,$(CHECK_SLEW_CASE)) || \
+	  { echo "FAIL test-check-clock-slew: the check failed the small tree with its own SDC"; exit 1; }
+	if $(call clock_slew_run,slow,tight,$(CHECK_SLEW_CASE)/tight.sdc,$(CHECK_SLEW_CASE)/clock_slew_small.odb,$(CHECK_SLEW_CASE)/clock_slew_small.spef,$(CHECK_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib,$(CHECK_SLEW_CASE)); \
+	  then echo "FAIL test-check-clock-slew: the check passed a clock path over a tightened limit"; exit 1; fi
+	@echo "PASS test-check-clock-slew: the check passes the small tree and fails it under a tightened SDC"
+
+# ALL CHECKS
+checks: check-xprop check-gating check-bsdl check-tm2 check-scan check-clock-slew
+
+test-checks: test-check-xprop test-check-gating test-check-bsdl test-check-tm2 test-check-scan \
+  test-check-clock-slew
