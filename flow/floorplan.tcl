@@ -27,6 +27,13 @@ set aspect_ratio 1.3
 set notch_fraction 0.2
 set notch_clearance 30
 
+# A spine between the two macro columns carries the vertical routes between the channels and the link band,
+# since no vertical layer crosses an SRAM. It holds no rows, so it counts with the halos and not as free area;
+# the 20 um gap that it replaces is already part of the halo area.
+set spine_width 100
+set column_height 2483
+set spine_area [expr {($spine_width - 20) * $column_height}]
+
 set placed_cell_area [expr {$synth_cell_area * $repair_growth}]
 set free_area [expr {$placed_cell_area / $utilization}]
 set die_width 1000.0
@@ -35,7 +42,7 @@ while {1} {
   set core_width [expr {$die_width - 2 * ($pad_ring_depth + $core_margin)}]
   set core_height [expr {$die_height - 2 * ($pad_ring_depth + $core_margin)}]
   set notch_side [expr {$notch_fraction * $die_width - $pad_ring_depth - $core_margin + $notch_clearance}]
-  set core_free [expr {$core_width * $core_height - $notch_side * $notch_side - $macro_area - $halo_area}]
+  set core_free [expr {$core_width * $core_height - $notch_side * $notch_side - $macro_area - $halo_area - $spine_area}]
   if {$core_free >= $free_area} break
   set die_width [expr {$die_width + 10.0}]
 }
@@ -57,7 +64,14 @@ initialize_floorplan -site CoreSite \
   -core_area [list $core_left $core_bottom $core_right $core_bottom $core_right $core_notch_bottom \
                 $core_notch_left $core_notch_bottom $core_notch_left $core_top $core_left $core_top]
 
-source $platform/make_tracks.tcl
+# TRACKS
+# The platform's tracks miss the cells' grid (Metal2 at 0.42 um across 0.48 um sites). Tracks on the site
+# pitch across and on a ninth of the row height along give the router pin access on its own grid.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -142,7 +156,8 @@ odb::dbBlockage_create $block {*}$notch_corner
 cut_rows -halo_width_x 0 -halo_width_y 0
 
 # Rows under the halos and the notch corner go too, so that neither the placer nor the grid's rail repair
-# meets rows that no cell may use.
+# meets rows that no cell may use. Pieces shorter than a halo go as well: between two blockages such a stub
+# can miss every TopMetal1 strap, and the grid's channel repair then stops (PDN-0179).
 set hard_blockages {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} { lappend hard_blockages [$blockage getBBox] }
@@ -176,7 +191,7 @@ foreach row [$block getRows] {
     lassign $piece from to
     set from [expr {$origin + (($from - $origin + $pitch - 1) / $pitch) * $pitch}]
     set sites [expr {($to - $from) / $pitch}]
-    if {$sites < 10} continue
+    if {$to - $from < [dbu 20]} continue
     odb::dbRow_create $block ${name}_$index $site $from $y $orient HORIZONTAL $sites $pitch
     incr index
   }

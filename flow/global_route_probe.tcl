@@ -9,11 +9,13 @@ source flow/routing.tcl
 set report_dir $build_dir/reports
 file mkdir $report_dir
 global_route -allow_congestion -congestion_iterations 15 -congestion_report_file $report_dir/congestion.rpt -verbose
+set ::global_routed 1
+
+# PICTURES
+source scripts/layout_picture.tcl
+gui::show "save_layout_pictures groute_probe" false
 
 # TIMING WITH ROUTE PARASITICS
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  sta::set_cmd_scene [sta::find_scene $corner]
-  puts [format "TIMING %s setup wns %.3f tns %.3f hold wns %.3f" $corner \
-    [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min]]
-}
+report_timing_figures global_route
+report_checks -corner slow -path_delay max -group_path_count 3 -digits 3

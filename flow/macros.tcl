@@ -48,12 +48,28 @@ set core_x1 [expr {[$core_box xMax] / double($dbu)}]
 set core_y1 [expr {[$core_box yMax] / double($dbu)}]
 
 # Macros sit on the site grid, which lies on the manufacturing grid, so that rows end cleanly at them.
+# The pin edge then moves back to just inside a global-route cell boundary: the router's cells are 7.2 um
+# squares from the die origin (15 tracks of 0.48 um), and a cell that holds an SRAM's pins but lies mostly
+# over the SRAM has almost no capacity, so the pins overflow there. With the edge 0.48 um inside the
+# boundary, the pins' cell lies almost wholly in the channel. The move is at most one cell, away from the
+# pins.
+set gcell 7.2
+set pin_inset 0.48
 proc place_sram {name side x y} {
-  global facing site_width row_height core_x0 core_y0
+  global facing site_width row_height core_x0 core_y0 gcell pin_inset
   set x [expr {$core_x0 + $site_width * floor(($x - $core_x0) / $site_width + 1e-6)}]
   set y [expr {$core_y0 + $row_height * floor(($y - $core_y0) / $row_height + 1e-6)}]
   set inst [[ord::get_db_block] findInst $name]
   $inst setOrient $facing($side)
+  set height [expr {[[$inst getMaster] getHeight] / double($::dbu)}]
+  set width [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
+  if {$side in {east west}} { lassign [list $height $width] width height }
+  switch $side {
+    south { set y [expr {$gcell * floor(($y + $pin_inset) / $gcell) - $pin_inset}] }
+    north { set y [expr {$gcell * floor(($y + $height - $pin_inset) / $gcell) + $pin_inset - $height}] }
+    west { set x [expr {$gcell * floor(($x + $pin_inset) / $gcell) - $pin_inset}] }
+    east { set x [expr {$gcell * floor(($x + $width - $pin_inset) / $gcell) + $pin_inset - $width}] }
+  }
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
   puts [format "MACRO %-45s %-5s pins %-5s at %9.2f %9.2f" $name $facing($side) $side $x $y]
@@ -107,14 +123,17 @@ proc place_columns {} {
 }
 
 # CANDIDATE BLOCK
-# The six banks as a block of two by three in the north, paired across channels; seam, mask and two ring
-# memories below it in two rows, the lower row facing the link band; the third ring memory and the nozzle
-# table in the strip east of the block, facing the block across a channel, next to the serializer.
+# The six banks as a block of two by three in the north, paired across channels. Below it the seam and mask
+# memories face the lowest banks across a channel, and two ring memories face the link band. The third ring
+# memory lies in the east of the link band facing them across a channel, so that the dot ring that writes all
+# three sits between them. The two columns stand either side of the routing spine, and the strip east of the
+# block stays open for the vertical routes up to the upper channel, with the nozzle table at its head under
+# the notch.
 proc place_block {} {
   global banks rings seam mask nozzle bank_width bank_height small_height nozzle_width nozzle_height
-  global halo channel core_x0 core_y0 core_x1 core_y1 core_notch_bottom
+  global halo channel core_x0 core_y0 core_x1 core_y1 core_notch_bottom spine_width
   set west [expr {$core_x0 + $halo}]
-  set east [expr {$west + $bank_width + $halo}]
+  set east [expr {$west + $bank_width + $spine_width}]
 
   set top [expr {$core_y1 - $halo - $bank_height}]
   set middle [expr {$top - $channel - $bank_height}]
@@ -124,19 +143,25 @@ proc place_block {} {
   foreach column [list $west $east] first {0 3} {
     place_sram [lindex $banks [expr {$first + 2}]] south $column $top
     place_sram [lindex $banks [expr {$first + 1}]] north $column $middle
-    place_sram [lindex $banks $first] south $column $bottom
+    set edges($first) [place_sram [lindex $banks $first] south $column $bottom]
   }
   place_sram $seam north $west $upper_small
-  place_sram $mask south $west $lower_small
+  place_sram [lindex $rings 0] south $west $lower_small
   puts [format "LINK BAND %.1f um tall" [expr {$lower_small - $core_y0}]]
-  place_sram [lindex $rings 0] north $east $upper_small
+  place_sram $mask north $east $upper_small
   place_sram [lindex $rings 1] south $east $lower_small
 
-  set strip_x [expr {$core_x1 - $halo - $small_height}]
-  place_sram [lindex $rings 2] west $strip_x $lower_small
-  set y [expr {$lower_small + $bank_width + $halo}]
+  set ring_channel [expr {$lower_small - $core_y0 - $halo - $small_height}]
+  if {$ring_channel < 2 * $halo} { error "link band leaves a [format %.1f $ring_channel] um channel at the third ring memory" }
+  place_sram [lindex $rings 2] north [expr {$core_x1 - $halo - $bank_width}] [expr {$core_y0 + $halo}]
+  set y [expr {$core_notch_bottom - $halo - $nozzle_width}]
   place_sram $nozzle west [expr {$core_x1 - $halo - $nozzle_height}] $y
-  if {$y + $nozzle_width + $halo > $core_notch_bottom} { error "east strip overruns the notch" }
+  if {$y < $lower_small + $small_height} { error "nozzle table overruns the strip" }
+
+  # SPINE
+  set spine [list [dbu [expr {[lindex $edges(0) 0] + $bank_width}]] [dbu $lower_small] [dbu [lindex $edges(3) 0]] [dbu $core_y1]]
+  odb::dbBlockage_create [ord::get_db_block] {*}$spine
+  puts [format "SPINE %.1f um wide from %.1f to %.1f" $spine_width $lower_small $core_y1]
 }
 
 if {$floorplan_candidate ni {columns block}} { error "FLOORPLAN_CANDIDATE is columns or block" }

@@ -8,9 +8,61 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
-if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
-  source $::env(SCAN_STITCH_TCL)
+# TIE CELLS
+# Synthesis leaves one tie cell for each value, and its net spans the die (7,964 reset pins on the high one).
+# repair_tie_fanout would give every pin a cell of its own, so the pins are grouped here instead: at most
+# eight in one 40 um square, the kit's fanout limit, each group on its own cell at its centre.
+proc split_tie_nets {master_name label} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set bin [expr {40 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set created 0
+  foreach tie [$block getInsts] {
+    if {[$tie getMaster] ne $master} continue
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set groups [dict create]
+    foreach load [$net getITerms] {
+      if {$load eq $output} continue
+      lassign [[$load getInst] getLocation] x y
+      dict lappend groups "[expr {$x / $bin}] [expr {$y / $bin}]" $load
+    }
+    dict for {key loads} $groups {
+      for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set members [lrange $loads $first [expr {$first + 7}]]
+        set sum_x 0
+        set sum_y 0
+        foreach load $members {
+          lassign [[$load getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set cell [odb::dbInst_create $block $master ${label}_$created]
+        $cell setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $cell setPlacementStatus PLACED
+        set group_net [odb::dbNet_create $block ${label}_net_$created]
+        foreach iterm [$cell getITerms] {
+          if {[$iterm isOutputSignal]} { $iterm connect $group_net }
+        }
+        foreach load $members {
+          $load disconnect
+          $load connect $group_net
+        }
+        incr created
+      }
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  puts "TIE $master_name: $created cells"
 }
+split_tie_nets sg13g2_tiehi tie_high
+split_tie_nets sg13g2_tielo tie_low
+global_connect
+
 
 # REPAIR
 # Both corners are loaded, so repair sees slew, load and setup at slow and fast together.
@@ -27,12 +79,7 @@ check_placement -verbose
 # REPORTS
 estimate_parasitics -placement
 report_design_area
-foreach corner {slow fast} {
-  set handle [sta::find_scene $corner]
-  puts [format "TIMING %s setup wns %.3f tns %.3f hold wns %.3f" $corner \
-    [sta::worst_slack_scene $handle max] [sta::total_negative_slack_scene_cmd $handle max] \
-    [sta::worst_slack_scene $handle min]]
-}
+report_timing_figures place
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
 
 save_stage place

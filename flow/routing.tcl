@@ -1,4 +1,10 @@
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
+
+# LAYER ADJUSTMENTS
+# Metal2 carries the cells' pin access and Metal3 most local wiring, so both keep room for the detailed router.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -13,15 +13,19 @@ read_lef $platform/lef/bondpad_70x70.lef
 foreach sram $srams { read_lef $platform/lef/$sram.lef }
 
 # The SRAM views are run-time copies with A_DOUT's load limit in pF (see the Makefile). The SRAMs ship their
-# fast view at -55 C only; it stands in for fast_1p32V_m40C.
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-foreach sram $srams {
-  read_liberty -corner slow $build_dir/kit/${sram}_slow_1p08V_125C.lib
-  read_liberty -corner fast $build_dir/kit/${sram}_fast_1p32V_m55C.lib
+# fast view at -55 C only; it stands in for fast_1p32V_m40C. A view session loads its one corner alone.
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  typical {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+set corners [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+  lassign [dict get $corner_views $corner] cells pads sram_corner
+  read_liberty -corner $corner $platform/lib/$cells.lib
+  read_liberty -corner $corner $platform/lib/$pads.lib
+  foreach sram $srams { read_liberty -corner $corner $build_dir/kit/${sram}_$sram_corner.lib }
 }
 
 proc load_stage {name} {
@@ -32,4 +36,14 @@ proc load_stage {name} {
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
+}
+
+# Slacks come back from the timer in seconds.
+proc report_timing_figures {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "TIMING %s %s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $stage $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
 }
