@@ -11,7 +11,8 @@ CHECK_PYTHON := python3
 
 .PHONY: checks test-checks check-xprop check-xprop-rtl check-xprop-netlist test-check-xprop \
   check-gating test-check-gating check-bsdl test-check-bsdl \
-  check-tm2 test-check-tm2 check-scan test-check-scan check-clock-slew test-check-clock-slew
+  check-tm2 test-check-tm2 check-scan test-check-scan check-clock-slew test-check-clock-slew \
+  check-power test-check-power
 
 # SIMULATION MODELS
 # The kit's flops get 100 ps from clock to Q, since with none a flop behind a longer clock path than
@@ -191,8 +192,56 @@ test-check-clock-slew:
 	  then echo "FAIL test-check-clock-slew: the check passed a clock path over a tightened limit"; exit 1; fi
 	@echo "PASS test-check-clock-slew: the check passes the small tree and fails it under a tightened SDC"
 
+# POWER
+# The chip bench on the netlist under Verilator, a VCD of one window of each run, and OpenSTA's
+# power at the typical corner. Without POWER_SPEF the figures are estimates without wires.
+POWER_NETLIST ?= $(CHECK_NETLIST)
+POWER_SPEF ?=
+POWER_OUT := $(CHECKS_OUT)/power/$(basename $(notdir $(POWER_NETLIST)))
+POWER_BINARY := $(POWER_OUT)/obj/Vpower_top
+POWER_BENCH := tb/phdp_tb.sv tb/link_sender.sv tb/head_monitor.sv tb/encoder_driver.sv tb/jtag_driver.sv
+POWER_CELL_MODEL := $(CHECKS_OUT)/models/verilator/sg13g2_stdcell.v
+POWER_MODELS := $(POWER_CELL_MODEL) $(filter-out $(CHECK_CELL_MODEL),$(CHECK_MODELS))
+POWER_LIBS := $(CHECK_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(CHECK_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach m,$(CHECK_MACROS),$(CHECK_LIB)/RM_IHPSG13_1P_$(m)_c2_bm_bist_typ_1p20V_25C.lib)
+POWER_VERILATOR_FLAGS := --binary --timing --trace --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+  -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ASSIGNIN -Wno-ZERODLY -Wno-UNOPTFLAT -DFUNCTIONAL \
+  --x-initial unique --x-assign unique --top-module power_top -I. -j 4 -O2
+
+# Idle: inside the bench's 20 us of idle encoder. Printing: 100 us from the sixteenth column fired.
+POWER_WINDOW_idle := +dump_from_ns=8000 +dump_ns=14000
+POWER_WINDOW_two_ink := +dump_from_columns=16 +dump_ns=100000
+POWER_WINDOW_full_load := +dump_from_columns=16 +dump_ns=100000
+
+$(POWER_CELL_MODEL): $(CHECK_PLATFORM)/verilog/sg13g2_stdcell.v scripts/checks/verilator_cells.py
+	mkdir -p $(@D)
+	$(CHECK_PYTHON) scripts/checks/verilator_cells.py $< $@
+
+$(POWER_BINARY): $(POWER_NETLIST) $(POWER_BENCH) scripts/checks/power_top.sv scripts/checks/power_trace.vlt \
+  $(POWER_CELL_MODEL)
+	mkdir -p $(POWER_OUT)
+	verilator $(POWER_VERILATOR_FLAGS) --Mdir $(POWER_OUT)/obj -o Vpower_top scripts/checks/power_trace.vlt \
+	  $(POWER_NETLIST) $(POWER_MODELS) tb/phdp_tb.sv scripts/checks/power_top.sv > $(POWER_OUT)/build.log 2>&1 || \
+	  { grep -m 20 '%Error' $(POWER_OUT)/build.log; echo "FAIL power: the bench did not build on $(POWER_NETLIST)"; exit 1; }
+
+$(POWER_OUT)/%.vcd: $(POWER_BINARY)
+	timeout 3600 $(POWER_BINARY) +test=$* +period_ns=11.7647 +vcd=$@ $(POWER_WINDOW_$*) > $(POWER_OUT)/$*.log 2>&1 || \
+	  { rm -f $@; echo "FAIL power $*: the bench run stopped (log $(POWER_OUT)/$*.log)"; exit 1; }
+
+POWER_EVALUATE := $(CHECK_PYTHON) scripts/checks/power_check.py --netlist $(POWER_NETLIST) \
+  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc constraints/phdp_func.sdc --libs $(POWER_LIBS) --runs $(POWER_OUT)
+
+check-power: $(foreach run,idle two_ink full_load,$(POWER_OUT)/$(run).vcd)
+	$(POWER_EVALUATE)
+
+# With the idle run's VCD in the full-load place the idle share is 100%, which must fail.
+test-check-power: $(foreach run,idle two_ink full_load,$(POWER_OUT)/$(run).vcd)
+	if $(POWER_EVALUATE) --vcd full_load=$(POWER_OUT)/idle.vcd; then \
+	  echo "FAIL test-check-power: the check passed the idle run's activity as full load"; exit 1; fi
+	@echo "PASS test-check-power: the check fails with the idle run's activity as full load"
+
 # ALL CHECKS
-checks: check-xprop check-gating check-bsdl check-tm2 check-scan check-clock-slew
+checks: check-xprop check-gating check-bsdl check-tm2 check-scan check-clock-slew check-power
 
 test-checks: test-check-xprop test-check-gating test-check-bsdl test-check-tm2 test-check-scan \
-  test-check-clock-slew
+  test-check-clock-slew test-check-power
