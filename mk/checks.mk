@@ -21,7 +21,7 @@ CHECK_PYTHON := python3
 CHECK_CELL_MODEL := $(CHECKS_OUT)/models/sg13g2_stdcell.v
 CHECK_MODELS := $(CHECK_CELL_MODEL) $(CHECK_PLATFORM)/verilog/sg13g2_io.v \
   $(foreach size,2048x64 512x64 256x48,$(CHECK_SRAM_VERILOG)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
-  $(CHECK_SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $(CHECK_SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v scripts/checks/physical_cells.v
 CHECK_IVERILOG := iverilog -g2012 -gno-specify -DFUNCTIONAL -Iscripts/checks
 
 $(CHECK_CELL_MODEL): $(CHECK_PLATFORM)/verilog/sg13g2_stdcell.v
@@ -241,7 +241,23 @@ test-check-power: $(foreach run,idle two_ink full_load,$(POWER_OUT)/$(run).vcd)
 	@echo "PASS test-check-power: the check fails with the idle run's activity as full load"
 
 # ALL CHECKS
-checks: check-xprop check-gating check-bsdl check-tm2 check-scan check-clock-slew check-power
+# Every check runs, whatever the ones before it gave, and the last line counts them.
+CHECK_TARGETS := check-xprop check-gating check-bsdl check-tm2 check-scan check-clock-slew check-power
+TEST_CHECK_TARGETS := $(addprefix test-,$(CHECK_TARGETS))
 
-test-checks: test-check-xprop test-check-gating test-check-bsdl test-check-tm2 test-check-scan \
-  test-check-clock-slew test-check-power
+# $(1) targets, $(2) name of the summary
+define run_all
+@passed=0; failed=0; \
+for target in $(1); do \
+  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+  else failed=$$((failed + 1)); echo "$(2): $$target failed"; fi; \
+done; \
+echo "$(2): $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+checks:
+	$(call run_all,$(CHECK_TARGETS),checks)
+
+test-checks:
+	$(call run_all,$(TEST_CHECK_TARGETS),test-checks)

@@ -100,9 +100,9 @@ def main():
         print("FAIL gating: %s" % error)
         return 1
 
+    # Fillers and corners have no pins and no Liberty; any other kit cell must be known.
     unknown = sorted({instance["cell"] for instance in netlist.instances.values()
-                      if instance["cell"] not in cells and instance["cell"].startswith("sg13g2_")
-                      and not instance["cell"].startswith("sg13g2_IOPad")})
+                      if instance["cell"] not in cells and instance["cell"].startswith("sg13g2_") and instance["pins"]})
     if unknown:
         print("FAIL gating: cells missing from the Liberty: %s" % " ".join(unknown))
         return 1

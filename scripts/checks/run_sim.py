@@ -44,7 +44,10 @@ def main():
             return 1
         status, output = step(options.run, log, options.timeout)
 
-    lines = output.splitlines()
+    # A bench names its items after itself; the run's name tells which design they came from.
+    bench = options.name.split("-")[0]
+    lines = [re.sub(r"^(PASS|FAIL) %s " % re.escape(bench), r"\1 %s " % options.name, line)
+             for line in output.splitlines()]
     verdicts = [line for line in lines if re.match(r"(PASS|FAIL) ", line)]
     for line in lines:
         if re.match(r"(PASS|FAIL|note:) |  \S", line):
