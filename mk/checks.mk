@@ -27,7 +27,7 @@ CHECK_IVERILOG := iverilog -g2012 -gno-specify -DFUNCTIONAL -Iscripts/checks
 $(CHECK_CELL_MODEL): $(CHECK_PLATFORM)/verilog/sg13g2_stdcell.v
 	mkdir -p $(@D)
 	sed -e 's/^\(\s*\)buf (\(Q\|Q_N\), /\1buf #0.1 (\2, /' -e '/^\s*ifnone /d' $< > $@.tmp
-	test $$(grep -c 'buf #0.1 (Q, ' $@.tmp) -ge 16
+	test $$(grep -c 'buf #0.1 (' $@.tmp) -ge 20
 	mv $@.tmp $@
 
 # ICARUS COPY OF THE RTL

@@ -1,5 +1,3 @@
-# Slew at every pin of the clock network at one corner in one mode, against the SDC's clock-path
-# max transition where it sets one, else the pin's Liberty max_transition.
 set corner $env(CHECK_CORNER)
 set mode $env(CHECK_MODE)
 set name "clock slew $corner $mode"

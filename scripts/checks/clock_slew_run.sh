@@ -1,6 +1,4 @@
 #!/bin/bash
-# One corner and mode: clock_slew_run.sh CORNER MODE SDC LOG, with CHECK_ODB, CHECK_SPEF, CHECK_LIBS
-# and CHECK_LIMITS set.
 export CHECK_CORNER=$1 CHECK_MODE=$2 CHECK_SDC=$3
 log=$4
 

@@ -3,8 +3,6 @@ import os
 import re
 import sys
 
-# Icarus has no $past. An always block that holds only assertions and reads $past is left out of
-# the copy that Icarus compiles; any other use of $past stops the check.
 BLOCK = re.compile(r"always\s*@\s*\([^)]*\)\s*begin\b")
 
 
@@ -17,6 +15,8 @@ def block_end(text, start):
     return None
 
 
+# Icarus has no $past. An always block that holds only assertions and reads $past is left out of
+# the copy that Icarus compiles; any other use of $past stops the check.
 def strip(text):
     removed = 0
     position = 0

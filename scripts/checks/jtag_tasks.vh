@@ -1,10 +1,9 @@
-// TAP access from Run-Test/Idle, included inside a bench module that declares tck, tms, tdi and tdo.
-// tms and tdi change just after the falling edge of tck and tdo is taken just before the rising edge.
-
+  // TAP ACCESS
   localparam real TCK_HALF_PERIOD = 50.0;
 
   reg tdo_unknown_in_shift = 1'b0;
 
+  // tms and tdi change just after the falling edge of tck, and tdo is taken just before the rising edge.
   task tap_step(input tms_value, input tdi_value, output tdo_value);
     begin
       tck = 1'b0;

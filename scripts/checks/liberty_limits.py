@@ -2,8 +2,6 @@
 import re
 import sys
 
-# Writes a Tcl table of Liberty max_transition by cell and pin, buses by their base name, and each
-# cell's library default for pins without their own.
 TOKEN = re.compile(r'"[^"]*"|\{|\}|;|[^\s{};]+(?:\s*\([^)]*\))?|\S')
 
 
@@ -57,6 +55,8 @@ def limits(path):
 
 
 def main():
+    """Prints a Tcl table of max_transition by cell and pin, buses by their base name, and each cell's
+    library default for pins without their own."""
     lines = []
     for path in sys.argv[1:]:
         try:

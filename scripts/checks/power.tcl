@@ -1,5 +1,3 @@
-# Power of one bench run from its VCD at the typical corner: the netlist with its SPEF when one is
-# given, else with no wire load.
 foreach path [concat $env(POWER_NETLIST) $env(POWER_SDC) $env(POWER_VCD) $env(POWER_LIBS)] {
   if {![file exists $path]} {
     puts "FAIL power $env(POWER_RUN): $path missing"
@@ -7,6 +5,8 @@ foreach path [concat $env(POWER_NETLIST) $env(POWER_SDC) $env(POWER_VCD) $env(PO
   }
 }
 
+# DESIGN
+# Without a SPEF the netlist has no wire load and its clocks stay ideal.
 foreach lib $env(POWER_LIBS) {
   read_liberty $lib
 }
@@ -18,6 +18,7 @@ if {$env(POWER_SPEF) ne ""} {
 set ::clock_tree_built [expr {$env(POWER_SPEF) ne ""}]
 read_sdc $env(POWER_SDC)
 
+# ACTIVITY AND POWER
 read_vcd -scope $env(POWER_SCOPE) $env(POWER_VCD)
 report_activity_annotation
 report_power -digits 6

@@ -1,4 +1,5 @@
 #!/bin/bash
+# BAD INPUT
 # Writes to $1 a copy of the BSDL with input cells 47 and 48 and output cells 8 and 9 swapped.
 set -e
 sed -e 's/^\(    "47 *(BC_4, \)link_data(15)/\1link_data(14)/' \

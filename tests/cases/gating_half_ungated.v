@@ -1,3 +1,4 @@
+// BAD INPUT
 // Four flops: two behind a clock gate (one through a buffer and an inverter), two on the free clock.
 module gating_half_ungated (clk, enable, test_enable, rst_n, d, q);
   input clk;

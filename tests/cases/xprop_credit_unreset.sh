@@ -1,4 +1,5 @@
 #!/bin/bash
+# BAD INPUT
 # Copies the RTL to $1 with the link credit register left out of the reset.
 set -e
 mkdir -p "$1"
