@@ -2,10 +2,10 @@
 import re
 import sys
 
-# Verilator leaves the kit cells' delayed_* nets undriven, since only the specify block's timing
-# checks drive them, so every flop and clock gate would stand still. The copy drives them from
-# their pins, drops the specify blocks and gives the flops 100 ps from clock to Q, without which a
-# flop behind a clock gate takes its neighbour's new value.
+# Under Verilator the kit's flops stand still, since their delayed_* nets, which only the specify
+# block's timing checks drive, stay undriven. The copy drives them from their pins, drops the
+# specify blocks and gives the flops 100 ps from clock to Q, without which a flop behind a clock
+# gate takes its neighbour's new value.
 source, output = sys.argv[1], sys.argv[2]
 text = open(source).read()
 
