@@ -46,13 +46,13 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/scan.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/logs/pdn.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb flow/place.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb flow/place.tcl flow/scan.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/place.log; test $${PIPESTATUS[0]} -eq 0
 
 # CHECKS
@@ -63,6 +63,8 @@ check-floorplan: $(BUILD_DIR)/place.odb
 test-check-floorplan: $(BUILD_DIR)/place.odb
 	CHECK_CASE=tests/cases/macro_turned.tcl $(OPENROAD) scripts/check_floorplan.tcl; \
 	  if [ $$? -eq 0 ]; then echo "check_floorplan passed a bad floor plan"; exit 1; fi
+	CHECK_CASE=scripts/cases/scan_forked.tcl $(OPENROAD) scripts/check_floorplan.tcl; \
+	  if [ $$? -eq 0 ]; then echo "check_floorplan passed a forked scan chain"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
 ci-flow:

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/scan.tcl
 
 read_verilog $build_dir/synth.v
 link_design phdp_chip
@@ -15,26 +16,38 @@ remove_buffers
 puts "CELLS after buffer removal [llength [get_cells *]]"
 unset_dont_touch $kept_buffers
 
+# SCAN FLOPS
+# The swap comes before the outline, which must hold the scan flops' extra area.
+set scan_flop_count [swap_scan_flops]
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set scan_flop_growth [expr {[master_area $scan_flop] - [master_area $plain_flop]}]
+
 # OUTLINE
 set synth_cell_area 543777
+set scan_growth [expr {$scan_flop_count * $scan_flop_growth}]
 set repair_growth 1.02
 set utilization 0.53
 set macro_area 3771173
-set halo_area 280000
+# Halos, the rows cut within 2.5 um of the SRAMs and the short row stubs, measured on the placement of run r10
+set halo_area 308000
 set pad_ring_depth 320
 set core_margin 30
 set aspect_ratio 1.3
 set notch_fraction 0.2
 set notch_clearance 30
 
-# A spine between the two macro columns carries the vertical routes between the channels and the link band,
-# since no vertical layer crosses an SRAM. It holds no rows, so it counts with the halos and not as free area;
-# the 20 um gap that it replaces is already part of the halo area.
-set spine_width 100
-set column_height 2483
-set spine_area [expr {($spine_width - 20) * $column_height}]
+# A spine between the two macro columns and a corridor west of them carry the vertical routes between the
+# channels and the link band, since no vertical layer crosses an SRAM. Neither holds rows, so both count with
+# the halos and not as free area; the 20 um halos that they replace are already part of the halo area.
+set spine_width 160
+set west_corridor 50
+set column_height 2563
+set spine_area [expr {($spine_width - 20 + $west_corridor - 20) * $column_height}]
 
-set placed_cell_area [expr {$synth_cell_area * $repair_growth}]
+set placed_cell_area [expr {($synth_cell_area + $scan_growth) * $repair_growth}]
 set free_area [expr {$placed_cell_area / $utilization}]
 set die_width 1000.0
 while {1} {
@@ -153,7 +166,9 @@ set notch_corner [list [dbu $core_notch_left] [dbu $core_notch_bottom] [dbu $cor
 odb::dbBlockage_create $block {*}$notch_corner
 
 # ROWS AND BLOCKAGES
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Rows that end within the SRAM grids' 2 um halo above or below an SRAM go: the grid can't reach their rails
+# there (PDN-0179), and the SRAMs' pin edges sit off the row grid.
+cut_rows -halo_width_x 0 -halo_width_y 2.5
 
 # Rows under the halos and the notch corner go too, so that neither the placer nor the grid's rail repair
 # meets rows that no cell may use. Pieces shorter than a halo go as well: between two blockages such a stub
@@ -195,10 +210,6 @@ foreach row [$block getRows] {
     odb::dbRow_create $block ${name}_$index $site $from $y $orient HORIZONTAL $sites $pitch
     incr index
   }
-}
-
-if {[info exists ::env(SCAN_SWAP_TCL)] && $::env(SCAN_SWAP_TCL) ne ""} {
-  source $::env(SCAN_SWAP_TCL)
 }
 
 save_stage floorplan

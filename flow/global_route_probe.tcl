@@ -8,7 +8,7 @@ source $platform/setRC.tcl
 source flow/routing.tcl
 set report_dir $build_dir/reports
 file mkdir $report_dir
-global_route -allow_congestion -congestion_iterations 15 -congestion_report_file $report_dir/congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose
 set ::global_routed 1
 
 # PICTURES

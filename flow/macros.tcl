@@ -33,7 +33,7 @@ set small_height 191.34
 set nozzle_width 596.48
 set nozzle_height 118.78
 set halo 20.0
-set channel 80.0
+set channel 120.0
 
 # The signal pins lie on the south edge of every SRAM in R0, so the orientation follows from the side the
 # pins must face.
@@ -126,13 +126,13 @@ proc place_columns {} {
 # The six banks as a block of two by three in the north, paired across channels. Below it the seam and mask
 # memories face the lowest banks across a channel, and two ring memories face the link band. The third ring
 # memory lies in the east of the link band facing them across a channel, so that the dot ring that writes all
-# three sits between them. The two columns stand either side of the routing spine, and the strip east of the
-# block stays open for the vertical routes up to the upper channel, with the nozzle table at its head under
-# the notch.
+# three sits between them. The two columns stand either side of the routing spine, with a routing corridor
+# west of them, and the strip east of the block stays open for the vertical routes up to the upper channel,
+# with the nozzle table at its head under the notch.
 proc place_block {} {
   global banks rings seam mask nozzle bank_width bank_height small_height nozzle_width nozzle_height
-  global halo channel core_x0 core_y0 core_x1 core_y1 core_notch_bottom spine_width
-  set west [expr {$core_x0 + $halo}]
+  global halo channel core_x0 core_y0 core_x1 core_y1 core_notch_bottom spine_width west_corridor
+  set west [expr {$core_x0 + $west_corridor}]
   set east [expr {$west + $bank_width + $spine_width}]
 
   set top [expr {$core_y1 - $halo - $bank_height}]
@@ -161,6 +161,7 @@ proc place_block {} {
   # SPINE
   set spine [list [dbu [expr {[lindex $edges(0) 0] + $bank_width}]] [dbu $lower_small] [dbu [lindex $edges(3) 0]] [dbu $core_y1]]
   odb::dbBlockage_create [ord::get_db_block] {*}$spine
+  odb::dbBlockage_create [ord::get_db_block] [dbu $core_x0] [dbu $lower_small] [dbu [lindex $edges(0) 0]] [dbu $core_y1]
   puts [format "SPINE %.1f um wide from %.1f to %.1f" $spine_width $lower_small $core_y1]
 }
 

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/scan.tcl
 load_stage pdn
 read_sdc constraints/phdp_func.sdc
 source $platform/setRC.tcl
@@ -7,6 +8,10 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # GLOBAL PLACEMENT
 set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# The chain lists feed the scan shift simulation.
+stitch_scan_chains $build_dir/scan_chains.txt
 
 # TIE CELLS
 # Synthesis leaves one tie cell for each value, and its net spans the die (7,964 reset pins on the high one).

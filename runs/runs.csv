@@ -3,8 +3,13 @@ r00-synth,bf8d69d,synth,,,,,,543777,first synthesis with LANES 4; 26382 cells of
 r01-block-place,bf8d69d,place,1.588,0.000,,,,553998,block floor plan at 2610 x 3390 um; slow corner func with ideal clocks; 27516 cells; utilization 53.5% of the free area
 r01-block-groute,bf8d69d,global_route,,,,15900,,553998,global route probe on the r01 placement; 23.2% usage; overflow concentrated east of x 1400 between y 600 and 1200
 r02-columns-floorplan,bf8d69d,pdn,,,,,,,columns floor plan does not fit as planned at the 53% outline; fitted variant stops in grid channel repair (PDN-0179)
-r03-spine-groute,,global_route,,,,33136,,,spine 100 um; ties split; adjustments 0.65/0.5/0.15/0.15; ring memory and nozzle table higher in the strip; die 2650 x 3450
-r04-rings-link-band-groute,,global_route,-6.252,-429.456,,17418,,,small-row ring memories face the link band; tracks 0.48 x 0.42
-r05-gcell-edges-groute,,global_route,-5.204,-66.180,,24268,,,SRAM pin edges 0.48 um inside 7.2 um router cells; 12337 with 0.3 on Metal2 and Metal3
-r06-ring-in-link-band-place,,place,0.870,0.000,,,,568863,third ring memory in the link band; 29340 cells; 53.7% of 1058800 um2 free
-r06-ring-in-link-band-groute,,global_route,-2.714,-15.069,,4360,,,strip open from link band to nozzle table; left over west halo; spine mouth; ring channel mouth
+r03-spine-groute,29df5e3,global_route,,,,33136,,,spine 100 um; ties split; adjustments 0.65/0.5/0.15/0.15; ring memory and nozzle table higher in the strip; die 2650 x 3450
+r04-rings-link-band-groute,29df5e3,global_route,-6.252,-429.456,,17418,,,small-row ring memories face the link band; tracks 0.48 x 0.42
+r05-gcell-edges-groute,29df5e3,global_route,-5.204,-66.180,,24268,,,SRAM pin edges 0.48 um inside 7.2 um router cells; 12337 with 0.3 on Metal2 and Metal3
+r06-ring-in-link-band-place,29df5e3,place,0.870,0.000,,,,568863,third ring memory in the link band; 29340 cells; 53.7% of 1058800 um2 free
+r06-ring-in-link-band-groute,29df5e3,global_route,-2.714,-15.069,,4360,,,strip open from link band to nozzle table; left over west halo; spine mouth; ring channel mouth
+r07-scan-groute,29df5e3,global_route,-3.586,-17.219,,14312,,,scan flops swapped and stitched (7313 flops; nine chains); die 2710 x 3520; west routing corridor 50 um
+r08-spine160-groute,29df5e3,global_route,-4.335,-45.897,,7268,,,spine 160 um; adjustments 0.5 Metal2 0.4 Metal3 0.15 above; overflow in the east column's channels
+r10-channels120-groute,29df5e3,global_route,1.138,0.000,,0,,,channels between SRAM rows 120 um; utilization 51.0% (misses the window)
+r11-scan-place,,place,0.397,0.000,,,,678480,halo area 308000 in the outline; die 2740 x 3560; 29542 cells; 54.4% of 1247333 um2 free; chains 753 x 8 and 1290
+r11-scan-groute,,global_route,-1.242,-3.563,,195,,,195 left at the east column's lower channel mouth and the ring channel

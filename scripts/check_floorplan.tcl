@@ -265,23 +265,78 @@ foreach first $shapes {
 verdict topmetal2_spacing [expr {[llength $crowded] == 0}] "[llength $shapes] shapes; too close at: [lrange [lsort -unique $crowded] 0 4]"
 
 # SCAN CHAINS
-# Until the scan stage stitches them, the scan input buffers drive nothing; once any drives a flop, every
-# chain must run from its input buffer to its output buffer.
-set stitched 0
-set chains {}
+# Nine chains, each from its scan input buffer's output through the scan data pins of its flops to its scan
+# output buffer's input, through buffers only; no flop twice, and every mux-D flop in a chain.
+proc scan_loads {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf_|dlygate)} $master] && ![string match u_core.u_scan_* [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "SCD" || [string match u_core.u_scan_out_* [$inst getName]]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+}
+set chained [dict create]
+set chain_lengths {}
+set chain_problems {}
 for {set chain 0} {$chain < 9} {incr chain} {
   set head [$block findInst u_core.u_scan_in_$chain.u_cell]
   set tail [$block findInst u_core.u_scan_out_$chain.u_cell]
-  if {$head eq "NULL" || $tail eq "NULL"} { lappend chains "chain $chain has no end buffers"; continue }
-  foreach iterm [$head getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { incr stitched }
+  if {$head eq "NULL" || $tail eq "NULL"} {
+    lappend chain_problems "chain $chain has no end buffers"
+    continue
   }
+  set net [[$head findITerm X] getNet]
+  set length 0
+  set ended 0
+  while {$net ne "NULL"} {
+    set next [scan_loads $net]
+    if {[llength $next] != 1} {
+      lappend chain_problems "chain $chain forks or stops after $length flops ([llength $next] scan loads)"
+      break
+    }
+    set inst [[lindex $next 0] getInst]
+    if {$inst eq $tail} {
+      set ended 1
+      break
+    }
+    if {[string match u_core.u_scan_out_* [$inst getName]]} {
+      lappend chain_problems "chain $chain ends on [$inst getName]"
+      break
+    }
+    if {[dict exists $chained [$inst getName]]} {
+      lappend chain_problems "chain $chain meets [$inst getName] a second time"
+      break
+    }
+    dict set chained [$inst getName] $chain
+    incr length
+    set net [[$inst findITerm Q] getNet]
+  }
+  lappend chain_lengths $length
 }
-if {$stitched == 0 && [llength $chains] == 0} {
-  puts "N/A  scan_chains            not stitched yet: no scan input buffer drives a flop"
-} else {
-  verdict scan_chains [expr {[llength $chains] == 0 && $stitched == 9}] "$stitched of 9 chains start at their input buffer; [join $chains {, }]"
+if {$scan_flops == 0} {
+  lappend chain_problems "no mux-D flops"
+} elseif {[dict size $chained] != $scan_flops} {
+  lappend chain_problems "[expr {$scan_flops - [dict size $chained]}] mux-D flops in no chain"
 }
+verdict scan_chains [expr {[llength $chain_problems] == 0}] \
+  "lengths $chain_lengths, [dict size $chained] of $scan_flops mux-D flops[expr {[llength $chain_problems] ? ": [join [lrange $chain_problems 0 3] {; }]" : ""}]"
 
 if {$misses} {
   puts "CHECK FLOORPLAN: $misses miss(es)"

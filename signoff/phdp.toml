@@ -164,3 +164,10 @@ output_ns = [0.0, 20.0]
 [[timing.port]]
 name = "*"
 load_ff = 5000.0
+
+# SCAN, stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_en"]
+stage = "layout"
+reason = "the flow swaps the core_clk and link_clk flops for mux-D scan flops at the floor plan and stitches nine chains after placement; scan_en now reaches every scan flop and clock gate, and the scan data pins are new"
