@@ -303,3 +303,90 @@ of setup uncertainty and 50 ps of hold uncertainty. The core period is 11.765 ns
 The SRAM inputs need about 1.05 ns of hold at the slow corner (A_DIN, A_BM) and 0.97 ns
 (A_ADDR), against about 0.38 ns from a wrapper register, so each macro's clock pin is fed about
 0.7 ns ahead of its wrapper registers.
+
+Floorplan
+=========
+
+The outline follows from the 53% rule, taken on the core less the SRAMs, their halos, the routing
+spine and corridor, and the northeast notch. The first synthesis gave 543,777 um2 of cells. Scan
+flops add about 101,000 um2 and placement repair about 2%, so the placed cells need about
+1.25 mm2 of free core. With the 350 um ring (pad 180, bond pad 70, seal ring 70, core margin 30)
+and an aspect of 1.3, the die is 2,740 um by 3,560 um and the core 2,040 um by 2,858 um. The
+first placement with scan flops fills 54.4% of the free area.
+
+The SRAMs take 3.77 mm2, about two thirds of the core, and block Metal1 to Metal4, so no vertical
+route crosses them. The packing is therefore set by the vertical routes as much as by the macros.
+
+- Six banks stand in two columns of three in the north. The lower two rows face each other across
+  a 121 um channel and the bottom row faces the seam and mask memories across another.
+- The seam and mask memories sit under the west and east banks, next to the lanes and the mask
+  unit in the channel between them.
+- Two ring memories face the link band from above, and the third lies in the east of the band,
+  facing them across an 85 um channel, beside the serializer.
+- The nozzle table stands turned in the east strip, under the notch.
+- A 160 um spine between the columns and a 50 um corridor west of them carry the vertical routes
+  from the link band to the bank channels. They hold no rows.
+
+Width, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - um
+   * - pad ring and margin
+     - 350
+   * - west corridor
+     - 50
+   * - west SRAM column
+     - 784
+   * - spine
+     - 160
+   * - east SRAM column
+     - 784
+   * - east strip (boundary cells, head registers, nozzle table)
+     - 261
+   * - margin and pad ring
+     - 350
+
+Height, south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - um
+   * - pad ring and margin
+     - 350
+   * - link band with the third ring memory and its channel
+     - 289
+   * - ring memories
+     - 191
+   * - seam and mask memories, with a 21 um gap below
+     - 213
+   * - bank channel
+     - 121
+   * - two bank rows back to back
+     - 1,268
+   * - bank channel
+     - 121
+   * - top bank row
+     - 627
+   * - margin and pad ring
+     - 377
+
+The northeast square is 548 um on a side and reaches 198 um into the core. The core is notched
+round it with a 30 um clearance. No pad, row, cell, strap or ring of ours enters it, and the grid
+script draws the core ring round the notch. The floor plan check in CI holds the utilisation, the
+square, the pad sides and order, the macros' orientation and pin edges, the routing layers and
+the scan chains.
+
+Power grid
+==========
+
+TopMetal1 straps run vertically and TopMetal2 straps horizontally over the core, with a core ring
+on both tied to the six VDD and six VSS pads. Metal1 rails reach TopMetal1 through stacked vias.
+Over the SRAMs, Metal5 stripes join the macros' Metal4 supply pins and TopMetal1 drops onto them.
+Signals use Metal1 to Metal5 only. Our TopMetal2 lines are at most 5 um wide, so the kit's TM2.bR
+spacing rule for wider lines does not apply, and an own check measures it on the GDS. The static
+drop limit of 2% at 1.25 times full-load power is 1.6% at the full_load workload's power.
