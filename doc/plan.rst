@@ -359,7 +359,7 @@ Height, south to north:
    * - pad ring and margin
      - 350
    * - link band with the third ring memory and its channel
-     - 289
+     - 290
    * - ring memories
      - 191
    * - seam and mask memories, with a 21 um gap below
@@ -373,7 +373,7 @@ Height, south to north:
    * - top bank row
      - 627
    * - margin and pad ring
-     - 377
+     - 378
 
 The northeast square is 548 um on a side and reaches 198 um into the core. The core is notched
 round it with a 30 um clearance. No pad, row, cell, strap or ring of ours enters it, and the grid
