@@ -553,6 +553,58 @@ module phdp_tb;
     #(12.0 * period_ns);
   endtask
 
+  // POWER WINDOWS
+  localparam int      WINDOW_TILES = 2;
+  localparam realtime IDLE_WINDOW = 14000.0;
+  localparam realtime IDLE_MARGIN = 3000.0;
+
+  realtime window_start_ns = -1.0;
+  realtime window_end_ns = -1.0;
+
+  task automatic open_window(input string run);
+    window_start_ns = $realtime;
+    $display("FIGURE %s_window_start_ns %0.1f", run, window_start_ns);
+  endtask
+
+  task automatic close_window(input string run);
+    window_end_ns = $realtime;
+    $display("FIGURE %s_window_end_ns %0.1f", run, window_end_ns);
+  endtask
+
+  function automatic int pass_inks(input int pass_index);
+    int number;
+    number = monitor.expected_pass[setup_frame_index(pass_index)];
+    return ink_mask_of_pass.exists(number) ? ink_count(6'(ink_mask_of_pass[number])) : 0;
+  endfunction
+
+  // A pass needs a tile before the window and one after it, so that the lanes halftone its own
+  // tiles for the whole window.
+  function automatic bit window_fits(input int pass_index);
+    return pass_columns[pass_index] >= 16 * (WINDOW_TILES + 2);
+  endfunction
+
+  // From the fire that ends the pass's first tile, whole tiles on
+  task automatic mark_pass_window(input string run, input int pass_index);
+    int last_before;
+    last_before = pass_first_column[pass_index] + 15;
+    wait (monitor.columns_fired > last_before);
+    open_window(run);
+    wait (monitor.columns_fired > last_before + 16 * WINDOW_TILES);
+    close_window(run);
+  endtask
+
+  // Paced window length
+  task automatic check_pass_window(input string run);
+    realtime expected;
+    expected = WINDOW_TILES * 16 * FULL_RATE_CYCLES * 2.0 * half_period;
+    if (window_end_ns < 0.0)
+      fail($sformatf("%s: the power window never closed", run));
+    else if (window_end_ns - window_start_ns < expected - 2.0 * period_ns ||
+             window_end_ns - window_start_ns > expected + 2.0 * period_ns)
+      fail($sformatf("%s: power window of %0.1f ns, expected %0d tiles of paced columns, %0.1f ns", run,
+                     window_end_ns - window_start_ns, WINDOW_TILES, expected));
+  endtask
+
   // FIRE REGISTERS
   // A register write takes effect when the chip decodes it, which the pins do not show; it is
   // taken as certain 20 us after the word was sent, and strobes in between are not timed.
@@ -758,7 +810,19 @@ module phdp_tb;
     realtime elapsed;
     real     pixels;
     sender.scramble_idle = 0;
-    run_case("full_load", ENCODER_FULL_RATE);
+    load_case("full_load");
+    if (pass_columns.size() == 0 || !window_fits(0)) begin
+      fail($sformatf("case %s has no first pass of %0d tiles or more for the power window", case_name,
+                     WINDOW_TILES + 2));
+      return;
+    end
+    start_case(ENCODER_FULL_RATE);
+    fork
+      mark_pass_window("full_load", 0);
+    join_none
+    wait_case_done(case_budget());
+    finish_case(0);
+    check_pass_window("full_load");
 
     // Steady-state throughput, from tile 1 to tile W-1 of the first pass
     if (first_pass_width < 3 || monitor.fire_times.size() < 16 * first_pass_width) begin
@@ -778,7 +842,11 @@ module phdp_tb;
     logic [15:0] bist;
     monitor.expected_kind.delete();
     start_encoder(ENCODER_IDLE);
-    #(20000.0);
+    #(IDLE_MARGIN);
+    open_window("idle");
+    #(IDLE_WINDOW);
+    close_window("idle");
+    #(IDLE_MARGIN);
     stop_encoder();
     if (sender.credits_received != FIFO_DEPTH)
       fail($sformatf("%0d credits while idle, expected %0d", sender.credits_received, FIFO_DEPTH));
@@ -790,6 +858,28 @@ module phdp_tb;
 
   task automatic test_case_plain(input string name);
     run_case(name, ENCODER_REACTIVE);
+  endtask
+
+  // A carriage moves at one speed whatever the inks, so two-ink printing is paced as full load.
+  // The power window goes in the last two-ink pass, which no six-ink pass follows.
+  task automatic test_two_ink();
+    int window_pass;
+    load_case("two_ink");
+    window_pass = -1;
+    for (int p = 0; p < pass_columns.size(); p++)
+      if (pass_inks(p) == 2 && window_fits(p)) window_pass = p;
+    if (window_pass < 0) begin
+      fail($sformatf("case %s has no two-ink pass of %0d tiles or more for the power window", case_name,
+                     WINDOW_TILES + 2));
+      return;
+    end
+    start_case(ENCODER_FULL_RATE);
+    fork
+      mark_pass_window("two_ink", window_pass);
+    join_none
+    wait_case_done(case_budget());
+    finish_case(0);
+    check_pass_window("two_ink");
   endtask
 
   // A second case in the same run starts from cleared sticky bits and counts.
@@ -1424,7 +1514,11 @@ module phdp_tb;
         watchdog_ns = 0.2e6;
         test_idle();
       end
-      "two_ink", "two_pages", "link_errors": begin
+      "two_ink": begin
+        watchdog_ns = 3.0e6;
+        test_two_ink();
+      end
+      "two_pages", "link_errors": begin
         watchdog_ns = 3.0e6;
         test_case_plain(test_name);
       end
