@@ -193,8 +193,10 @@ test-check-clock-slew:
 	@echo "PASS test-check-clock-slew: the check passes the small tree and fails it under a tightened SDC"
 
 # POWER
-# The chip bench on the netlist under Verilator, a VCD of one window of each run, and OpenSTA's
+# The chip bench on the netlist under Verilator, a VCD of the window each run marks, and OpenSTA's
 # power at the typical corner. Without POWER_SPEF the figures are estimates without wires.
+# Windows: idle 14 us inside the idle encoder's 20 us; two_ink and full_load two paced tiles in
+# steady state, in the last two-ink pass and in the first six-ink pass.
 POWER_NETLIST ?= $(CHECK_NETLIST)
 POWER_SPEF ?=
 POWER_OUT := $(CHECKS_OUT)/power/$(basename $(notdir $(POWER_NETLIST)))
@@ -208,11 +210,6 @@ POWER_VERILATOR_FLAGS := --binary --timing --trace --trace-underscore --timescal
   -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ASSIGNIN -Wno-ZERODLY -Wno-UNOPTFLAT -DFUNCTIONAL \
   --x-initial unique --x-assign unique --top-module power_top -I. -j 4 -O2
 
-# Idle: inside the bench's 20 us of idle encoder. Printing: 100 us from the sixteenth column fired.
-POWER_WINDOW_idle := +dump_from_ns=8000 +dump_ns=14000
-POWER_WINDOW_two_ink := +dump_from_columns=16 +dump_ns=100000
-POWER_WINDOW_full_load := +dump_from_columns=16 +dump_ns=100000
-
 $(POWER_CELL_MODEL): $(CHECK_PLATFORM)/verilog/sg13g2_stdcell.v scripts/checks/verilator_cells.py
 	mkdir -p $(@D)
 	$(CHECK_PYTHON) scripts/checks/verilator_cells.py $< $@
@@ -225,7 +222,7 @@ $(POWER_BINARY): $(POWER_NETLIST) $(POWER_BENCH) scripts/checks/power_top.sv scr
 	  { grep -m 20 '%Error' $(POWER_OUT)/build.log; echo "FAIL power: the bench did not build on $(POWER_NETLIST)"; exit 1; }
 
 $(POWER_OUT)/%.vcd: $(POWER_BINARY)
-	timeout 3600 $(POWER_BINARY) +test=$* +period_ns=11.7647 +vcd=$@ $(POWER_WINDOW_$*) > $(POWER_OUT)/$*.log 2>&1 || \
+	timeout 3600 $(POWER_BINARY) +test=$* +period_ns=11.7647 +vcd=$@ > $(POWER_OUT)/$*.log 2>&1 || \
 	  { rm -f $@; echo "FAIL power $*: the bench run stopped (log $(POWER_OUT)/$*.log)"; exit 1; }
 
 POWER_EVALUATE := $(CHECK_PYTHON) scripts/checks/power_check.py --netlist $(POWER_NETLIST) \
@@ -234,11 +231,16 @@ POWER_EVALUATE := $(CHECK_PYTHON) scripts/checks/power_check.py --netlist $(POWE
 check-power: $(foreach run,idle two_ink full_load,$(POWER_OUT)/$(run).vcd)
 	$(POWER_EVALUATE)
 
-# With the idle run's VCD in the full-load place the idle share is 100%, which must fail.
+# With the idle run's VCD in the full-load place the idle share is 100%, which must fail, and a
+# two_ink log without the bench's window marks must fail on them.
 test-check-power: $(foreach run,idle two_ink full_load,$(POWER_OUT)/$(run).vcd)
 	if $(POWER_EVALUATE) --vcd full_load=$(POWER_OUT)/idle.vcd; then \
 	  echo "FAIL test-check-power: the check passed the idle run's activity as full load"; exit 1; fi
-	@echo "PASS test-check-power: the check fails with the idle run's activity as full load"
+	grep -v '^FIGURE two_ink_window_' $(POWER_OUT)/two_ink.log > $(POWER_OUT)/two_ink_unmarked.log
+	$(POWER_EVALUATE) --log two_ink=$(POWER_OUT)/two_ink_unmarked.log > $(POWER_OUT)/two_ink_unmarked.check; \
+	grep -q '^FAIL power two_ink: the bench marked no two_ink window' $(POWER_OUT)/two_ink_unmarked.check || \
+	  { echo "FAIL test-check-power: the check took a two_ink window the bench did not mark"; exit 1; }
+	@echo "PASS test-check-power: the check fails with the idle run's activity as full load and on an unmarked two_ink window"
 
 # ALL CHECKS
 # Every check runs, whatever the ones before it gave, and the last line counts them.

@@ -7,6 +7,8 @@ import sys
 
 RUNS = ("idle", "two_ink", "full_load")
 LIMITS = {"idle": 15.0, "two_ink": 45.0}
+PACED = ("two_ink", "full_load")
+TILE_NS = 16 * 384 * 11.7647
 
 
 def arguments():
@@ -17,6 +19,7 @@ def arguments():
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--runs", required=True, help="folder with RUN.vcd and RUN.log of each run")
     parser.add_argument("--vcd", action="append", default=[], metavar="RUN=FILE", help="another VCD for a run")
+    parser.add_argument("--log", action="append", default=[], metavar="RUN=FILE", help="another bench log for a run")
     parser.add_argument("--scope", default="power_top/bench/dut")
     parser.add_argument("--timeout", type=int, default=1800)
     return parser.parse_args()
@@ -54,18 +57,42 @@ def run_power(options, run, vcd, log_path):
     return figures, None
 
 
+# The dump must cover the window the bench marked, and a paced window whole tiles.
+def window_error(run, dump_line, lines):
+    marks = {}
+    for line in lines:
+        found = re.match(r"FIGURE %s_window_(start|end)_ns (\S+)$" % run, line)
+        if found:
+            marks[found.group(1)] = float(found.group(2))
+    if len(marks) != 2:
+        return "the bench marked no %s window" % run
+    dump = re.match(r"POWER window from (\S+) ns for (\S+) ns", dump_line)
+    start, length = float(dump.group(1)), float(dump.group(2))
+    if abs(start - marks["start"]) > 1.0 or abs(start + length - marks["end"]) > 1.0:
+        return "dump from %.1f to %.1f ns, the bench's window from %.1f to %.1f ns" % (
+            start, start + length, marks["start"], marks["end"])
+    tiles = length / TILE_NS
+    if run in PACED and (round(tiles) < 1 or abs(tiles - round(tiles)) > 0.01):
+        return "window of %.1f ns is %.2f tiles of paced columns, not a whole number" % (length, tiles)
+    return None
+
+
 def main():
     options = arguments()
     kind = "routed netlist with SPEF" if options.spef else "estimate: netlist without wires"
     vcds = {run: os.path.join(options.runs, run + ".vcd") for run in RUNS}
+    logs = {run: os.path.join(options.runs, run + ".log") for run in RUNS}
     for entry in options.vcd:
         run, _, path = entry.partition("=")
         vcds[run] = path
+    for entry in options.log:
+        run, _, path = entry.partition("=")
+        logs[run] = path
 
     failed = False
     core = {}
     for run in RUNS:
-        bench_log = os.path.join(options.runs, run + ".log")
+        bench_log = logs[run]
         if not os.path.isfile(bench_log) or not os.path.isfile(vcds[run]):
             print("FAIL power %s: run log or VCD missing under %s" % (run, options.runs))
             failed = True
@@ -81,6 +108,11 @@ def main():
                 print("  " + line)
             failed = True
             continue
+        error = window_error(run, window[0], lines)
+        if error:
+            print("FAIL power %s: %s (log %s)" % (run, error, bench_log))
+            failed = True
+            continue
         figures, error = run_power(options, run, vcds[run], os.path.join(options.runs, run + ".power.log"))
         if error:
             print("FAIL power %s: %s" % (run, error))
@@ -88,6 +120,7 @@ def main():
             continue
         share = 100.0 * figures["annotated"] / max(1, figures["annotated"] + figures["unannotated"])
         source = "" if vcds[run] == os.path.join(options.runs, run + ".vcd") else " with activity from %s" % vcds[run]
+        source += "" if bench_log == os.path.join(options.runs, run + ".log") else " with the window of %s" % bench_log
         print("power %s%s: %s; core %.3f mW (cells and SRAMs), pads %.3f mW; %.1f%% of pins from the VCD" % (
             run, source, window[0][len("POWER "):], 1000.0 * figures["core"], 1000.0 * figures["pad"], share))
         if share < 90.0:
