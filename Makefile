@@ -30,7 +30,7 @@ $(BUILD_DIR)/kit/%.lib: $(KIT_LIB)/%.lib
 STAGE_SCRIPTS := flow/setup.tcl $(SRAM_VIEWS)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan test-check-floorplan groute-probe picture clean
+.PHONY: synth floorplan pdn place cts ci-flow check-floorplan test-check-floorplan groute-probe picture clean
 
 # SYNTHESIS
 synth: $(BUILD_DIR)/synth.v
@@ -54,6 +54,12 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb flow/place.tcl flow/scan.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/place.log; test $${PIPESTATUS[0]} -eq 0
+
+# CLOCK TREE
+cts: $(BUILD_DIR)/cts.odb
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/cts.log; test $${PIPESTATUS[0]} -eq 0
 
 # CHECKS
 check-floorplan: $(BUILD_DIR)/place.odb

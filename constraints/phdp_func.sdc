@@ -17,6 +17,13 @@ create_clock -name link_clk -period 10.0 [get_ports link_clk]
 # TEST CLOCK
 create_clock -name tck -period 100.0 [get_ports tck]
 
+# PROPAGATED CLOCKS
+# Once the tree is built (clock_tree_built, set by the flow after the tree and by sign-off), every clock is
+# timed through it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # UNCERTAINTY AND DERATES
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -27,8 +34,12 @@ set_timing_derate -late 1.05 -net_delay
 
 # MODE
 # Mission mode holds the scan and test controls at 0, so the scan paths and test muxes carry no timing here.
+# The flow sets scan_enable_free while it repairs, so that the shift paths from each flop to the next get
+# their hold repair on the same tree; sign-off times shift in its own mode.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # The TAP's EXTEST register is 0 outside EXTEST, so the boundary cells pass the core to the pads.
 set_case_analysis 0 [get_pins {u_tap.extest_selected*/Q}]

@@ -17,6 +17,13 @@ create_clock -name link_clk -period 10.0 [get_ports link_clk]
 # TEST CLOCK
 create_clock -name tck -period 100.0 [get_ports tck]
 
+# PROPAGATED CLOCKS
+# Once the tree is built (clock_tree_built, set by the flow after the tree and by sign-off), every clock is
+# timed through it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # UNCERTAINTY AND DERATES
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

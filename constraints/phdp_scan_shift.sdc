@@ -14,6 +14,13 @@ create_generated_clock -name head_clk_port -source [get_pins u_core.u_backend.u_
 # LINK CLOCK
 create_clock -name link_clk -period 50.0 [get_ports link_clk]
 
+# PROPAGATED CLOCKS
+# Once the tree is built (clock_tree_built, set by the flow after the tree and by sign-off), every clock is
+# timed through it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # UNCERTAINTY AND DERATES
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -11,5 +11,10 @@ r06-ring-in-link-band-groute,29df5e3,global_route,-2.714,-15.069,,4360,,,strip o
 r07-scan-groute,29df5e3,global_route,-3.586,-17.219,,14312,,,scan flops swapped and stitched (7313 flops; nine chains); die 2710 x 3520; west routing corridor 50 um
 r08-spine160-groute,29df5e3,global_route,-4.335,-45.897,,7268,,,spine 160 um; adjustments 0.5 Metal2 0.4 Metal3 0.15 above; overflow in the east column's channels
 r10-channels120-groute,29df5e3,global_route,1.138,0.000,,0,,,channels between SRAM rows 120 um; utilization 51.0% (misses the window)
-r11-scan-place,,place,0.397,0.000,,,,678480,halo area 308000 in the outline; die 2740 x 3560; 29542 cells; 54.4% of 1247333 um2 free; chains 753 x 8 and 1290
-r11-scan-groute,,global_route,-1.242,-3.563,,195,,,195 left at the east column's lower channel mouth and the ring channel
+r11-scan-place,7db221a,place,0.397,0.000,,,,678480,halo area 308000 in the outline; die 2740 x 3560; 29542 cells; 54.4% of 1247333 um2 free; chains 753 x 8 and 1290
+r11-scan-groute,7db221a,global_route,-1.242,-3.563,,195,,,195 left at the east column's lower channel mouth and the ring channel
+r12-cts-100um,7db221a,cts,-2.445,-19.075,-9.018,,,,tree before repair; buffers every 100 um down to buf_2; bank wrappers at 11.6 ns
+r13-cts-250um,7db221a,cts,-1.931,-4.095,-9.148,,,,buffers every 250 um; balanced levels; head clock pad taken off the tree after a crash
+r14-cts-gate-drivers,,cts,-1.246,-10.648,-3.413,,,846751,buffer after every clock gate; after repair; fast hold -5.599; 36940 cells; skew 5.78 ns
+r15-cts-branch-delay,,cts,-2.248,-4.353,-5.640,,,,delay cells ahead of trunk branches; fast hold -8.354; dropped
+r16-cts-branch-buffers,,cts,-2.034,-4.523,-5.169,,,,buffers ahead of trunk branches; fast hold -7.883; dropped

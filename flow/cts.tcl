@@ -1,0 +1,165 @@
+source flow/setup.tcl
+load_stage place
+set ::scan_enable_free 1
+read_sdc constraints/phdp_func.sdc
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The SRAM inputs need about 1.05 ns of hold at the slow corner. Their clock pins leave the tree while it is
+# built and hang on the root of their gated clock afterwards, through a buffer beside the pin, so that each
+# SRAM is clocked ahead of its wrapper registers.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm A_CLK]
+  lappend sram_clocks $inst [$pin getNet]
+  $pin disconnect
+}
+
+# HEAD CLOCK
+# The tree builder crashes while it balances latency through the boundary cell and the pad that forward
+# head_clk ("pad_head_clk has no output pin"). head_clk and its port copy go until the SDC is read again
+# after the tree, and the head clock net gets its own buffers below.
+delete_generated_clock [get_clocks {head_clk_port head_clk}]
+
+# TREE
+# The kit's fanout limit of 8 holds on the tree too: leaves in clusters of 8. The root is a corner pad 4 mm
+# from the far sinks; with buffers every 100 um and buffers down to sg13g2_buf_2 the tree took 7 to 11 ns at
+# the slow corner and its gated branches differed by up to 4 ns, so it uses buffers every 250 um and balances
+# the levels of gated and free branches.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 250 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  -balance_levels -repair_clock_nets -apply_ndr none
+
+# A new driver at a place, between a net and some of its loads.
+proc hang_loads {loads net name x y} {
+  set block [ord::get_db_block]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block ${name}_net]
+  [$driver findITerm A] connect $net
+  [$driver findITerm X] connect $leaf
+  foreach load $loads {
+    $load disconnect
+    $load connect $leaf
+  }
+}
+
+# HEAD CLOCK BUFFERS
+# The head clock buffer drives the head registers in groups of at most seven, by position, and the
+# boundary cell towards the pad.
+foreach inst [$block getInsts] {
+  if {[string match *u_head_clk_buf [$inst getName]]} { set head_clock_net [[$inst findITerm X] getNet] }
+}
+set head_loads {}
+foreach iterm [$head_clock_net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend head_loads [list $x $y $iterm]
+  }
+}
+set head_loads [lsort -integer -index 1 [lsort -integer -index 0 $head_loads]]
+for {set first 0} {$first < [llength $head_loads]} {incr first 7} {
+  set group [lrange $head_loads $first [expr {$first + 6}]]
+  set sum_x 0
+  set sum_y 0
+  foreach load $group {
+    incr sum_x [lindex $load 0]
+    incr sum_y [lindex $load 1]
+  }
+  hang_loads [lmap load $group {lindex $load 2}] $head_clock_net head_clock_[expr {$first / 7}] \
+    [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+}
+
+# SRAMS ON THEIR ROOTS
+set reach [expr {round(15 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach {inst net} $sram_clocks {
+  set pin [$inst findITerm A_CLK]
+  lassign [$pin getAvgXY] found x y
+  set box [$inst getBBox]
+  set dx [expr {$x - ([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {$y - ([$box yMin] + [$box yMax]) / 2}]
+  if {abs($dx) > abs($dy)} {
+    set x [expr {$x + ($dx > 0 ? $reach : -$reach)}]
+  } else {
+    set y [expr {$y + ($dy > 0 ? $reach : -$reach)}]
+  }
+  regsub -all {[^A-Za-z0-9]+} [string map {u_core. "" .u_macro ""} [$inst getName]] _ label
+  hang_loads [list $pin] $net sram_clock_$label $x $y
+}
+# CLOCK GATE DRIVERS
+# The clock gate cell has the kit's weakest drive, and the first buffer of its subtree, where the builder put
+# it, and the SRAM clock buffers loaded it with up to 3 ns at the slow corner. Each gate now drives one
+# buffer beside it, which drives them.
+set gate_index 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  lassign [$inst getLocation] x y
+  hang_loads $loads $net clock_gate_driver_$gate_index $x $y
+  incr gate_index
+}
+
+global_connect
+detailed_placement -max_displacement {1500 1500}
+
+# TIMING THROUGH THE TREE
+set ::clock_tree_built 1
+read_sdc constraints/phdp_func.sdc
+estimate_parasitics -placement
+report_timing_figures tree
+
+report_checks -corner fast -path_delay min -group_path_count 2 -digits 3
+
+# SRAM CLOCK LEAD
+# Lead of each SRAM's clock over the mean slow-corner arrival at its wrapper's registers.
+proc report_sram_clock_leads {} {
+  set arrivals [dict create]
+  foreach pin [get_pins -quiet {*/CLK */A_CLK}] {
+    dict set arrivals [string map {\\ ""} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    set prefix [string range $name 0 end-[string length u_macro]]
+    set sum 0.0
+    set count 0
+    dict for {pin_name arrival} $arrivals {
+      if {[string first $prefix $pin_name] == 0 && ![string match */A_CLK $pin_name]} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+    set own [dict get $arrivals $name/A_CLK]
+    puts [format "SRAM CLOCK %-58s %7.3f ns, %3d registers at %7.3f ns, lead %6.3f ns" $name $own $count \
+      [expr {$sum / max($count, 1)}] [expr {$sum / max($count, 1) - $own}]]
+  }
+}
+report_sram_clock_leads
+
+# REPAIR
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement -max_displacement {1500 1500}
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_timing_figures cts
+report_sram_clock_leads
+report_clock_skew
+report_checks -corner slow -path_delay max -group_path_count 3 -digits 3
+report_checks -corner fast -path_delay min -group_path_count 3 -digits 3
+
+save_stage cts
