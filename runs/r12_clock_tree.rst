@@ -103,5 +103,5 @@ What is open
   latency targets per gated net; not done.
 - SRAM leads of 1.2 to 3.2 ns on the banks and the seam: they hang on their gate's root, and the wrapper
   registers sit one or two gates lower. The leads should come from a tap point chosen by arrival.
-- Global routing on the tree's database still overflows (see runs.csv), and neither setup nor hold is met,
-  so detailed routing has not started.
+- Global routing on the tree's database still overflowed after its first pass (the probe was stopped before
+  its last iteration), and neither setup nor hold is met, so detailed routing has not started.
