@@ -15,6 +15,6 @@ r11-scan-place,7db221a,place,0.397,0.000,,,,678480,halo area 308000 in the outli
 r11-scan-groute,7db221a,global_route,-1.242,-3.563,,195,,,195 left at the east column's lower channel mouth and the ring channel
 r12-cts-100um,7db221a,cts,-2.445,-19.075,-9.018,,,,tree before repair; buffers every 100 um down to buf_2; bank wrappers at 11.6 ns
 r13-cts-250um,7db221a,cts,-1.931,-4.095,-9.148,,,,buffers every 250 um; balanced levels; head clock pad taken off the tree after a crash
-r14-cts-gate-drivers,,cts,-1.246,-10.648,-3.413,,,846751,buffer after every clock gate; after repair; fast hold -5.599; 36940 cells; skew 5.78 ns
+r14-cts-gate-drivers,466aa64,cts,-1.246,-10.648,-3.413,,,846751,buffer after every clock gate; after repair; fast hold -5.599; 36940 cells; skew 5.78 ns
 r15-cts-branch-delay,,cts,-2.248,-4.353,-5.640,,,,delay cells ahead of trunk branches; fast hold -8.354; dropped
 r16-cts-branch-buffers,,cts,-2.034,-4.523,-5.169,,,,buffers ahead of trunk branches; fast hold -7.883; dropped
