@@ -7,33 +7,45 @@ lanes, applies per-pass weave masks and moves the dots of failed nozzles to anot
 streams 2-bit drop codes to the head on 20 serial lanes with four fire strobes. It is one flat
 level, `phdp`, in IHP SG13G2 at an 85 MHz core clock, with 12 SRAM macros and 91 pads.
 
-The design is not signed off. The RTL, model and bench are complete and the bench passes. The
-physical flow reaches placement. Clock tree, routing, GDS and the full sign-off run are open.
+![Floor plan with its clock tree](runs/layout.png)
+
+The design is not signed off. The RTL, model and bench are complete, and the bench passes with
+its mutant and coverage bars. The flow reaches placement with scan chains stitched and a first
+clock tree. Routing, GDS and the full sign-off run are open.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, full load | at least 340 Mpixel/s | 340.02 Mpixel/s | bench `test=full_load`, e3ff7e7 |
-| Lanes | 3 to 5 | 4 | synthesis r01, bf8d69d |
-| Placed cells | about 32,000 | 27,516 placed (26,382 synthesised), before tree and scan | r01, bf8d69d |
-| Utilization of the free core | 53% | 53.5% | r01, bf8d69d |
-| Die | about 1.3:1, taller than wide | 2610 x 3390 um (1.30) | r01, bf8d69d |
-| Setup slack, slow corner, func, placed | no worse than -0.59 ns | +1.59 ns (ideal clocks) | r01, bf8d69d |
-| Global-route overflow at placement | 0 | 15,900 | r01, bf8d69d |
-| Flops behind a clock gate | at least 92% | 98.2% in the core (synthesis estimate) | unit synthesis, 4047a98 |
-| Mutants caught | 85% of 30, 70% of 20 | 83% and 80% | `signoff --only mutants`, e3ff7e7 |
-| Timing at slow and fast in every mode, IR drop, power ratios, DRC, LVS | as locked | not run yet | |
+| Throughput, full load | at least 340 Mpixel/s | 340.02 Mpixel/s | bench `test=full_load`, 8a4972d |
+| Lanes | 3 to 5 | 4 | r00, bf8d69d |
+| Placed cells | about 32,000 | 29,542 placed with scan; 36,940 after the tree and its repair | r11, 7db221a; r14, 466aa64 |
+| Utilization of the free core | 53% | 54.4% | r11, 7db221a |
+| Die | about 1.3:1, taller than wide | 2740 x 3560 um (1.30) | r11, 7db221a |
+| Setup slack, slow corner, func, placed | no worse than -0.59 ns | +0.40 ns at placement, -1.24 ns at global route | r11, 7db221a |
+| Global-route overflow at placement | 0 | 195 | r11, 7db221a |
+| Setup and hold after the tree, slow corner | met | setup -1.25 ns, hold -3.41 ns (fast -5.60 ns); skew 5.8 ns | r14, 466aa64 |
+| Flops behind a clock gate | at least 92% | 96.5% (7,340 of 7,603) | `make check-gating` on the first synthesis, 276e727 |
+| Idle power | at most 15% of full load | 4.5% (estimate) | `make check-power` on the synthesised netlist, 4833d07 |
+| Two-ink power | at most 45% of full load | 37.0% (estimate) | `make check-power` on the synthesised netlist, 4833d07 |
+| Mutants caught | 85% of 30, 70% of 20 | 90% and 85% | `signoff --only mutants`, 8efca96 |
+| Coverage, lines and branches | 90% | 99.4% and 97.2% | `signoff --only coverage`, 8efca96 |
+| Timing in every mode at slow and fast, IR drop, DRC, LVS | as locked | not run | |
 
-Figures from the placed design rest on ideal clocks and placement parasitics, and are estimates.
+Figures from placed and tree databases rest on estimated parasitics. The power figures come from
+the synthesised netlist with no wires and ideal clocks, so they are estimates.
 
 ## Running it
 
 `make ci` is the test command. It runs the model's self-checks, the unit benches, the sign-off
-tool's lock, design, bench and mutant checks, synthesis through global placement with the floor
-plan check, and the early sign-off run on the placed database. It takes about 15 minutes on 8
-cores. `make synth`, `make floorplan`, `make pdn` and `make place` run the flow stage by stage,
-each from the database of the stage before.
+tool's lock, design, bench, coverage and mutant checks, synthesis through global placement with
+the floor plan and scan chain check, and the early sign-off run on the placed database. It takes
+about 20 minutes on 8 cores. `make synth`, `make floorplan`, `make pdn`, `make place` and
+`make cts` run the flow stage by stage, each from the database of the stage before.
+`make checks` runs our own checks (four-state power-up, gated-flop share, scan shift, BSDL and
+memory BIST through the TAP, TopMetal2 spacing, clock slew, power ratios), and `make test-checks`
+shows each of them failing on a bad input. The scan shift, clock slew and TopMetal2 checks need the
+final netlist, database and GDS, so they fail until those exist.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts, Yosys,
 Verilator, Icarus Verilog, KLayout and Python 3 with pytest, with the IHP SG13G2 kit. `build/` is
@@ -55,6 +67,13 @@ a work folder and is never committed.
 
 ## Open items
 
-Open items stand in `signoff/pending`. The bench misses the mutant bar by one mutant. The floor
-plan overflows at global route near the ring memories' channel mouths. Scan insertion, the clock
-tree, routing, GDS and the full sign-off run have not been done.
+Each miss stands in `signoff/pending` with its figure.
+
+- The clock tree's skew under nested clock gates is 5.8 ns, which leaves setup and hold unmet
+  after the tree. The SRAM clock pins lead their wrapper registers by 0.7 to 3.2 ns against the
+  0.7 ns planned.
+- Global route keeps 195 overflow at the east column's lower channel mouth and the ring channel.
+- Routing, antenna repair, fill, ECO, GDS with seal ring, the hand-off views and the full sign-off
+  run have not been done. `make signoff` does not exist yet.
+- The power figures are estimates on the synthesised netlist until the routed netlist with
+  extracted parasitics exists.
