@@ -55,7 +55,7 @@ a work folder and is never committed.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface note, review table, BSDL |
+| `doc/` | specification, interface note, review table, BSDL |
 | `rtl/` | Verilog, one module per file |
 | `model/` | Python reference model and the case generator |
 | `tb/` | chip-level testbench |
