@@ -107,9 +107,11 @@ test-units:
 	$(MAKE) -C tests/unit/link
 
 signoff-ci:
+	rm -rf build/signoff/ci
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
 
 early: $(BUILD_DIR)/place.odb
+	rm -rf build/signoff/early
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.odb -j $(NUM_CORES) --out build/signoff/early
 
 ci: test-model test-units signoff-ci ci-flow early
