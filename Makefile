@@ -69,7 +69,7 @@ check-floorplan: $(BUILD_DIR)/place.odb
 test-check-floorplan: $(BUILD_DIR)/place.odb
 	CHECK_CASE=tests/cases/macro_turned.tcl $(OPENROAD) scripts/check_floorplan.tcl; \
 	  if [ $$? -eq 0 ]; then echo "check_floorplan passed a bad floor plan"; exit 1; fi
-	CHECK_CASE=scripts/cases/scan_forked.tcl $(OPENROAD) scripts/check_floorplan.tcl; \
+	CHECK_CASE=tests/cases/scan_forked.tcl $(OPENROAD) scripts/check_floorplan.tcl; \
 	  if [ $$? -eq 0 ]; then echo "check_floorplan passed a forked scan chain"; exit 1; fi
 
 # CONTINUOUS INTEGRATION

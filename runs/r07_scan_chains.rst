@@ -41,7 +41,7 @@ The first stitch missed 90 flops that timing-driven placement had already upsize
 ``sg13g2_sdfrbpq_2``; the stitch now takes every size. The floor plan check traces each chain from its
 scan input buffer through buffers and scan data pins to its scan output buffer, and fails on a fork, a
 flop met twice, a chain that ends elsewhere or a mux-D flop in no chain; it fails on
-``scripts/cases/scan_forked.tcl``::
+``tests/cases/scan_forked.tcl``::
 
     MISS scan_chains  lengths 753 753 753 147 752 753 753 753 1290, 6707 of 7313 mux-D flops: chain 3 forks
                       or stops after 147 flops (2 scan loads); 606 mux-D flops in no chain
