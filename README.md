@@ -17,7 +17,7 @@ clock tree. Routing, GDS and the full sign-off run are open.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, full load | at least 340 Mpixel/s | 340.02 Mpixel/s | bench `test=full_load`, 8a4972d |
+| Throughput, full load | at least 340 Mpixel/s | 340.02 Mpixel/s | bench `test=full_load` in CI, 578abf0 |
 | Lanes | 3 to 5 | 4 | r00, bf8d69d |
 | Placed cells | about 32,000 | 29,542 placed with scan; 36,940 after the tree and its repair | r11, 7db221a; r14, 466aa64 |
 | Utilization of the free core | 53% | 54.4% | r11, 7db221a |
@@ -28,8 +28,8 @@ clock tree. Routing, GDS and the full sign-off run are open.
 | Flops behind a clock gate | at least 92% | 96.5% (7,340 of 7,603) | `make check-gating` on the first synthesis, 276e727 |
 | Idle power | at most 15% of full load | 4.5% (estimate) | `make check-power` on the synthesised netlist, 4833d07 |
 | Two-ink power | at most 45% of full load | 37.0% (estimate) | `make check-power` on the synthesised netlist, 4833d07 |
-| Mutants caught | 85% of 30, 70% of 20 | 90% and 85% | `signoff --only mutants`, 8efca96 |
-| Coverage, lines and branches | 90% | 99.4% and 97.2% | `signoff --only coverage`, 8efca96 |
+| Mutants caught | 85% of 30, 70% of 20 | 90% and 85% | CI's `signoff --only ...,mutants`, 578abf0 |
+| Coverage, lines and branches | 90% | 99.4% and 97.1% | CI's `signoff --only ...,coverage`, 578abf0 |
 | Timing in every mode at slow and fast, IR drop, DRC, LVS | as locked | not run | |
 
 Figures from placed and tree databases rest on estimated parasitics. The power figures come from
@@ -77,3 +77,11 @@ Each miss stands in `signoff/pending` with its figure.
   run have not been done. `make signoff` does not exist yet.
 - The power figures are estimates on the synthesised netlist until the routed netlist with
   extracted parasitics exists.
+- Six mutants survive the bench, each judged unobservable at the pins but not proved so: the
+  mask-unit and bank busy terms of the idle condition (the ring half and the decoder's job count
+  hold the core busy over the same cycles), an unreset gate-enable register that reloads on the
+  first clock in reset, extra reads of ring memory 0 that nothing uses, a context register that
+  reloads the same value, and a March C- end condition on one small memory that a good memory
+  cannot show.
+- The error clamps of the lane are reached only by the lane's unit bench, since legal streams from
+  zero errors stay within about 42 of zero.
