@@ -8,13 +8,13 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
 # The SRAM inputs need about 1.05 ns of hold at the slow corner. Their clock pins leave the tree while it is
-# built and hang on the root of their gated clock afterwards, through a buffer beside the pin, so that each
-# SRAM is clocked ahead of its wrapper registers.
+# built and hang afterwards on a net of their wrapper's clock path, through a buffer beside the pin, so that
+# each SRAM is clocked ahead of its wrapper registers.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm A_CLK]
-  lappend sram_clocks $inst [$pin getNet]
+  lappend sram_clocks $inst
   $pin disconnect
 }
 
@@ -23,15 +23,6 @@ foreach inst [$block getInsts] {
 # head_clk ("pad_head_clk has no output pin"). head_clk and its port copy go until the SDC is read again
 # after the tree, and the head clock net gets its own buffers below.
 delete_generated_clock [get_clocks {head_clk_port head_clk}]
-
-# TREE
-# The kit's fanout limit of 8 holds on the tree too: leaves in clusters of 8. The root is a corner pad 4 mm
-# from the far sinks; with buffers every 100 um and buffers down to sg13g2_buf_2 the tree took 7 to 11 ns at
-# the slow corner and its gated branches differed by up to 4 ns, so it uses buffers every 250 um and balances
-# the levels of gated and free branches.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 250 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
-  -balance_levels -repair_clock_nets -apply_ndr none
 
 # A new driver at a place, between a net and some of its loads.
 proc hang_loads {loads net name x y} {
@@ -47,6 +38,32 @@ proc hang_loads {loads net name x y} {
     $load connect $leaf
   }
 }
+
+# CLOCK GATE DRIVERS
+# The clock gate cell has the kit's weakest drive, and the first buffer of its subtree, where the builder put
+# it, and the SRAM clock buffers loaded it with up to 3 ns at the slow corner. Each gate drives one buffer
+# beside it, placed before the tree so that the tree builder builds and times the subtree from it.
+set gate_index 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  lassign [$inst getLocation] x y
+  hang_loads $loads $net clock_gate_driver_$gate_index $x $y
+  incr gate_index
+}
+
+# TREE
+# The kit's fanout limit of 8 holds on the tree too: leaves in clusters of 8. The root is a corner pad 4 mm
+# from the far sinks; with buffers every 100 um and buffers down to sg13g2_buf_2 the tree took 7 to 11 ns at
+# the slow corner, so it uses buffers every 250 um.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 250 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  -repair_clock_nets -apply_ndr none
 
 # HEAD CLOCK BUFFERS
 # The head clock buffer drives the head registers in groups of at most seven, by position, and the
@@ -74,9 +91,79 @@ for {set first 0} {$first < [llength $head_loads]} {incr first 7} {
     [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
 }
 
-# SRAMS ON THEIR ROOTS
+# SRAM CLOCK TAPS
+# Each SRAM hangs on the net of its wrapper's clock path whose arrival, plus the tap buffer's delay, comes
+# closest to 0.7 ns before the mean slow-corner arrival at the wrapper's registers. The first pick takes
+# 0.35 ns for the buffer.
+set ::clock_tree_built 1
+read_sdc constraints/phdp_func.sdc
+proc clock_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [get_pins -quiet {*/CLK */A_CLK */X */GCLK}] {
+    dict set arrivals [string map {\\ ""} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc net_arrival {net arrivals} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set driver_name [string map {\\ ""} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+  if {![dict exists $arrivals $driver_name]} { return "" }
+  return [dict get $arrivals $driver_name]
+}
+
+# Nets from a register's clock pin up to the root.
+proc clock_path {net} {
+  set path {}
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    lappend path $net
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { set input [[$driver getInst] findITerm CLK] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $path
+}
+
+proc pick_tap {path arrivals target} {
+  set tap [lindex $path end]
+  set best 1e9
+  foreach net $path {
+    set arrival [net_arrival $net $arrivals]
+    if {$arrival eq ""} continue
+    if {abs($arrival - $target) < $best} {
+      set best [expr {abs($arrival - $target)}]
+      set tap $net
+    }
+  }
+  return $tap
+}
+
+estimate_parasitics -placement
+set arrivals [clock_arrivals]
+set sram_taps {}
 set reach [expr {round(15 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-foreach {inst net} $sram_clocks {
+foreach inst $sram_clocks {
+  set name [string map {\\ ""} [$inst getName]]
+  set prefix [string range $name 0 end-[string length u_macro]]
+  set sum 0.0
+  set count 0
+  set register NULL
+  foreach other [$block getInsts] {
+    set clock_pin [$other findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set other_name [string map {\\ ""} [$other getName]]
+    if {[string first $prefix $other_name] != 0 || ![dict exists $arrivals $other_name/CLK]} continue
+    set sum [expr {$sum + [dict get $arrivals $other_name/CLK]}]
+    incr count
+    set register $clock_pin
+  }
+  set mean [expr {$sum / max($count, 1)}]
+  set path [clock_path [$register getNet]]
+  set tap [pick_tap $path $arrivals [expr {$mean - 0.7 - 0.35}]]
   set pin [$inst findITerm A_CLK]
   lassign [$pin getAvgXY] found x y
   set box [$inst getBBox]
@@ -88,32 +175,28 @@ foreach {inst net} $sram_clocks {
     set y [expr {$y + ($dy > 0 ? $reach : -$reach)}]
   }
   regsub -all {[^A-Za-z0-9]+} [string map {u_core. "" .u_macro ""} [$inst getName]] _ label
-  hang_loads [list $pin] $net sram_clock_$label $x $y
+  hang_loads [list $pin] $tap sram_clock_$label $x $y
+  lappend sram_taps $inst $path $mean
 }
-# CLOCK GATE DRIVERS
-# The clock gate cell has the kit's weakest drive, and the first buffer of its subtree, where the builder put
-# it, and the SRAM clock buffers loaded it with up to 3 ns at the slow corner. Each gate now drives one
-# buffer beside it, which drives them.
-set gate_index 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { lappend loads $iterm }
-  }
-  lassign [$inst getLocation] x y
-  hang_loads $loads $net clock_gate_driver_$gate_index $x $y
-  incr gate_index
+
+# The tap buffer's delay depends on its wire from the tap: each tap is picked once more with the delay
+# measured.
+estimate_parasitics -placement
+set arrivals [clock_arrivals]
+foreach {inst path mean} $sram_taps {
+  set name [string map {\\ ""} [$inst getName]]
+  set buffer [[[$inst findITerm A_CLK] getNet] getFirstOutput]
+  set input [[$buffer getInst] findITerm A]
+  set delay [expr {[dict get $arrivals $name/A_CLK] - [net_arrival [$input getNet] $arrivals]}]
+  set tap [pick_tap $path $arrivals [expr {$mean - 0.7 - $delay}]]
+  $input disconnect
+  $input connect $tap
 }
 
 global_connect
 detailed_placement -max_displacement {1500 1500}
 
 # TIMING THROUGH THE TREE
-set ::clock_tree_built 1
-read_sdc constraints/phdp_func.sdc
 estimate_parasitics -placement
 report_timing_figures tree
 

@@ -105,3 +105,103 @@ What is open
   registers sit one or two gates lower. The leads should come from a tap point chosen by arrival.
 - Global routing on the tree's database still overflowed after its first pass (the probe was stopped before
   its last iteration), and neither setup nor hold is met, so detailed routing has not started.
+
+Runs r17 and r18: gate drivers under the tree, SRAM taps by arrival
+-------------------------------------------------------------------
+
+The cause: the tree's own latency balancer (``CTS-0033``) ran for core_clk and inserted no delay buffers, and
+``-balance_levels`` is obsolete in this OpenROAD (``CTS-0132``), so nothing balanced the gated nets against
+each other. The buffer after each clock gate came in after the tree was built and balanced, as did the SRAM
+taps on the gate roots. On r14's database the registers' slow-corner clock arrivals were, by the number of
+clock gates above them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates above the register
+     - Registers
+     - r14 min / mean / max (ns)
+     - r18 min / mean / max (ns)
+   * - 1
+     - 1737
+     - 1.89 / 4.69 / 7.48
+     - 1.56 / 4.51 / 7.27
+   * - 2
+     - 5615
+     - 2.41 / 5.23 / 9.75
+     - 2.13 / 4.61 / 7.48
+
+The spread within each level is as large as that between them: the gated nets differ by where the subtree
+starts, not only by gate count.
+
+r17 puts the buffer after each clock gate before ``clock_tree_synthesis`` (so the builder builds and
+balances the subtree from it), drops ``-balance_levels``, and hangs each SRAM on the net of its wrapper's
+clock path whose slow arrival, plus 0.35 ns for the tap buffer, comes closest to 0.7 ns before the mean
+arrival at the wrapper's registers. The bank SRAMs' tap buffers took more than 0.35 ns, so four banks were
+clocked after their wrappers. r18 picks each tap a second time with the buffer's measured delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - core_clk skew (ns)
+     - Latency in the skew report (ns)
+     - Slow setup WNS / TNS (ns)
+     - Slow hold WNS / TNS (ns)
+     - Fast hold WNS / TNS (ns)
+     - Hold buffers
+   * - r14
+     - 5.78
+     - 3.28 to 8.86
+     - -1.246 / -10.65
+     - -3.413 / -195.6
+     - -5.599 / -385.2
+     - 380
+   * - r17
+     - 3.84
+     - 3.54 to 7.28
+     - -2.441 / -14.07
+     - -2.832 / -55.0
+     - -5.549 / -126.9
+     - 6009
+   * - r18
+     - 3.94
+     - 3.08 to 6.92
+     - -1.930 / -10.63
+     - -2.832 / -55.0
+     - -5.549 / -126.9
+     - 5662
+
+All figures after the repair. Fast setup stays at +2.87 ns. The worst fast hold, in r14 as in r18, is on the
+head outputs against the forwarded head_clk_port, where one session with both corners mixes the generated
+clock's latencies; it is not a tree figure. Hold repair now goes through (5662 buffers, against 380 in r14),
+and cell area rose from 846,751 to 870,939 um2.
+
+SRAM clock lead in r18, slow corner (DR-11 asks for about 0.7 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Lead (ns)
+   * - nozzle table
+     - 0.99
+   * - mask memory
+     - 0.76
+   * - ring memories 0, 1, 2
+     - 0.80, 0.91, 0.63
+   * - seam memory
+     - 0.66
+   * - banks 0 to 5
+     - -0.47, -0.05, 1.82, 0.23, 0.40, 0.14
+
+r18 is the committed stage: skew and hold are better than r14's, slow setup is 0.68 ns worse.
+
+Still open:
+
+- Skew of 3.9 ns. The gated subtrees are still not balanced against each other; next is the own trunk to
+  the unit gates, with ``-clk_nets`` on every gated net, and ``insert_buffer -load_pins`` on the early nets.
+- The bank SRAMs: each tap follows the clock path of one wrapper register, and a bank's registers sit
+  behind several gates, so the lead misses by up to 1.2 ns. The path to follow should be that of the
+  registers nearest the mean arrival.
+- Slow setup -1.93 ns, and hold misses that repair could not fix (``RSZ-0064``).
