@@ -93,8 +93,8 @@ for {set first 0} {$first < [llength $head_loads]} {incr first 7} {
 
 # SRAM CLOCK TAPS
 # Each SRAM hangs on the net of its wrapper's clock path whose arrival, plus the tap buffer's delay, comes
-# closest to 0.7 ns before the mean slow-corner arrival at the wrapper's registers. The first pick takes
-# 0.35 ns for the buffer.
+# closest to 0.7 ns before the mean slow-corner arrival at the wrapper's registers. The path is that of the
+# register nearest the mean, and the first pick takes 0.35 ns for the buffer.
 set ::clock_tree_built 1
 read_sdc constraints/phdp_func.sdc
 proc clock_arrivals {} {
@@ -149,19 +149,25 @@ set reach [expr {round(15 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 foreach inst $sram_clocks {
   set name [string map {\\ ""} [$inst getName]]
   set prefix [string range $name 0 end-[string length u_macro]]
+  set registers {}
   set sum 0.0
-  set count 0
-  set register NULL
   foreach other [$block getInsts] {
     set clock_pin [$other findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     set other_name [string map {\\ ""} [$other getName]]
     if {[string first $prefix $other_name] != 0 || ![dict exists $arrivals $other_name/CLK]} continue
-    set sum [expr {$sum + [dict get $arrivals $other_name/CLK]}]
-    incr count
-    set register $clock_pin
+    set arrival [dict get $arrivals $other_name/CLK]
+    set sum [expr {$sum + $arrival}]
+    lappend registers $arrival $clock_pin
   }
-  set mean [expr {$sum / max($count, 1)}]
+  set mean [expr {$sum / max([llength $registers] / 2, 1)}]
+  set miss 1e9
+  foreach {arrival clock_pin} $registers {
+    if {abs($arrival - $mean) < $miss} {
+      set miss [expr {abs($arrival - $mean)}]
+      set register $clock_pin
+    }
+  }
   set path [clock_path [$register getNet]]
   set tap [pick_tap $path $arrivals [expr {$mean - 0.7 - 0.35}]]
   set pin [$inst findITerm A_CLK]

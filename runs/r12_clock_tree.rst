@@ -106,8 +106,8 @@ What is open
 - Global routing on the tree's database still overflowed after its first pass (the probe was stopped before
   its last iteration), and neither setup nor hold is met, so detailed routing has not started.
 
-Runs r17 and r18: gate drivers under the tree, SRAM taps by arrival
--------------------------------------------------------------------
+Runs r17 to r19: gate drivers under the tree, SRAM taps by arrival
+------------------------------------------------------------------
 
 The cause: the tree's own latency balancer (``CTS-0033``) ran for core_clk and inserted no delay buffers, and
 ``-balance_levels`` is obsolete in this OpenROAD (``CTS-0132``), so nothing balanced the gated nets against
@@ -121,24 +121,27 @@ clock gates above them:
    * - Gates above the register
      - Registers
      - r14 min / mean / max (ns)
-     - r18 min / mean / max (ns)
+     - r19 min / mean / max (ns)
    * - 1
      - 1737
      - 1.89 / 4.69 / 7.48
-     - 1.56 / 4.51 / 7.27
+     - 1.56 / 4.44 / 6.79
    * - 2
      - 5615
      - 2.41 / 5.23 / 9.75
-     - 2.13 / 4.61 / 7.48
+     - 2.13 / 4.62 / 7.53
 
 The spread within each level is as large as that between them: the gated nets differ by where the subtree
 starts, not only by gate count.
 
-r17 puts the buffer after each clock gate before ``clock_tree_synthesis`` (so the builder builds and
-balances the subtree from it), drops ``-balance_levels``, and hangs each SRAM on the net of its wrapper's
+r17 puts the buffer after each clock gate before ``clock_tree_synthesis`` (so the builder builds the
+subtree from it), drops ``-balance_levels``, and hangs each SRAM on the net of its wrapper's
 clock path whose slow arrival, plus 0.35 ns for the tap buffer, comes closest to 0.7 ns before the mean
 arrival at the wrapper's registers. The bank SRAMs' tap buffers took more than 0.35 ns, so four banks were
-clocked after their wrappers. r18 picks each tap a second time with the buffer's measured delay.
+clocked after their wrappers. r18 picks each tap a second time with the buffer's measured delay; banks 0
+and 1 still lagged, since each tap followed the clock path of one wrapper register, the last one found, and a
+bank's registers sit behind several gates. r19 follows the path of the wrapper register nearest the mean
+arrival.
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +174,20 @@ clocked after their wrappers. r18 picks each tap a second time with the buffer's
      - -2.832 / -55.0
      - -5.549 / -126.9
      - 5662
+   * - r19
+     - 3.78
+     - 3.84 to 7.53
+     - -1.476 / -7.91
+     - -2.832 / -55.0
+     - -5.549 / -126.9
+     - 4348
 
 All figures after the repair. Fast setup stays at +2.87 ns. The worst fast hold, in r14 as in r18, is on the
 head outputs against the forwarded head_clk_port, where one session with both corners mixes the generated
-clock's latencies; it is not a tree figure. Hold repair now goes through (5662 buffers, against 380 in r14),
-and cell area rose from 846,751 to 870,939 um2.
+clock's latencies; it is not a tree figure. Hold repair now goes through (4348 buffers in r19, against 380
+in r14), and cell area is 849,382 um2 against 846,751.
 
-SRAM clock lead in r18, slow corner (DR-11 asks for about 0.7 ns):
+SRAM clock lead in r19, slow corner (DR-11 asks for about 0.7 ns):
 
 .. list-table::
    :header-rows: 1
@@ -187,21 +197,19 @@ SRAM clock lead in r18, slow corner (DR-11 asks for about 0.7 ns):
    * - nozzle table
      - 0.99
    * - mask memory
-     - 0.76
+     - 0.79
    * - ring memories 0, 1, 2
-     - 0.80, 0.91, 0.63
+     - 0.83, 0.94, 0.76
    * - seam memory
-     - 0.66
+     - 0.65
    * - banks 0 to 5
-     - -0.47, -0.05, 1.82, 0.23, 0.40, 0.14
+     - 0.75, 0.84, 0.76, 0.76, 0.81, 0.87
 
-r18 is the committed stage: skew and hold are better than r14's, slow setup is 0.68 ns worse.
+r19 is the committed stage: skew, hold and setup TNS are better than r14's, slow setup WNS is 0.23 ns
+worse.
 
 Still open:
 
 - Skew of 3.9 ns. The gated subtrees are still not balanced against each other; next is the own trunk to
   the unit gates, with ``-clk_nets`` on every gated net, and ``insert_buffer -load_pins`` on the early nets.
-- The bank SRAMs: each tap follows the clock path of one wrapper register, and a bank's registers sit
-  behind several gates, so the lead misses by up to 1.2 ns. The path to follow should be that of the
-  registers nearest the mean arrival.
-- Slow setup -1.93 ns, and hold misses that repair could not fix (``RSZ-0064``).
+- Slow setup -1.48 ns, and hold misses that repair could not fix (``RSZ-0064``).
