@@ -19,12 +19,12 @@ clock tree. Routing, GDS and the full sign-off run are open.
 |---|---|---|---|
 | Throughput, full load | at least 340 Mpixel/s | 340.02 Mpixel/s | bench `test=full_load` in CI, 578abf0 |
 | Lanes | 3 to 5 | 4 | r00, bf8d69d |
-| Placed cells | about 32,000 | 29,542 placed with scan; 36,940 after the tree and its repair | r11, 7db221a; r14, 466aa64 |
+| Placed cells | about 32,000 | 29,542 placed with scan; 37,094 after the tree and its hold repair | r11, 7db221a; r19, 240f01d |
 | Utilization of the free core | 53% | 54.4% | r11, 7db221a |
 | Die | about 1.3:1, taller than wide | 2740 x 3560 um (1.30) | r11, 7db221a |
 | Setup slack, slow corner, func, placed | no worse than -0.59 ns | +0.40 ns at placement, -1.24 ns at global route | r11, 7db221a |
 | Global-route overflow at placement | 0 | 195 | r11, 7db221a |
-| Setup and hold after the tree, slow corner | met | setup -1.25 ns, hold -3.41 ns (fast -5.60 ns); skew 5.8 ns | r14, 466aa64 |
+| Setup and hold after the tree, slow corner | met | setup -1.48 ns, hold -2.83 ns (fast -5.55 ns); skew 3.8 ns | r19, 240f01d |
 | Flops behind a clock gate | at least 92% | 96.5% (7,340 of 7,603) | `make check-gating` on the first synthesis, 276e727 |
 | Idle power | at most 15% of full load | 4.5% (estimate) | `make check-power` on the synthesised netlist, 4833d07 |
 | Two-ink power | at most 45% of full load | 37.0% (estimate) | `make check-power` on the synthesised netlist, 4833d07 |
@@ -69,9 +69,11 @@ a work folder and is never committed.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- The clock tree's skew under nested clock gates is 5.8 ns, which leaves setup and hold unmet
-  after the tree. The SRAM clock pins lead their wrapper registers by 0.7 to 3.2 ns against the
-  0.7 ns planned.
+- The clock tree's skew is 3.8 ns, since the tree builder does not balance the gated subtrees
+  against each other, which leaves setup and hold unmet after the tree. The SRAM clock pins now
+  lead their wrapper registers by 0.65 to 0.99 ns, as planned. The worst fast-corner hold paths
+  are the head outputs against the forwarded clock, where the flow's two-corner session mixes
+  the generated clock's latencies.
 - Global route keeps 195 overflow at the east column's lower channel mouth and the ring channel.
 - Routing, antenna repair, fill, ECO, GDS with seal ring, the hand-off views and the full sign-off
   run have not been done. `make signoff` does not exist yet.
