@@ -127,20 +127,17 @@ proc scan_runs {domain} {
       dict set has_predecessor $next 1
     }
   }
+  # Runs start at flops with no predecessor; flops on a loop of single links have no start, so the loop
+  # is cut anywhere in the second sweep.
+  set starts {}
+  foreach inst $flops {
+    if {![dict exists $has_predecessor $inst]} {
+      lappend starts $inst
+    }
+  }
   set runs {}
   set placed [dict create]
-  foreach inst $flops {
-    if {[dict exists $has_predecessor $inst]} continue
-    set run {}
-    for {set current $inst} {$current ne "" && ![dict exists $placed $current]} {} {
-      lappend run $current
-      dict set placed $current 1
-      set current [expr {[dict exists $successor $current] ? [dict get $successor $current] : ""}]
-    }
-    lappend runs $run
-  }
-  # Flops on a loop of single links have no start; the loop is cut anywhere.
-  foreach inst $flops {
+  foreach inst [concat $starts $flops] {
     if {[dict exists $placed $inst]} continue
     set run {}
     for {set current $inst} {$current ne "" && ![dict exists $placed $current]} {} {

@@ -19,5 +19,5 @@ r14-cts-gate-drivers,466aa64,cts,-1.246,-10.648,-3.413,,,846751,buffer after eve
 r15-cts-branch-delay,,cts,-2.248,-4.353,-5.640,,,,delay cells ahead of trunk branches; fast hold -8.354; dropped
 r16-cts-branch-buffers,,cts,-2.034,-4.523,-5.169,,,,buffers ahead of trunk branches; fast hold -7.883; dropped
 r17-cts-gate-drivers-first,,cts,-2.441,-14.073,-2.832,,,,gate drivers before the tree; SRAM taps by arrival with a 0.35 ns buffer estimate; after repair; fast hold -5.549; skew 3.84 ns; banks 0 to 2 and 4 clocked after their wrappers
-r18-cts-sram-taps,,cts,-1.930,-10.628,-2.832,,,870939,as r17 with each SRAM tap picked again with its measured buffer delay; after repair; fast hold -5.549; skew 3.94 ns; 5662 hold buffers
-r19-cts-sram-taps-mean-register,,cts,-1.476,-7.905,-2.832,,,849382,as r18 with each SRAM's tap path taken from the wrapper register nearest the mean arrival; after repair; fast hold -5.549; skew 3.78 ns; SRAM leads 0.65 to 0.99 ns; 4348 hold buffers
+r18-cts-sram-taps,2798c72,cts,-1.930,-10.628,-2.832,,,870939,as r17 with each SRAM tap picked again with its measured buffer delay; after repair; fast hold -5.549; skew 3.94 ns; 5662 hold buffers
+r19-cts-sram-taps-mean-register,240f01d,cts,-1.476,-7.905,-2.832,,,849382,as r18 with each SRAM's tap path taken from the wrapper register nearest the mean arrival; after repair; fast hold -5.549; skew 3.78 ns; SRAM leads 0.65 to 0.99 ns; 4348 hold buffers
