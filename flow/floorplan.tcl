@@ -144,8 +144,11 @@ odb::dbBlockage_create $block {*}$notch_corner
 
 # ROWS AND BLOCKAGES
 # Rows that end within the SRAM grids' 2 um halo above or below an SRAM go: the grid can't reach their rails
-# there (PDN-0179), and the SRAMs' pin edges sit off the row grid.
-cut_rows -halo_width_x 0 -halo_width_y 2.5
+# there (PDN-0179), and the SRAMs' pin edges sit off the row grid. Beside an SRAM, rows end 5 um short of it:
+# cells that abutted the turned nozzle table's pin edge broke NW.d, pSD.c and pSD.g against its own wells
+# and touched its inner Metal1 (716 DRC markers and 157 LVS faults in r27). The other edges beside an SRAM
+# lie under its 20 um halo.
+cut_rows -halo_width_x 5 -halo_width_y 2.5
 
 # Rows under the halos and the notch corner go too, so that neither the placer nor the grid's rail repair
 # meets rows that no cell may use. Pieces shorter than a halo go as well: between two blockages such a stub

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage place
+load_stage [expr {[info exists ::env(PROBE_STAGE)] ? $::env(PROBE_STAGE) : "place"}]
 read_sdc constraints/phdp_func.sdc
 source $platform/setRC.tcl
 

@@ -6,9 +6,77 @@ read_sdc constraints/phdp_func.sdc
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
 
+# LINK FIFO ARRAY
+# The link FIFO's 1,152 storage flops go down as an array before global placement, held there while the rest
+# is placed round them. Left to the placer they spread round ring memory 2 and up the east strip, and their
+# read-mux and clock nets crossed both ring memories, where no vertical layer is free: most of the
+# global-route overflow after the tree lay there (run record r26). The array stands in the link band against
+# ring memory 2's halo. Each FIFO row takes two placement rows of 18 flops, so that each bit keeps one
+# column for its write line and its read-mux inputs. The rows left over spread evenly through the array, and
+# the gaps between the flops, for the read mux and the row clock gates.
+proc place_fifo_array {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^u_core\.u_link_fifo\.storage\[(\d+)\]\[(\d+)\]} $name - row bit]} {
+      set flop($row,$bit) $inst
+    }
+    if {$name eq "u_core.u_backend.u_dot_ring.g_memory\[2\].u_memory.u_macro"} { set ring $inst }
+  }
+  if {[array size flop] != 32 * 36 || ![info exists ring]} {
+    error "link FIFO array: [array size flop] storage flops, ring memory 2 [info exists ring]"
+  }
+  set pitch [expr {round(26.0 * $dbu)}]
+  set east [expr {[[$ring getBBox] xMin] - round(25.0 * $dbu)}]
+  set west [expr {$east - 18 * $pitch}]
+  set top [expr {[[$ring getBBox] yMax] + round(95.0 * $dbu)}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $west && [$box xMax] >= $east && [$box yMax] <= $top} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+  set free [expr {[llength $rows] - 64}]
+  if {$free < 0} { error "link FIFO array: [llength $rows] rows below the ring memories, 64 needed" }
+  set used {}
+  set index 0
+  foreach row $rows {
+    # the free rows spread evenly through the array
+    if {$free > 0 && ($index + 1) * $free / [llength $rows] != $index * $free / [llength $rows]} {
+      incr index
+      continue
+    }
+    lappend used $row
+    incr index
+  }
+  set used [lrange $used 0 63]
+  for {set row 0} {$row < 32} {incr row} {
+    for {set bit 0} {$bit < 36} {incr bit} {
+      set placement_row [lindex $used [expr {2 * $row + $bit / 18}]]
+      set site [[$placement_row getSite] getWidth]
+      set origin [[$placement_row getBBox] xMin]
+      set x [expr {$west + ($bit % 18) * $pitch}]
+      set x [expr {$origin + (($x - $origin) / $site) * $site}]
+      set inst $flop($row,$bit)
+      $inst setOrient [$placement_row getOrient]
+      $inst setLocation $x [[$placement_row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+    }
+  }
+  puts [format "LINK FIFO ARRAY x %.1f to %.1f um, rows %.1f to %.1f um" [expr {double($west) / $dbu}] \
+    [expr {double($east) / $dbu}] [expr {double([[[lindex $used 0] getBBox] yMin]) / $dbu}] \
+    [expr {double([[[lindex $used end] getBBox] yMax]) / $dbu}]]
+  return [lmap key [array names flop] {set flop($key)}]
+}
+set fifo_flops [place_fifo_array]
+
 # GLOBAL PLACEMENT
 set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+foreach inst $fifo_flops { $inst setPlacementStatus PLACED }
 
 # SCAN CHAINS
 # The chain lists feed the scan shift simulation.
