@@ -9,15 +9,20 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 # The SRAM inputs need about 1.05 ns of hold at the slow corner. Their clock pins leave the tree while it is
 # built and hang afterwards on a net of their wrapper's clock path, through a buffer beside the pin, so that
-# each SRAM is clocked ahead of its wrapper registers.
+# each SRAM is clocked ahead of its wrapper registers. The BIST clock pin shares the wrapper's clock and goes
+# with the clock pin: left on the tree, ring memory 0's came to 0.647 ns of slew against the view's 0.595
+# (r27).
 set sram_clocks {}
 set sram_sources [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm A_CLK]
+  set bist_pin [$inst findITerm A_BIST_CLK]
+  if {[$bist_pin getNet] ne [$pin getNet]} { error "[$inst getName]: A_BIST_CLK is not on A_CLK's net" }
   lappend sram_clocks $inst
   dict set sram_sources $inst [$pin getNet]
   $pin disconnect
+  $bist_pin disconnect
 }
 
 # HEAD CLOCK
@@ -59,13 +64,50 @@ foreach inst [$block getInsts] {
   incr gate_index
 }
 
+# LINK PORT REGISTERS
+# The registers on link port paths must be clocked within 0.5 ns of their mean (sign-off's port skew). On the
+# main tree the capture registers spread over 1.2 ns, and the credit register, behind its own gate, came
+# 1.2 ns before their mean (r27). They get a net of their own from the root, which the builder balances on
+# its own: the capture registers, the credit enable register and the credit gate, whose short subtree then
+# follows the capture registers by a gate and a buffer.
+set port_pins {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {^u_core\.u_link_rx\.(capture_data|capture_valid|credit_clock_enable|u_credit_gate\.)} $name]} continue
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  lappend port_pins $pin
+}
+set port_nets [lsort -unique [lmap pin $port_pins {$pin getNet}]]
+if {[llength $port_pins] < 35 || [llength $port_nets] != 1} {
+  error "link port registers: [llength $port_pins] clock pins on [llength $port_nets] nets"
+}
+set root_driver [[lindex $port_nets 0] getFirstOutput]
+lassign [$root_driver getAvgXY] found x y
+hang_loads $port_pins [lindex $port_nets 0] link_port_clock $x $y
+puts "LINK PORT TREE [llength $port_pins] clock pins"
+
 # TREE
 # The kit's fanout limit of 8 holds on the tree too: leaves in clusters of 8. The root is a corner pad 4 mm
 # from the far sinks; with buffers every 100 um and buffers down to sg13g2_buf_2 the tree took 7 to 11 ns at
 # the slow corner, so it uses buffers every 250 um.
+# The builder merges touching obstructions and treats each as its bounding box, so the macros, their halos,
+# the spine and the corridor made one box over every bank channel, and it put the channels' buffers on its
+# edge, most in the ring channel (run record r26). The hard placement blockages are lifted while it runs, so
+# that it sees each macro alone; the blockages hold no rows, so legalisation still keeps cells out of them.
+# Global-route overflow after the tree fell from 6,053 to 4,064 on the r25 placement.
+set lifted {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend lifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+puts "LIFTED [llength $lifted] blockages"
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 250 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
   -repair_clock_nets -apply_ndr none
+foreach box $lifted { odb::dbBlockage_create $block {*}$box }
 
 # HEAD CLOCK BUFFERS
 # The head clock buffer drives the head registers in groups of at most seven, by position, and the
@@ -193,7 +235,7 @@ foreach inst $sram_clocks {
     set y [expr {$y + ($dy > 0 ? $reach : -$reach)}]
   }
   regsub -all {[^A-Za-z0-9]+} [string map {u_core. "" .u_macro ""} [$inst getName]] _ label
-  hang_loads [list $pin] $tap sram_clock_$label $x $y
+  hang_loads [list $pin [$inst findITerm A_BIST_CLK]] $tap sram_clock_$label $x $y
   lappend sram_taps $inst $path $mean
 }
 
@@ -210,6 +252,45 @@ foreach {inst path mean} $sram_taps {
   $input disconnect
   $input connect $tap
 }
+
+# LINK PORT BALANCE
+# The builder balances the port net's tree coarsely over the pad ring's L: on the r25 placement the capture
+# registers of the south pads came 1.1 ns before those of the west pads. Each leaf net of the port
+# registers whose mean slow-corner arrival lies 0.2 ns or more before the latest leaf's gets a buffer in
+# front of its driver, one a round, until every leaf is within 0.2 ns.
+proc port_leaves {} {
+  set leaves [dict create]
+  foreach pin [get_pins -hierarchical {u_core.u_link_rx.capture_*/CLK u_core.u_link_rx.credit$*/CLK \
+                 u_core.u_link_rx.credit_clock_enable*/CLK}] {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $leaves
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set port_delays 0
+for {set round 0} {$round < 16} {incr round} {
+  estimate_parasitics -placement
+  set leaves [port_leaves]
+  set latest [tcl::mathfunc::max {*}[lmap {net arrivals} $leaves {mean $arrivals}]]
+  set inserted 0
+  dict for {net arrivals} $leaves {
+    if {$latest - [mean $arrivals] < 0.2} continue
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    set input [get_pins [get_full_name $driver]/A]
+    lassign [[$block findInst [get_full_name $driver]] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $input] -load_pins $input \
+      -buffer_name link_port_delay -net_name link_port_delay_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr inserted
+  }
+  incr port_delays $inserted
+  if {$inserted == 0} break
+}
+dict for {net arrivals} [port_leaves] {
+  puts [format "LINK PORT LEAF %-50s %2d registers, mean slow arrival %.3f ns" $net [llength $arrivals] [mean $arrivals]]
+}
+puts "LINK PORT BALANCE $port_delays buffers"
 
 global_connect
 detailed_placement -max_displacement {1500 1500}
