@@ -60,9 +60,11 @@ set_output_delay -clock tck -max 20.0 $board_outputs
 set_output_delay -clock tck -min 0.0 $board_outputs
 
 # Under EXTEST the link pins carry the tester's boundary pattern on tck, and the core's link logic still
-# samples them on link_clk; that crossing is bounded by link_clk and has no hold check.
-# tester pattern into the link logic, bounded by link_clk
-set_max_delay 10.0 -ignore_clock_latency -from $board_inputs -to [get_clocks link_clk]
+# samples them on link_clk; that crossing is bounded by link_clk and has no hold check. A bound from a port
+# counts the port's input delay, so the bound is the tester's 20 ns on tck plus one link_clk period on the
+# chip: with 10 ns alone, r27 read -19.4 ns on a 9.2 ns path (pad and hold buffers).
+# tester pattern into the link logic, its 20 ns input delay plus one link_clk period
+set_max_delay 30.0 -ignore_clock_latency -from $board_inputs -to [get_clocks link_clk]
 # tester pattern into the link logic, no hold check
 set_false_path -hold -from $board_inputs -to [get_clocks link_clk]
 
