@@ -186,13 +186,17 @@ FINAL_CHECK_VARS := CHECK_NETLIST=$(BUILD_DIR)/final.v BSDL_NETLIST=$(BUILD_DIR)
   POWER_NETLIST=$(BUILD_DIR)/final.v POWER_SPEF=$(VIEW_DIR)/phdp_chip.spef
 
 .PHONY: signoff
+# The own checks run beside sign-off, since the power runs alone take up to an hour.
 signoff:
 	$(MAKE) $(BUILD_DIR)/final.gds views NUM_CORES=$(NUM_CORES)
 	rm -rf build/signoff/phdp
 	@status=0; \
+	$(MAKE) --no-print-directory checks check-floorplan $(FINAL_CHECK_VARS) NUM_CORES=$(NUM_CORES) \
+	  > $(BUILD_DIR)/logs/checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record 2>&1 | tee $(BUILD_DIR)/logs/signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) --no-print-directory checks check-floorplan $(FINAL_CHECK_VARS) NUM_CORES=$(NUM_CORES) || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD_DIR)/logs/checks.log; \
 	exit $$status
 
 include mk/checks.mk

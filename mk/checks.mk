@@ -165,10 +165,15 @@ CHECK_CORNER_LIBS_typ := $(CHECK_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(CHECK_L
 CHECK_CORNER_LIBS_fast := $(CHECK_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach m,$(CHECK_MACROS),$(CHECK_LIB)/RM_IHPSG13_1P_$(m)_c2_bm_bist_fast_1p32V_m55C.lib)
 
+# Pins under the board load, as sign-off's configuration lists them.
+CHECK_BOARD_PINS := $(shell $(CHECK_PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/phdp.toml", "rb")); \
+  print(" ".join(n for e in c["timing"]["macro_pin"] for n in e["name"]))')
+
 # $(1) corner, $(2) mode, $(3) SDC, $(4) database, $(5) SPEF, $(6) libraries, $(7) output folder
 define clock_slew_run
 $(CHECK_PYTHON) scripts/checks/liberty_limits.py $(6) > $(7)/limits_$(1).tcl && \
 CHECK_ODB=$(4) CHECK_SPEF=$(subst CORNER,$(1),$(5)) CHECK_LIBS="$(6)" CHECK_LIMITS=$(7)/limits_$(1).tcl \
+  CHECK_BOARD_PINS="$(CHECK_BOARD_PINS)" \
   scripts/checks/clock_slew_run.sh $(1) $(2) $(3) $(7)/$(1)_$(2).log
 endef
 
@@ -228,7 +233,11 @@ $(POWER_OUT)/%.vcd: $(POWER_BINARY)
 POWER_EVALUATE := $(CHECK_PYTHON) scripts/checks/power_check.py --netlist $(POWER_NETLIST) \
   $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc constraints/phdp_func.sdc --libs $(POWER_LIBS) --runs $(POWER_OUT)
 
-check-power: $(foreach run,idle two_ink full_load,$(POWER_OUT)/$(run).vcd)
+# The three runs take up to an hour each on the routed netlist, so they run side by side.
+POWER_VCDS := $(foreach run,idle two_ink full_load,$(POWER_OUT)/$(run).vcd)
+
+check-power:
+	$(MAKE) --no-print-directory -j3 $(POWER_VCDS)
 	$(POWER_EVALUATE)
 
 # With the idle run's VCD in the full-load place the idle share is 100%, which must fail, and a

@@ -39,6 +39,13 @@ read_sdc $env(CHECK_SDC)
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
 
+# BOARD-LOAD PINS
+# Output pads' outside pins under the board load, which sign-off lists under [[timing.macro_pin]]: their slew
+# is the board's edge, which the pads' Liberty limits (1.2 ns) don't describe. It is measured and printed,
+# and not held to that limit.
+set board_patterns [expr {[info exists env(CHECK_BOARD_PINS)] ? $env(CHECK_BOARD_PINS) : {}}]
+set board_pins {}
+
 # CLOCK NETWORK PINS
 set checked 0
 set unlimited {}
@@ -48,6 +55,14 @@ set worst ""
 foreach pin [get_pins -hierarchical *] {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
+    continue
+  }
+  set board 0
+  foreach pattern $board_patterns {
+    if {[string match $pattern [get_full_name $pin]]} { set board 1 }
+  }
+  if {$board} {
+    lappend board_pins [format "%s %.3f ns" [get_full_name $pin] [get_property $pin slew_max]]
     continue
   }
   set cell [get_property [sta::Pin_instance $pin] ref_name]
@@ -89,6 +104,9 @@ foreach pin [get_pins -hierarchical *] {
 # VERDICT
 foreach line [lrange $misses 0 19] {
   puts "  $line"
+}
+foreach line $board_pins {
+  puts "note: $name: board-load pin, not held to its Liberty limit: $line"
 }
 if {[llength $unlimited] > 0} {
   puts "note: $name: [llength $unlimited] clock pins have no limit in the SDC or Liberty, first [lindex $unlimited 0]"
