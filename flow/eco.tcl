@@ -32,9 +32,130 @@ global_route -start_incremental
 # Diodes for the nets that the route left over the antenna ratio, with the fill out of the rows.
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
 
-# TIMING
+# CLOCK NETS BEHIND INVERTERS
+# The tree builder stops at an inverter, so the negative-edge registers behind one, such as the boundary
+# cells' update stages on the inverted tck, hung on a single sg13g2_inv_1 (36 clock pins, 2.19 ns of slew at
+# the slow corner on the r28 tree). Each such net gets a tree of its own; the builder's dummy loads stay
+# out, since placing them stops it with a crash on a routed database.
+set inverted_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set clock_pins 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} { incr clock_pins }
+  }
+  if {$clock_pins > 8} {
+    lappend inverted_nets [$net getName]
+    puts "INVERTED CLOCK NET [$net getName]: $clock_pins clock pins"
+  }
+}
+if {[llength $inverted_nets] > 0} {
+  clock_tree_synthesis -clk_nets $inverted_nets -sink_clustering_enable -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 50 -distance_between_buffers 250 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+}
+
+# LONG CLOCK WIRES
+# Sign-off holds clock-pin slew to 150 ps at the typical corner. On the r28 tree 332 of 7,845 clock pins
+# were over it with placement parasitics, their registers a median 875 um from the buffer that drives them.
+# Clock wires get a buffer every 300 um: on that tree 833 buffers in 310 nets left 7 pins over.
+repair_clock_nets -max_wire_length 300
+
+# HEAD OUTPUT HOLD
+# The print head samples head_data and head_fire on the forwarded head_clk, and each output must change
+# after that clock's edge at its pad. This session loads both corners, so the divided clock carries the slow
+# latency at the fast corner too and the fast hold figures of these outputs read several nanoseconds short
+# where sign-off, one corner at a time, reads half a nanosecond. Each output whose slow hold slack is under
+# 0.3 ns gets delay cells in front of its pad, one at a time, until it is over; they have 8.7 ns of setup
+# slack (r27).
+proc slow_hold_slack {port} {
+  set ends [find_timing_paths -path_delay min -to $port -corner slow]
+  if {[llength $ends] == 0} { error "no hold path to [get_full_name $port]" }
+  return [get_property [lindex $ends 0] slack]
+}
+set head_delays 0
+foreach port [get_ports {head_data[*] head_fire[*]}] {
+  set pad_pin [get_pins [string map {[ _ ] ""} pad_[get_full_name $port]]/c2p]
+  for {set round 0} {$round < 6 && [slow_hold_slack $port] < 0.3} {incr round} {
+    set net [get_nets -of_objects $pad_pin]
+    set driver [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects \
+      [get_pins -of_objects $net -filter "direction == output"]]]]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pad_pin -buffer_name head_hold \
+      -net_name head_hold_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr head_delays
+  }
+  puts [format "HEAD HOLD %-14s slow hold slack %.3f ns" [get_full_name $port] [slow_hold_slack $port]]
+}
+puts "HEAD HOLD $head_delays delay cells"
+
+# REPAIR CONSTRAINTS
+# This session's repair also takes in the paths that only the test modes time, with these additions to the
+# mission mode's constraints, for the repair only:
+# - MBIST runs at the mission clock; its run flag is free here, so that setup repair reaches the collars and
+#   macro inputs that it drives (mbist slow setup -3.67 ns in r27).
+unset_case_analysis [get_pins {u_core.u_mbist.run*/Q}]
+# - The tester shifts the core_clk chains in on link_data[0] to [7] at core_clk's edge (scan_shift hold
+#   -5.70 ns at the chain heads in r27). Only hold is added; the link_clk logic's hold from these pins
+#   stays cut as in mission mode.
+set scan_inputs {}
+for {set bit 0} {$bit < 8} {incr bit} { lappend scan_inputs [get_ports "link_data\[$bit\]"] }
+set_input_delay -clock core_clk -min 0.0 -add_delay $scan_inputs
+#   The same pins reach the chain heads as link_clk inputs bounded by link_clk's period, a path that only
+#   scan uses, and which scan_shift times at 50 ns: without this cut, hold repair could not add the delay
+#   that the chain heads need (-5.35 ns left on r27's route).
+set_false_path -setup -from $scan_inputs -to [get_clocks core_clk]
+# - Under EXTEST the tester drives the link pins on tck into the boundary capture stages (bscan hold
+#   -3.69 ns in r27); the link logic's hold from tck is cut, as those pins reach it only across clocks.
+set_input_delay -clock tck -min 0.0 -add_delay [get_ports {link_data[*] link_valid}]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks link_clk]
+# - The head outputs' hold is mended above.
+set_false_path -hold -to [get_ports {head_data[*] head_fire[*]}]
+
+# TIMING AND ELECTRICAL REPAIR
+# On extracted parasitics, repair_design mends the slew, capacitance and fanout that placement estimates
+# missed (603, 229 and 14 pins over in r27).
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
+report_timing_figures repaired
+
+# LAST HOLD MISSES
+# repair_timing stops on some hold endpoints (RSZ-0064): on r27's route it left the chain heads' scan inputs
+# at -1.9 ns after six buffers. Each endpoint still under 0 at either corner gets a delay cell in front of
+# its pin, one a round, where its setup slack leaves room for one.
+proc mend_hold {corner rounds} {
+  set block [ord::get_db_block]
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    # The path ends go stale once the netlist changes, so the pins are taken first.
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max 0.0] {
+      lappend pins [get_full_name [get_property $path_end endpoint]]
+    }
+    set inserted 0
+    foreach name [lsort -unique $pins] {
+      # output ports are left to the pass above
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0 || [get_property $pin slack_max] < 1.2} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name hold_mend -net_name hold_mend_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      incr inserted
+    }
+    incr count $inserted
+    if {$inserted == 0} break
+  }
+  puts "HOLD MEND $corner: $count delay cells"
+}
+mend_hold slow 10
+mend_hold fast 10
+report_timing_figures mended
 
 set unchanged {}
 foreach inst [$block getInsts] {
