@@ -75,8 +75,12 @@ $(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb flow/extract.tcl
 	EXTRACT_STAGE=route EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_route.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/eco.tcl flow/routing.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+# The ECO stage repairs on the routed database with its parasitics, then routes the result again.
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/eco.tcl flow/route.tcl flow/routing.tcl \
+  $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log; test $${PIPESTATUS[0]} -eq 0
+	ROUTE_SOURCE=eco_placed ROUTE_TARGET=eco ROUTE_ROUNDS=20 $(OPENROAD) flow/route.tcl 2>&1 | \
+	  tee $(BUILD_DIR)/logs/eco_route.log; test $${PIPESTATUS[0]} -eq 0
 
 # FINAL_STAGE=route takes the routed database as it is, without the ECO stage.
 FINAL_STAGE ?= eco

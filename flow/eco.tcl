@@ -117,8 +117,10 @@ set_false_path -hold -to [get_ports {head_data[*] head_fire[*]}]
 # TIMING AND ELECTRICAL REPAIR
 # On extracted parasitics, repair_design mends the slew, capacitance and fanout that placement estimates
 # missed (603, 229 and 14 pins over in r27).
+# Buffer removal stays off: it merges nets that the incremental global route does not know yet, and stops it
+# (GRT-0013 on the r28 route).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 report_timing_figures repaired
 
@@ -149,6 +151,7 @@ proc mend_hold {corner rounds} {
       incr inserted
     }
     incr count $inserted
+    puts "HOLD MEND $corner round $round: [llength [lsort -unique $pins]] endpoints under 0, $inserted delay cells"
     if {$inserted == 0} break
   }
   puts "HOLD MEND $corner: $count delay cells"
@@ -170,24 +173,16 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement {1500 1500}
 foreach inst $unchanged { $inst setPlacementStatus PLACED }
 
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
+# REROUTE
+# Rerouting only the touched nets on the r28 route left the detailed router at 86,238 markers after its first
+# round and 24,077 after its third, ten minutes a round, since the new cells sit under the old wires. The
+# design is routed again from its global route instead, by the route stage's script, which took 38 minutes
+# to 13 markers on the same placement: every signal wire goes here.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
 }
-puts "ECO rerouting $touched nets"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
-
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1
-check_antennas -report_file $report_dir/eco_antennas.rpt
-
-save_stage eco
+puts "ECO cleared the wires of $cleared nets"
+save_stage eco_placed

@@ -1,5 +1,9 @@
 source flow/setup.tcl
-load_stage cts
+# The route stage routes the tree stage's database; the ECO stage runs it again on its own placement.
+set source_stage [expr {[info exists ::env(ROUTE_SOURCE)] ? $::env(ROUTE_SOURCE) : "cts"}]
+set target_stage [expr {[info exists ::env(ROUTE_TARGET)] ? $::env(ROUTE_TARGET) : "route"}]
+set rounds [expr {[info exists ::env(ROUTE_ROUNDS)] ? $::env(ROUTE_ROUNDS) : 8}]
+load_stage $source_stage
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc constraints/phdp_func.sdc
@@ -12,10 +16,10 @@ file mkdir $report_dir
 source flow/routing.tcl
 # The route goes on with the overflow that is left, which the detailed router must clear; its count is in
 # the log.
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/route_congestion.rpt \
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/${target_stage}_congestion.rpt \
   -verbose
 estimate_parasitics -global_routing
-report_timing_figures global_route
+report_timing_figures ${target_stage}_global_route
 
 # Repair waits for the ECO stage and its extracted parasitics: on global-route estimates the detours
 # around the overflow read as nanoseconds of wire, and repair_design worked through every net.
@@ -28,6 +32,6 @@ global_connect
 # DETAILED ROUTE
 # Rounds are capped so that a route that does not converge ends with its markers counted. The layers come
 # from the routing settings. Antenna repair follows in the ECO stage, on the nets that break the rule.
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 8 -save_guide_updates -verbose 1
-check_antennas -report_file $report_dir/route_antennas.rpt
-save_stage route
+detailed_route -output_drc $report_dir/${target_stage}_drc.rpt -droute_end_iter $rounds -save_guide_updates -verbose 1
+check_antennas -report_file $report_dir/${target_stage}_antennas.rpt
+save_stage $target_stage
