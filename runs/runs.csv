@@ -29,3 +29,7 @@ r24-route,780f839,global_route,,,,17205,,,stopped by GRT-0116; scan_enable unbuf
 r25-fanout-trees-cts,8787c19,cts,-0.144,-0.514,-2.880,,,,fanout limit 8 in the SDC and fanout trees for constant nets (scan enable 1081 buffers); 2679 hold buffers; placed 54.5%
 r27-route,ddafc3c,route,-1.144,-10.217,-2.619,4271,3794,,global route 10 rounds with the overflow left; detailed route capped at 8 rounds; 333 antenna nets; no ECO; timing at global route estimates
 r27-signoff,ddafc3c,signoff,-1.514,,-1.134,,3794,,first full sign-off: FAIL; gatesim and equiv caught bank 5 and the nozzle table clocked off their own gates (tree stage fixed at 4fa19fe)
+r28-probe,e08ce01,global_route,,,,480,,,probe of 30 rounds on the tree stage: link FIFO array in the link band and blockages lifted for the tree builder (6053 on the r25 placement with the same tree stage); timing with ideal clocks not read
+r28-route,e08ce01,route,-3.001,-30.012,-2.743,352,13,,global route 10 rounds; detailed route 28052 to 13 markers in 8 rounds; 312 antenna nets; timing at global route estimates
+r28-eco-repair,3430526,eco,-1.545,-2.357,-2.355,,,,repair on the route's extracted parasitics with parasitics of new nets unestimated: tree for the inverted tck; 833 clock buffers (300 um); 138 head output delay cells; the last hold pass found 33 slow and 82 fast endpoints and added nothing; an earlier incremental reroute was stopped at 24077 markers after round 3
+r28-signoff,3430526,signoff,-7.382,,-3.260,,1,831160,FINAL_STAGE=route: FAIL (lvs 2 shorts); gatesim equiv power and ir pass (ir 0.55%); drc 1; routing 15 violations; antenna 312; port skew 1.32 ns

@@ -7,15 +7,16 @@ phdp,bench_idle_window_start_ns,5146.1
 phdp,bench_mpixel_per_s,340.02
 phdp,bench_two_ink_window_end_ns,1.22538e+06
 phdp,bench_two_ink_window_start_ns,1.08083e+06
-phdp,cell_area_um2,834089
+phdp,cell_area_um2,831160
 phdp,core_area_um2,5.85747e+06
 phdp,die_area_um2,9.79965e+06
 phdp,excepted_endpoints,3712
 phdp,exceptions,66
-phdp,hold_slack_ns,-5.6951
-phdp,max_delays_ns,71.7647
+phdp,hold_slack_ns,-5.98382
+phdp,max_delays_ns,101.765
 phdp,period_ns,11.7647
-phdp,setup_slack_ns,-19.4204
+phdp,power_mw,50.7764
+phdp,setup_slack_ns,-11.4538
 phdp,synth_cells,26362
 phdp,timed_endpoints,72295
-phdp,wire_length_um,5.30566e+06
+phdp,wire_length_um,4.39446e+06

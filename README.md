@@ -7,13 +7,15 @@ lanes, applies per-pass weave masks and moves the dots of failed nozzles to anot
 streams 2-bit drop codes to the head on 20 serial lanes with four fire strobes. It is one flat
 level, `phdp`, in IHP SG13G2 at an 85 MHz core clock, with 12 SRAM macros and 91 pads.
 
-![Routed chip, first full pass](runs/layout.png)
+![Routed chip, second full pass (r28)](runs/layout.png)
 
-The design is not signed off. The RTL is frozen at 6ec0d51 and the outline fixed from it. The first
-full pass (r27) took the frozen netlist through scan, clock tree and routing to a sealed, filled GDS,
-and the whole sign-off ran on it; the route still has 3,794 router markers and 333 antenna nets, and
-the full-load run fails on the routed netlist, so the verdict is a fail with the misses listed in
-`signoff/pending`.
+The design is not signed off. The RTL is frozen at 6ec0d51 and the outline fixed from it. The second
+full pass (r28) placed the link FIFO as an array in the link band, built the tree with the macros seen
+one by one, routed to 13 router markers and took that route to a sealed, filled GDS, on which the whole
+sign-off and our own checks ran. The ECO stage (repair on extracted parasitics, then a full reroute)
+ran too, but its reroute had not ended when sign-off had to start, so the final database is the route
+(`FINAL_STAGE=route`) and the misses that the ECO stage repairs are still in it. The verdict is
+SIGNOFF FAIL (lvs fails; seven checks open), with the misses in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -24,60 +26,64 @@ scan fills 53.3% of the free core (r21), and 54.5% once the fanout trees are in 
 
 ## Targets and results
 
+Figures marked r28 come from the sign-off run on the route of r28 (placement and tree by the flow of
+e08ce01, run at 3430526) unless the row says otherwise.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, full load | at least 340 Mpixel/s | 340.02 Mpixel/s on the RTL | CI's `signoff --only ...,bench`, 8787c19 |
 | Lanes | 3 to 5 | 4 | r00, bf8d69d |
 | Placed cells | about 32,000 | 30,328 placed with scan and fanout trees; sign-off's size check counts 24,331 | r25, 8787c19; sign-off r27, ddafc3c |
-| Utilization of the free core | 53% | 53.3% at placement (54.5% with fanout trees) | r21, 9f7721e; r25, 8787c19 |
+| Utilization of the free core | 53% | 53.3% at placement (54.5% with fanout trees); 57.0% reported by global placement (GPL-0019) for the r28 placement with the FIFO array, on the placer's own area basis | r21, 9f7721e; r25, 8787c19; r28, e34307b |
 | Die | about 1.3:1, taller than wide | 2,745 x 3,570 um (1.30) | r21, 9f7721e |
-| Setup after the tree, slow corner, func | met | -0.14 ns (three link inputs, see open items) | r25, 8787c19 |
-| Hold after the tree | met | -2.88 ns slow, -5.62 ns fast in the flow's two-corner session | r25, 8787c19 |
-| Global-route overflow | 0 | 4,271 (10 rounds) | r27, ddafc3c |
-| Router markers after detailed route | 0 | 3,794 after 8 rounds | r27, ddafc3c |
-| Antenna | no violation | 333 nets | sign-off r27, ddafc3c |
-| Flops behind a clock gate | at least 92% | 96.5% (7,340 of 7,603) | `make check-gating` on the final netlist, r27, ddafc3c |
-| Idle power | at most 15% of full load | 4.5% (estimate) | `make check-power` on the synthesised netlist, 4833d07 |
-| Two-ink power | at most 45% of full load | 37.0% (estimate) | `make check-power` on the synthesised netlist, 4833d07 |
+| Global-route overflow | 0 | 352 after 10 rounds (4,271 in r27) | r28 route, e08ce01 |
+| Router markers after detailed route | 0 | 13 after 8 rounds (3,794 in r27) | r28 route, e08ce01 |
+| Antenna | no violation | 312 nets (no diodes: the ECO stage places them) | sign-off r28 |
+| Setup, func slow | met | -7.38 ns (link FIFO read side); -1.55 ns after the ECO stage's repair, in the flow's view | sign-off r28 |
+| Hold, func | met | -3.26 ns slow, -0.69 ns fast | sign-off r28 |
+| LVS | clean | 2 shorts, both at router markers (157 faults at the nozzle table's edge in r27 are gone) | sign-off r28 |
+| DRC | clean | 1 marker (M5.b at a router marker); 1,111 in r27 | sign-off r28 |
+| Static IR drop | 2% at 1.25 times full load | 0.55% on VDD, 0.51% on VSS at the full-load workload (limit 1.6% there) | sign-off r28 |
+| Flops behind a clock gate | at least 92% | 96.5% (7,340 of 7,603) | `make check-gating` on the final netlist, r28 |
+| Idle power | at most 15% of full load | not obtained on the routed netlist: the two_ink run passed the check's 60-minute limit (idle and full-load runs finished); 4.5% on the synthesised netlist (estimate, 4833d07) | `make check-power`, r28 |
+| Two-ink power | at most 45% of full load | not obtained, as above; 37.0% on the synthesised netlist (estimate, 4833d07) | `make check-power`, r28 |
+| Full-load power | reported | 50.8 mW at typical, cells, SRAMs and pads (clock 15.8, pads 12.8, SRAMs 3.6 mW) | sign-off's power check, r28 |
 | Mutants caught | 85% of 30, 70% of 20 | 90% and 85% | CI's `signoff --only ...,mutants`, 8787c19 |
 | Coverage, lines and branches | 90% | 99.4% and 97.1% | CI's `signoff --only ...,coverage`, 8787c19 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no miss on the final GDS | `make check-tm2`, r27, ddafc3c |
-| Scan shift, every chain | passes | passes on the final netlist (nine chains) | `make check-scan`, r27, ddafc3c |
-| BSDL, IDCODE, capture value, 12-macro BIST | match | pass on the final netlist | `make check-bsdl`, r27, ddafc3c |
-| Clock slew at every tree pin | Liberty and SDC limits | 39 pins over at slow func (worst the head_clk pad under the board load) | `make check-clock-slew`, r27, ddafc3c |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no miss on the final GDS | `make check-tm2`, r28 |
+| Scan shift, every chain | passes | passes on the final netlist (nine chains) | `make check-scan`, r28 |
+| BSDL, IDCODE, capture value, 12-macro BIST | match | pass on the final netlist | `make check-bsdl`, r28 |
+| Clock slew at every tree pin | Liberty and SDC limits | 3 pins over at slow (worst the seam store's SRAM clock tap buffer, 4.83 ns against 2.51); 39 in r27 | `make check-clock-slew`, r28 |
 
-Sign-off on the r27 database (`signoff run signoff/phdp.toml --record` with the flow of ddafc3c: the
-route stage capped at 8 rounds and `FINAL_STAGE=route`):
+Sign-off on the r28 database (`make signoff FINAL_STAGE=route`: `signoff run signoff/phdp.toml
+--record` and our own checks side by side, 8 cores, at 3430526). The verdict is SIGNOFF FAIL: lvs fails,
+and rtl, routing, antenna, drc, slack, clocks and electrical are open.
 
-| Group | Passed | Failed |
+| Group | Passed | Failed or open |
 |---|---|---|
-| project | lock, goals (throughput) | none; record wrote its first figures |
-| function | design, bench, coverage, mutants | gatesim (6 runs on the final netlist, ink 5) |
-| logic | size, structure | equiv (2 SRAM clock inputs), rtl (97 registers), crossings (no entries then; 14 of 14 pass with the entries added since) |
-| timing | parasitics, corners, sdc, constrained, exceptions | slack, clocks, electrical |
-| layout | placement, grid, macros | antenna (333 nets), routing (3,794 markers, 261 shorts), power and ir (the full-load run fails) |
-| decks | | lvs (13 shorts, 157 faults at the nozzle table's edge), drc (1,111 markers) |
+| project | lock, goals (340.02 Mpixel/s) | none |
+| function | design, bench, coverage, mutants, gatesim (all runs on the final netlist) | none |
+| logic | size, structure, equiv, crossings (14 of 14) | rtl (19 constant registers, see below) |
+| timing | parasitics, corners, sdc, constrained, exceptions | slack, clocks (port skew, typical slew), electrical |
+| layout | placement, grid, macros, power (50.8 mW at full load, typical), ir (0.55% VDD, 0.51% VSS, limit 1.6%) | antenna (312 nets), routing (15 router violations, 4 shorts; 70 pad nets on TopMetal2) |
+| decks | | drc (1 marker, M5.b), lvs (2 shorts at router markers) |
 
-Timing by mode and corner (worst slack, ns):
+Worst slack by mode and corner (ns; sign-off r28):
 
 | Mode | Corner | Setup | Hold |
 |---|---|---|---|
-| func | slow | -1.51 | -1.13 (head outputs -1.00) |
-| func | typical | met | -0.94 (head outputs -0.75) |
-| func | fast | met | -0.78 (head outputs -0.52) |
-| scan_shift | slow, typical, fast | met | -5.70, -3.86, -2.75 (link scan inputs) |
-| mbist | slow | -3.67 (MBIST run flag to the nozzle table's A_MEN) | -1.13 |
-| mbist | typical, fast | met | -0.94, -0.78 |
-| bscan | slow, typical, fast | -19.42, -16.15, -14.32 (link pins to the link capture registers) | -3.69, -2.48, -1.77 (link pins to boundary capture) |
+| func | slow | -7.38 (86 endpoints, -100.1 in all; link FIFO read side); link_credit -0.03 | -3.26 (258 endpoints, -158.1); head outputs -0.51 |
+| func | typical | 0.94 | -1.52 (414, -131.4); head outputs -0.46 |
+| func | fast | 2.44 | -0.69 (572, -140.2); head outputs -0.37 |
+| scan_shift | slow, typical, fast | 27.59, 32.27, 34.75 | -5.98, -3.53, -2.60 (chain heads' scan inputs) |
+| mbist | slow | -7.38 (124, -149) | -3.26 |
+| mbist | typical, fast | 0.94, 2.44 | -1.52, -0.69 |
+| bscan | slow, typical, fast | -11.45, -10.60, -10.07 (link pins to the chain heads' scan inputs) | -3.26, -2.03, -1.44 |
 
-DRC found 1,111 markers: metal spacing on Metal4 and Metal5 round the ring channel (382) and front-end
-rules where cells meet the turned nozzle table (716, NW.d, pSD.c, pSD.g, NW.b1). The kit's bond-pad
-markers (Pad.fR, 1,057) are noted by the tool and not counted. The run took 63 minutes on 8 cores and
-wrote its figures to `runs/signoff.csv`.
+The run took about 50 minutes and wrote its figures to `runs/signoff.csv`: cell area 831,160 um2,
+36,065 placed cells, 4.39 m of wire, 312,004 vias.
 
-
-Figures from placed and tree databases rest on estimated parasitics. The power ratios still come
-from the synthesised netlist with no wires and ideal clocks, so they are estimates.
+Figures from placed and tree databases rest on estimated parasitics.
 
 ## Running it
 
@@ -92,7 +98,7 @@ The flow runs stage by stage, each from the database of the stage before: `make 
 supplies, for LVS), SPEF, a Liberty timing model for each corner and the SDC of each mode.
 `make signoff` builds all of it and then runs `signoff run signoff/phdp.toml --record` and our own
 checks on the final files; it takes a few hours. `FINAL_STAGE=route` takes the routed database as
-the final one without the ECO stage, which is how the first full pass (r27) was made.
+the final one without the ECO stage, which is how the full passes r27 and r28 were made.
 
 `make checks` runs our own checks (four-state power-up, gated-flop share, scan shift, BSDL and
 memory BIST through the TAP, TopMetal2 spacing, clock slew, power ratios), and `make test-checks`
@@ -121,28 +127,39 @@ a work folder and is never committed.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Routing congestion. The clock tree raises global-route overflow from 60 router cells at placement
-  to about 3,300, in the ring channel and at the mouth of the lower bank channel (run record r26).
-  The tree builder joins the macros into one bounding box and puts channel buffers on its edge, and
-  the link FIFO spreads round ring memory 2 with its row gates 500 um away. The next floor plan must
-  keep the FIFO together in the link band and clear ring memory 2 from the path to the south pads.
-- The detailed route was capped at 8 rounds and left 3,794 markers; the antenna diodes and the
-  timing repair of the ECO stage did not run in this pass.
-- The full-load run fails on the routed netlist from pass 1 on, in ink 5's first rows, whose error
-  row comes from bank 5; the bench passes on the RTL. The cause is not found yet. The power and drop
-  checks use that run, so neither has a figure.
-- Three link inputs miss setup by up to 0.49 ns after the tree: their hold buffers slow down more
-  from the fast corner to the slow one than the 2.7 mm link clock tree does, and link_credit misses
-  its 2 ns output budget behind the board load. The capture registers need a short clock of their own.
-- The clock slew check finds 39 clock pins over their limit at the slow corner, the worst the
-  head_clk pad under the 5 pF board load.
-- The flow's fast-corner hold figure (-5.6 ns) comes from the head outputs against the forwarded clock
-  in a session with both corners loaded; sign-off times one corner at a time.
+- The ECO stage's reroute. Repair on r28's extracted parasitics took func slow setup from -5.68 to
+  -1.55 ns and slow hold from -2.86 to -2.36 ns in the flow's view, and built a tree for the inverted
+  tck and a buffer every 300 um of clock wire. Rerouting only the touched nets stalled (24,077 markers
+  after three rounds), and the full reroute that replaced it was still running when sign-off
+  started (242 markers after 15 of its 20 rounds at hand-in), so the final database is the route. Its global route had 1,382 overflow against 352 before
+  the repair's 1,100 new cells.
+- The link port registers. Balanced at the tree stage to within 0.2 ns, they spread over 1.3 ns in
+  sign-off at the slow corner (port skew limit 0.5 ns), and their tree from the west corner pad takes
+  3.4 ns, which leaves link_credit 0.03 ns short of its 2 ns output budget behind the 4 ns pad. A shorter
+  trunk along the pad ring is the next step.
+- Func setup on the route: the link FIFO's read side (output word register to the taken pointer)
+  misses by up to 7.4 ns, through sg13g2_nand3_1, xnor2_1 and nor2_1 cells that drive 230 to 270 fF of
+  wire and that no repair on extracted parasitics has seen yet; the ECO stage's repair brought the
+  design to -1.55 ns in the flow's view.
+- Hold: lane to lane and into the seam store, the chain heads' scan inputs (-6.0 ns in scan_shift)
+  and the head outputs (-0.51 ns slow) wait for the ECO stage, which mends them by repair and by delay
+  cells in front of the pads.
+- The rtl check: synthesis replaced 19 registers that can only hold one value (lane row bits that
+  group_row's constant low bits feed; they have no reset) by constants, so the check leaves them
+  unpartnered and cannot prove the 97 registers and two SRAM address bits that read them. Equivalence
+  of the final netlist to the synthesised one passes.
+- Clock-pin slew at typical over 150 ps on 281 pins, on long leaf nets and the inverted tck; the ECO
+  stage repairs both.
 - Six mutants survive the bench, each judged unobservable at the pins but not proved so: the
   mask-unit and bank busy terms of the idle condition (the ring half and the decoder's job count
   hold the core busy over the same cycles), an unreset gate-enable register that reloads on the
   first clock in reset, extra reads of ring memory 0 that nothing uses, a context register that
   reloads the same value, and a March C- end condition on one small memory that a good memory
   cannot show.
+- Power ratios on the routed netlist: the gate-level two_ink run under Verilator did not end within
+  the check's 60 minutes (the full-load run took 23); the check needs shorter windows or a longer
+  limit.
+- The bscan bound from the link pins into the chain heads' scan inputs on core_clk does not count the
+  tester's 20 ns input delay (-11.45 ns), as the bound into link_clk did before.
 - The error clamps of the lane are reached only by the lane's unit bench, since legal streams from
   zero errors stay within about 42 of zero.
