@@ -28,7 +28,8 @@ $(BUILD_DIR)/kit/%.lib: $(KIT_LIB)/%.lib
 	grep -q 'max_capacitance  : 0.064' $@
 
 STAGE_SCRIPTS := flow/setup.tcl $(SRAM_VIEWS)
-SDC_FILES := $(wildcard constraints/*.sdc)
+# The stages read the mission mode's SDC only; the test modes' SDCs are sign-off's.
+SDC_FILES := constraints/phdp_func.sdc
 
 .PHONY: synth floorplan pdn place cts route eco final ci-flow check-floorplan test-check-floorplan groute-probe picture clean
 

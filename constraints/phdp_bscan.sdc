@@ -68,6 +68,12 @@ set_max_delay 30.0 -ignore_clock_latency -from $board_inputs -to [get_clocks lin
 # tester pattern into the link logic, no hold check
 set_false_path -hold -from $board_inputs -to [get_clocks link_clk]
 
+# The same pins reach the chain heads' scan inputs on core_clk, a path that scan_en, held at 0 here, does not
+# select. Its bound also counts the tester's 20 ns on tck, plus one core_clk period: with the crossing's
+# 11.7647 ns alone, r28 read -11.45 ns at the slow corner on a path of 3 ns after the pin.
+# tester pattern into the core_clk scan inputs, its 20 ns input delay plus one core_clk period
+set_max_delay 31.7647 -ignore_clock_latency -from $board_inputs -to [get_clocks core_clk]
+
 # TAP INTERFACE
 # The tester drives tms and tdi and samples tdo within 20 ns of its tck edge, a fifth of the period.
 set_input_delay -clock tck -max 20.0 [get_ports {tms tdi}]

@@ -110,30 +110,79 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 foreach box $lifted { odb::dbBlockage_create $block {*}$box }
 
 # HEAD CLOCK BUFFERS
+# A clock net that the builder does not reach gets one buffer for each group of at most seven clock pins, by
+# position, at the group's centre.
+proc split_clock_net {net name} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+  for {set first 0} {$first < [llength $loads]} {incr first 7} {
+    set group [lrange $loads $first [expr {$first + 6}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    hang_loads [lmap load $group {lindex $load 2}] $net ${name}_[expr {$first / 7}] \
+      [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  }
+}
+
 # The head clock buffer drives the head registers in groups of at most seven, by position, and the
 # boundary cell towards the pad.
 foreach inst [$block getInsts] {
   if {[string match *u_head_clk_buf [$inst getName]]} { set head_clock_net [[$inst findITerm X] getNet] }
 }
-set head_loads {}
-foreach iterm [$head_clock_net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "CLK"} {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend head_loads [list $x $y $iterm]
+split_clock_net $head_clock_net head_clock
+
+# CLOCK NETS BEHIND INVERTERS
+# The tree builder stops at an inverter, so the negative-edge registers behind one, such as the boundary
+# cells' update stages on the inverted tck, hung on a single sg13g2_inv_1 (36 clock pins, 2.19 ns of slew at
+# the slow corner on the r28 tree). The inverter becomes an sg13g2_inv_4 and drives its clock pins in groups
+# of seven, like the head clock; a second run of the tree builder in this session stops on its delay
+# tables (CTS-0065).
+set inverted_index 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set clock_pins 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} { incr clock_pins }
   }
+  if {$clock_pins <= 8} continue
+  puts "INVERTED CLOCK NET [$net getName]: $clock_pins clock pins"
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_inv_4]
+  split_clock_net $net inverted_clock_$inverted_index
+  incr inverted_index
 }
-set head_loads [lsort -integer -index 1 [lsort -integer -index 0 $head_loads]]
-for {set first 0} {$first < [llength $head_loads]} {incr first 7} {
-  set group [lrange $head_loads $first [expr {$first + 6}]]
-  set sum_x 0
-  set sum_y 0
-  foreach load $group {
-    incr sum_x [lindex $load 0]
-    incr sum_y [lindex $load 1]
-  }
-  hang_loads [lmap load $group {lindex $load 2}] $head_clock_net head_clock_[expr {$first / 7}] \
-    [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+
+# LONG CLOCK WIRES
+# Sign-off holds clock-pin slew to 150 ps at the typical corner. On the r28 tree 332 of 7,845 clock pins
+# were over it with placement parasitics, their registers a median 875 um from the buffer that drives them.
+# Clock wires get a buffer every 300 um: on that tree 833 buffers in 310 nets left 7 pins over. The buffers
+# go in here, before the SRAM taps and the link port balance are picked on the arrivals, and not after
+# routing, where they raised the ECO stage's global-route overflow from 352 to 1,382 (r28).
+# The link port registers' tree stays out: its clock must reach them within about 2.4 ns of the pad for
+# link_credit's output delay, and with buffers every 300 um along the pad ring, and the balancing that
+# followed, it reached 6.8 ns (link_credit -4.15 ns at the slow corner after the tree).
+# Its buffer's input leaves the tree while the wires are buffered: the resizer stops on a net set
+# dont_touch instead of passing it (RSZ-3006).
+proc repair_long_clock_wires {} {
+  set input [[[ord::get_db_block] findInst link_port_clock] findITerm A]
+  set source [$input getNet]
+  $input disconnect
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length 300
+  $input connect $source
 }
+repair_long_clock_wires
 
 # SRAM CLOCK TAPS
 # Each SRAM hangs on the net of its wrapper's clock path whose arrival, plus the tap buffer's delay, comes
@@ -180,7 +229,17 @@ proc clock_path {net source} {
   return {}
 }
 
+# A clock gate's own output net is never a tap: the gate has the kit's weakest drive, and on the r28 tree
+# the seam store's SRAM tap on it put 792 fF there, 5 ns of slew and 3.5 ns of delay at the slow corner,
+# which made the worst hold misses (-3.26 ns) on the registers below. The gate's driver buffer serves
+# instead.
+proc gate_output {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc pick_tap {path arrivals target} {
+  set path [lsearch -all -inline -not [lmap net $path {expr {[gate_output $net] ? "" : $net}}] ""]
   set tap [lindex $path end]
   set best 1e9
   foreach net $path {
@@ -291,6 +350,9 @@ dict for {net arrivals} [port_leaves] {
   puts [format "LINK PORT LEAF %-50s %2d registers, mean slow arrival %.3f ns" $net [llength $arrivals] [mean $arrivals]]
 }
 puts "LINK PORT BALANCE $port_delays buffers"
+
+# The tap buffers, head clock groups and port delays hang new clock nets, which get the same buffering.
+repair_long_clock_wires
 
 global_connect
 detailed_placement -max_displacement {1500 1500}

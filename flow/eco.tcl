@@ -16,7 +16,7 @@ report_checks -corner fast -path_delay min -group_path_count 3 -digits 3
 
 # REPAIR
 # Fill comes out so that repair can place its cells. Cells that were there stay locked while the new ones are
-# legalised, and only the nets of new, resized or moved cells lose their wires and are routed again.
+# legalised; the design is then routed again (REROUTE below).
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -29,38 +29,14 @@ source flow/routing.tcl
 global_route -start_incremental
 
 # ANTENNAS
-# Diodes for the nets that the route left over the antenna ratio, with the fill out of the rows.
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-
-# CLOCK NETS BEHIND INVERTERS
-# The tree builder stops at an inverter, so the negative-edge registers behind one, such as the boundary
-# cells' update stages on the inverted tck, hung on a single sg13g2_inv_1 (36 clock pins, 2.19 ns of slew at
-# the slow corner on the r28 tree). Each such net gets a tree of its own; the builder's dummy loads stay
-# out, since placing them stops it with a crash on a routed database.
-set inverted_nets {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_inv* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} continue
-  set clock_pins 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} { incr clock_pins }
-  }
-  if {$clock_pins > 8} {
-    lappend inverted_nets [$net getName]
-    puts "INVERTED CLOCK NET [$net getName]: $clock_pins clock pins"
-  }
-}
-if {[llength $inverted_nets] > 0} {
-  clock_tree_synthesis -clk_nets $inverted_nets -sink_clustering_enable -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 50 -distance_between_buffers 250 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
-}
+# Diodes for the nets that the route left over the antenna ratio, one round on the detailed route, with the
+# fill out of the rows. Each diode sits at the gate that it guards, so it still counts once the design is
+# routed again below.
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
 
 # LONG CLOCK WIRES
-# Sign-off holds clock-pin slew to 150 ps at the typical corner. On the r28 tree 332 of 7,845 clock pins
-# were over it with placement parasitics, their registers a median 875 um from the buffer that drives them.
-# Clock wires get a buffer every 300 um: on that tree 833 buffers in 310 nets left 7 pins over.
+# The tree stage buffers clock wires every 300 um; cells that the route stage's repair moved can leave a
+# clock wire longer again.
 repair_clock_nets -max_wire_length 300
 
 # HEAD OUTPUT HOLD
@@ -80,8 +56,7 @@ foreach port [get_ports {head_data[*] head_fire[*]}] {
   set pad_pin [get_pins [string map {[ _ ] ""} pad_[get_full_name $port]]/c2p]
   for {set round 0} {$round < 6 && [slow_hold_slack $port] < 0.3} {incr round} {
     set net [get_nets -of_objects $pad_pin]
-    set driver [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects \
-      [get_pins -of_objects $net -filter "direction == output"]]]]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
     lassign [$driver getLocation] x y
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pad_pin -buffer_name head_hold \
       -net_name head_hold_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
@@ -143,8 +118,9 @@ proc mend_hold {corner rounds} {
       # output ports are left to the pass above
       set pin [get_pins -quiet $name]
       if {[llength $pin] == 0 || [get_property $pin slack_max] < 1.2} continue
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL"} continue
+      # The database's names escape the brackets that the timer's names carry, so the instance comes
+      # from the timer (on r28 every endpoint was lost in the name lookup and the pass added nothing).
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       lassign [$inst getLocation] x y
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
         -buffer_name hold_mend -net_name hold_mend_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]

@@ -226,14 +226,21 @@ $(POWER_BINARY): $(POWER_NETLIST) $(POWER_BENCH) scripts/checks/power_top.sv scr
 	  $(POWER_NETLIST) $(POWER_MODELS) tb/phdp_tb.sv scripts/checks/power_top.sv > $(POWER_OUT)/build.log 2>&1 || \
 	  { grep -m 20 '%Error' $(POWER_OUT)/build.log; echo "FAIL power: the bench did not build on $(POWER_NETLIST)"; exit 1; }
 
+# Time limits: the two_ink window lies in the case's fourth pass, past 1.08 ms of chip time, which the
+# routed netlist simulates at about 225 ns a second (r28: full_load's window to 322 us took 24 minutes, and
+# two_ink passed a one-hour limit).
+POWER_TIME_LIMIT_idle := 3600
+POWER_TIME_LIMIT_two_ink := 7200
+POWER_TIME_LIMIT_full_load := 3600
+
 $(POWER_OUT)/%.vcd: $(POWER_BINARY)
-	timeout 3600 $(POWER_BINARY) +test=$* +period_ns=11.7647 +vcd=$@ > $(POWER_OUT)/$*.log 2>&1 || \
+	timeout $(POWER_TIME_LIMIT_$*) $(POWER_BINARY) +test=$* +period_ns=11.7647 +vcd=$@ > $(POWER_OUT)/$*.log 2>&1 || \
 	  { rm -f $@; echo "FAIL power $*: the bench run stopped (log $(POWER_OUT)/$*.log)"; exit 1; }
 
 POWER_EVALUATE := $(CHECK_PYTHON) scripts/checks/power_check.py --netlist $(POWER_NETLIST) \
   $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc constraints/phdp_func.sdc --libs $(POWER_LIBS) --runs $(POWER_OUT)
 
-# The three runs take up to an hour each on the routed netlist, so they run side by side.
+# The three runs take up to an hour and a half on the routed netlist, so they run side by side.
 POWER_VCDS := $(foreach run,idle two_ink full_load,$(POWER_OUT)/$(run).vcd)
 
 check-power:
