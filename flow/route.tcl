@@ -21,24 +21,11 @@ global_route -allow_congestion -congestion_iterations 10 -congestion_report_file
 estimate_parasitics -global_routing
 report_timing_figures ${target_stage}_global_route
 
-# REPAIR ON THE GLOBAL ROUTE
-# Slow-corner setup read -0.93 ns after the tree, -3.00 on the global route and -5.68 on the extracted
-# route (r28). The worst path, from the link FIFO's output word to its read count, ran through a nand3_1, an
-# xnor2_1 and a nor2_1 each driving 210 to 250 fF at 1.8 to 3.4 ns of slew, loads that placement estimates
-# had not shown. The first route repairs slew, capacitance and setup on the global route's parasitics,
-# setup with a margin for the difference to extraction, and routes the changed nets again; hold repair
-# waits for the ECO stage and its extracted parasitics. The ECO stage's own route repairs nothing here.
-if {$source_stage eq "cts"} {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal
-  detailed_placement -max_displacement {1500 1500}
-  # The whole global route runs again: rerouting only the changed nets (global_route -end_incremental) on
-  # this congestion ran single-threaded for over 13 minutes without ending, where the full route takes two.
-  global_route -allow_congestion -congestion_iterations 10 \
-    -congestion_report_file $report_dir/${target_stage}_congestion_repaired.rpt -verbose
-  estimate_parasitics -global_routing
-  report_timing_figures ${target_stage}_global_route_repaired
-}
+# Repair waits for the ECO stage and its extracted parasitics. Slew, capacitance and setup repair here, on
+# the global route's parasitics, took slow setup from -4.08 to -1.04 ns at r29's global route, but the
+# global route after it had 1,758 overflow against 1,002 before, and the detailed route ended with 2,406
+# markers, 1,805 of them in the channel between the mask memory and bank 3 (x 1,400 to 1,600 um,
+# y 1,000 to 1,200 um); the same tree without the repair ended with about 800 (r29).
 
 # FILL
 # Plain fill only: decap cells break M1.b. Fill goes in before detailed routing, which then routes round it.
