@@ -33,3 +33,7 @@ r28-probe,e08ce01,global_route,,,,480,,,probe of 30 rounds on the tree stage: li
 r28-route,e08ce01,route,-3.001,-30.012,-2.743,352,13,,global route 10 rounds; detailed route 28052 to 13 markers in 8 rounds; 312 antenna nets; timing at global route estimates
 r28-eco-repair,3430526,eco,-1.545,-2.357,-2.355,,,,repair on the route's extracted parasitics with parasitics of new nets unestimated: tree for the inverted tck; 833 clock buffers (300 um); 138 head output delay cells; the last hold pass found 33 slow and 82 fast endpoints and added nothing; an earlier incremental reroute was stopped at 24077 markers after round 3
 r28-signoff,3430526,signoff,-7.382,,-3.260,,1,831160,FINAL_STAGE=route: FAIL (lvs 2 shorts); gatesim equiv power and ir pass (ir 0.55%); drc 1; routing 15 violations; antenna 312; port skew 1.32 ns
+r28-power,3430526,power,,,,,,,own power check on r28's routed netlist with its SPEF at typical: idle 10.6% (4.517 of 42.790 mW) passes; two_ink 45.0% (19.276 mW) over the 45% limit; the two_ink gate-level run took 92 minutes
+r29a-route,be2fad1,route,-1.035,-5.040,-2.959,1758,2406,,tree with clock wires buffered every 300 um (overflow 1002 before repair); slew cap and setup repair on the global route; 1805 markers in the channel between the mask memory and bank 3; timing at global-route estimates after repair; not signed off
+r29b-route,be2fad1,route,-7.24,-103.65,-0.42,1002,631,,as r29a without repair on the global route (route script with the repair switched off by hand); timing from an STA session a corner on the route's extraction (hold fast -0.33); not signed off
+r30-route,a4e2714,route,-5.13,-52.12,-0.71,345,18,,r28's tree stage with the tap rule (no SRAM tap on a clock gate's output) and the inverted tck in groups; route 27390 to 18 markers in 9 rounds; 277 antenna nets; timing from an STA session a corner on the route's extraction (hold fast -0.69; slow hold TNS -28.1 against -136.0 on r28's route); not signed off

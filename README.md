@@ -17,6 +17,17 @@ ran too, but its reroute had not ended when sign-off had to start, so the final 
 (`FINAL_STAGE=route`) and the misses that the ECO stage repairs are still in it. The verdict is
 SIGNOFF FAIL (lvs fails; seven checks open), with the misses in `signoff/pending`.
 
+Since r28 (run record r29): the power ratios on r28's routed netlist are obtained (idle 10.6%, which
+passes; two-ink 45.0%, over the 45% limit); the bscan bound into the core_clk scan inputs counts the
+tester's input delay; the tree stage no longer taps an SRAM clock on a clock gate's own output, which
+caused r28's worst hold misses; and the ECO stage's last hold pass finds its endpoints. Buffering clock
+wires and repairing on the global route ahead of the route were tried (r29a, r29b) and dropped: both
+congested the channel between the mask memory and bank 3 (631 and 2,406 router markers against 13).
+The committed flow's route (r30, at a4e2714) has 345 global overflow and 18 router markers, and on its
+extraction our own STA reads slow hold -0.71 ns (TNS -28.1, against -2.86 and -136.0 on r28's route)
+and slow setup -5.13 ns, before the ECO stage. None of this has been through sign-off yet; r28 stays
+the last sign-off.
+
 ## RTL freeze and outline
 
 The RTL was frozen at 6ec0d51. Later RTL changes need a reason from a report, a review or a failing
@@ -45,8 +56,8 @@ e08ce01, run at 3430526) unless the row says otherwise.
 | DRC | clean | 1 marker (M5.b at a router marker); 1,111 in r27 | sign-off r28 |
 | Static IR drop | 2% at 1.25 times full load | 0.55% on VDD, 0.51% on VSS at the full-load workload (limit 1.6% there) | sign-off r28 |
 | Flops behind a clock gate | at least 92% | 96.5% (7,340 of 7,603) | `make check-gating` on the final netlist, r28 |
-| Idle power | at most 15% of full load | not obtained on the routed netlist: the two_ink run passed the check's 60-minute limit (idle and full-load runs finished); 4.5% on the synthesised netlist (estimate, 4833d07) | `make check-power`, r28 |
-| Two-ink power | at most 45% of full load | not obtained, as above; 37.0% on the synthesised netlist (estimate, 4833d07) | `make check-power`, r28 |
+| Idle power | at most 15% of full load | 10.6% (4.517 of 42.790 mW, cells and SRAMs, typical, with SPEF) | own power check on r28's routed netlist (run record r29) |
+| Two-ink power | at most 45% of full load | 45.0% (19.276 of 42.790 mW): over the limit by 0.05 points; 37.0% on the synthesised netlist without wires (estimate, 4833d07) | own power check on r28's routed netlist (run record r29) |
 | Full-load power | reported | 50.8 mW at typical, cells, SRAMs and pads (clock 15.8, pads 12.8, SRAMs 3.6 mW) | sign-off's power check, r28 |
 | Mutants caught | 85% of 30, 70% of 20 | 90% and 85% | CI's `signoff --only ...,mutants`, 8787c19 |
 | Coverage, lines and branches | 90% | 99.4% and 97.1% | CI's `signoff --only ...,coverage`, 8787c19 |
@@ -78,7 +89,7 @@ Worst slack by mode and corner (ns; sign-off r28):
 | scan_shift | slow, typical, fast | 27.59, 32.27, 34.75 | -5.98, -3.53, -2.60 (chain heads' scan inputs) |
 | mbist | slow | -7.38 (124, -149) | -3.26 |
 | mbist | typical, fast | 0.94, 2.44 | -1.52, -0.69 |
-| bscan | slow, typical, fast | -11.45, -10.60, -10.07 (link pins to the chain heads' scan inputs) | -3.26, -2.03, -1.44 |
+| bscan | slow, typical, fast | -11.45, -10.60, -10.07 (link pins to the chain heads' scan inputs; bound since corrected, not yet signed off) | -3.26, -2.03, -1.44 |
 
 The run took about 50 minutes and wrote its figures to `runs/signoff.csv`: cell area 831,160 um2,
 36,065 placed cells, 4.39 m of wire, 312,004 vias.
@@ -127,39 +138,49 @@ a work folder and is never committed.
 
 Each miss stands in `signoff/pending` with its figure.
 
+- Sign-off of the current flow. The tree stage's tap rule and inverted tck groups (r30) and the ECO
+  stage's changes since r28 have not been through sign-off; r28 is the last sign-off.
+- The channel between the mask memory and bank 3 (x 1,400 to 1,600 um, y 1,000 to 1,200 um), where both
+  macros' pins face each other, limits routing: 12 of r28's 13 router markers lie there, and 1,805 of
+  r29a's 2,406. Clock-wire buffering ahead of the route (670 buffers) tripled the global overflow
+  (352 to 1,002), so it stays in the ECO stage, whose full reroute did not end in r28. A wider channel
+  or a different macro order there is the next floor-plan step.
 - The ECO stage's reroute. Repair on r28's extracted parasitics took func slow setup from -5.68 to
-  -1.55 ns and slow hold from -2.86 to -2.36 ns in the flow's view, and built a tree for the inverted
-  tck and a buffer every 300 um of clock wire. Rerouting only the touched nets stalled (24,077 markers
-  after three rounds), and the full reroute that replaced it was still running when sign-off
-  started (242 markers after 15 of its 20 rounds at hand-in), so the final database is the route. Its global route had 1,382 overflow against 352 before
-  the repair's 1,100 new cells.
+  -1.55 ns and slow hold from -2.86 to -2.36 ns in the flow's view. Rerouting only the touched nets
+  stalled (24,077 markers after three rounds), and the full reroute that replaced it was still running
+  when sign-off started (242 markers after 15 of its 20 rounds). Its global route had 1,382 overflow
+  against 352 before the repair's new cells. The stage now adds antenna diodes in one round and finds
+  its hold endpoints (the database escapes brackets in names, so r28's pass found none); not yet run.
 - The link port registers. Balanced at the tree stage to within 0.2 ns, they spread over 1.3 ns in
   sign-off at the slow corner (port skew limit 0.5 ns), and their tree from the west corner pad takes
-  3.4 ns, which leaves link_credit 0.03 ns short of its 2 ns output budget behind the 4 ns pad. A shorter
-  trunk along the pad ring is the next step.
-- Func setup on the route: the link FIFO's read side (output word register to the taken pointer)
-  misses by up to 7.4 ns, through sg13g2_nand3_1, xnor2_1 and nor2_1 cells that drive 230 to 270 fF of
-  wire and that no repair on extracted parasitics has seen yet; the ECO stage's repair brought the
-  design to -1.55 ns in the flow's view.
-- Hold: lane to lane and into the seam store, the chain heads' scan inputs (-6.0 ns in scan_shift)
-  and the head outputs (-0.51 ns slow) wait for the ECO stage, which mends them by repair and by delay
-  cells in front of the pads.
+  about 3.7 ns, which leaves link_credit short of its 2 ns output budget behind the 4 ns pad (0.03 ns
+  in r28's sign-off, 0.20 ns on r29b's route in the flow's view). A shorter trunk along the pad ring is
+  the next step.
+- Func setup: the link FIFO's read side (output word register to the taken pointer) misses by up to
+  7.4 ns, through sg13g2_nand3_1, xnor2_1 and nor2_1 cells that drive 210 to 270 fF of wire. Repair on
+  the global route's parasitics took it to -1.04 ns there (r29a) but congested the route; the ECO
+  stage's repair on extracted parasitics took it to -1.55 ns in the flow's view (r28).
+- Hold: r28's worst misses (-3.26 ns slow, into the seam store) came from its SRAM clock tap on the
+  clock gate's output, which the tree stage no longer allows: on r29b's route the worst slow hold is
+  -0.42 ns (bank 3's SRAM data inputs) in the flow's view. The chain heads' scan inputs (-6.0 ns in
+  scan_shift) and the head outputs (-0.51 ns slow) wait for the ECO stage.
+- Two-ink power is 45.0% of full load on r28's routed netlist (limit 45%): the clock tree runs at full
+  rate whatever the inks. The gate-level two_ink run takes 92 minutes; its limit is two hours.
 - The rtl check: synthesis replaced 19 registers that can only hold one value (lane row bits that
   group_row's constant low bits feed; they have no reset) by constants, so the check leaves them
   unpartnered and cannot prove the 97 registers and two SRAM address bits that read them. Equivalence
-  of the final netlist to the synthesised one passes.
-- Clock-pin slew at typical over 150 ps on 281 pins, on long leaf nets and the inverted tck; the ECO
-  stage repairs both.
+  of the final netlist to the synthesised one passes. The sign-off report is the reason an RTL change
+  would need; it is not made yet, since it reopens synthesis and the whole flow.
+- Clock-pin slew at typical over 150 ps on 281 pins in r28, on long leaf nets and the inverted tck; the
+  tree stage now splits the inverted tck, and the ECO stage buffers the long leaf nets.
 - Six mutants survive the bench, each judged unobservable at the pins but not proved so: the
   mask-unit and bank busy terms of the idle condition (the ring half and the decoder's job count
   hold the core busy over the same cycles), an unreset gate-enable register that reloads on the
   first clock in reset, extra reads of ring memory 0 that nothing uses, a context register that
   reloads the same value, and a March C- end condition on one small memory that a good memory
   cannot show.
-- Power ratios on the routed netlist: the gate-level two_ink run under Verilator did not end within
-  the check's 60 minutes (the full-load run took 23); the check needs shorter windows or a longer
-  limit.
-- The bscan bound from the link pins into the chain heads' scan inputs on core_clk does not count the
-  tester's 20 ns input delay (-11.45 ns), as the bound into link_clk did before.
+- The bscan bound from the link pins into the chain heads' scan inputs on core_clk now counts the
+  tester's 20 ns input delay (-11.45 ns in r28's sign-off); an STA session on r28's netlist shows these
+  paths no longer among the worst, but sign-off has not been run with it.
 - The error clamps of the lane are reached only by the lane's unit bench, since legal streams from
   zero errors stay within about 42 of zero.
