@@ -27,7 +27,8 @@ What changed, and why
   link FIFO read side, -5.68 ns, as in func); sign-off was not run again.
 - The ECO stage's last hold pass looked up each endpoint's cell by the timer's name, but the database
   escapes the brackets (``write_address\[4\]``), so every lookup failed and the pass added nothing in
-  r28. It now takes the cell from the timer (``sta::sta_to_db_inst``). Not yet run.
+  r28. It now takes the cell from the timer (``sta::sta_to_db_inst``). On r30's ECO repair below it
+  still added nothing, so the lookup was not the only cause.
 
 Routes
 ------
@@ -111,6 +112,22 @@ the one west of it, one near the nozzle table (16 shorts, 2 spacing).
 Decision: the clock-wire buffering stays in the ECO stage and the route stage repairs nothing; the
 tap rule and the inverted tck groups stay in the tree stage (r30). The channel between the mask memory
 and bank 3 is what limits routing.
+
+ECO repair on r30's route
+-------------------------
+
+``flow/eco.tcl`` alone (6 threads; its reroute, the Makefile's second step, was not run this time) on
+r30's route and extraction, both corners in one session (the flow's view, whose fast hold figures carry
+the slow corner's latency on the divided clock)::
+
+    TIMING routed slow setup wns -5.128 tns -59.106 hold wns -2.766 tns -75.927
+    TIMING routed fast setup wns 2.433 tns 0.000 hold wns -5.445 tns -211.251
+    TIMING repaired slow setup wns -1.997 tns -12.040 hold wns -1.010 tns -12.546
+    TIMING repaired fast setup wns 2.463 tns 0.000 hold wns -0.982 tns -36.905
+
+It put in 578 antenna diodes for the route's 277 nets, 836 clock buffers (300 um) and 116 delay cells in
+front of the head output pads. The last hold pass found 27 endpoints under 0 at slow and 74 at fast and
+added no cell: each was a port or had under 1.2 ns of setup slack. Not yet looked into further.
 
 Power ratios on r28's routed netlist
 ------------------------------------

@@ -37,3 +37,4 @@ r28-power,3430526,power,,,,,,,own power check on r28's routed netlist with its S
 r29a-route,be2fad1,route,-1.035,-5.040,-2.959,1758,2406,,tree with clock wires buffered every 300 um (overflow 1002 before repair); slew cap and setup repair on the global route; 1805 markers in the channel between the mask memory and bank 3; timing at global-route estimates after repair; not signed off
 r29b-route,be2fad1,route,-7.24,-103.65,-0.42,1002,631,,as r29a without repair on the global route (route script with the repair switched off by hand); timing from an STA session a corner on the route's extraction (hold fast -0.33); not signed off
 r30-route,a4e2714,route,-5.13,-52.12,-0.71,345,18,,r28's tree stage with the tap rule (no SRAM tap on a clock gate's output) and the inverted tck in groups; route 27390 to 18 markers in 9 rounds; 277 antenna nets; timing from an STA session a corner on the route's extraction (hold fast -0.69; slow hold TNS -28.1 against -136.0 on r28's route); not signed off
+r30-eco-repair,a4e2714,eco,-1.997,-12.040,-1.010,,,,ECO repair alone on r30's route and extraction (reroute not run; both corners in one session): 578 antenna diodes; 836 clock buffers (300 um); 116 head output delay cells; last hold pass found 27 slow and 74 fast endpoints and added nothing

@@ -20,7 +20,7 @@ SIGNOFF FAIL (lvs fails; seven checks open), with the misses in `signoff/pending
 Since r28 (run record r29): the power ratios on r28's routed netlist are obtained (idle 10.6%, which
 passes; two-ink 45.0%, over the 45% limit); the bscan bound into the core_clk scan inputs counts the
 tester's input delay; the tree stage no longer taps an SRAM clock on a clock gate's own output, which
-caused r28's worst hold misses; and the ECO stage's last hold pass finds its endpoints. Buffering clock
+caused r28's worst hold misses; and the ECO stage's last hold pass looks its cells up by the timer. Buffering clock
 wires and repairing on the global route ahead of the route were tried (r29a, r29b) and dropped: both
 congested the channel between the mask memory and bank 3 (631 and 2,406 router markers against 13).
 The committed flow's route (r30, at a4e2714) has 345 global overflow and 18 router markers, and on its
@@ -149,8 +149,12 @@ Each miss stands in `signoff/pending` with its figure.
   -1.55 ns and slow hold from -2.86 to -2.36 ns in the flow's view. Rerouting only the touched nets
   stalled (24,077 markers after three rounds), and the full reroute that replaced it was still running
   when sign-off started (242 markers after 15 of its 20 rounds). Its global route had 1,382 overflow
-  against 352 before the repair's new cells. The stage now adds antenna diodes in one round and finds
-  its hold endpoints (the database escapes brackets in names, so r28's pass found none); not yet run.
+  against 352 before the repair's new cells. The stage now adds antenna diodes in one round, and its
+  last hold pass takes each endpoint's cell from the timer (the database escapes brackets in names, so
+  every lookup failed in r28). Its repair alone on r30's route (rerouting not run) took slow setup
+  from -5.13 to -2.00 ns and slow hold from -2.77 to -1.01 ns in the flow's view, but the last hold pass
+  still added nothing (27 slow and 74 fast endpoints under 0, all passed over by its port and
+  setup-room rules); why is not yet looked into.
 - The link port registers. Balanced at the tree stage to within 0.2 ns, they spread over 1.3 ns in
   sign-off at the slow corner (port skew limit 0.5 ns), and their tree from the west corner pad takes
   about 3.7 ns, which leaves link_credit short of its 2 ns output budget behind the 4 ns pad (0.03 ns
