@@ -145,3 +145,7 @@ r28's extracted parasitics, at the typical corner::
 Two-ink power is 45.05% of full load, over the 45% limit (37.0% on the synthesised netlist without
 wires, an estimate). The clock tree, which runs at full rate whatever the inks, is the share that the
 synthesised netlist did not have.
+
+Layout picture of r30's route: ``runs/r30_route.png`` (``make picture PICTURE_STAGE=route``). The
+channel between the mask memory and bank 3 is the lowest of the three horizontal channels filled with
+Metal5 (shown in red).
