@@ -147,5 +147,5 @@ wires, an estimate). The clock tree, which runs at full rate whatever the inks, 
 synthesised netlist did not have.
 
 Layout picture of r30's route: ``runs/r30_route.png`` (``make picture PICTURE_STAGE=route``). The
-channel between the mask memory and bank 3 is the lowest of the three horizontal channels filled with
-Metal5 (shown in red).
+channel between the mask memory and bank 3 is the middle one of the three horizontal channels dense
+with routing (in red), at about y 1,100 um.
