@@ -39,7 +39,7 @@ repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
 # were over it with placement parasitics, their registers a median 875 um from the buffer that drives them.
 # Clock wires get a buffer every 300 um: on that tree 833 buffers in 310 nets left 7 pins over. At the
 # tree stage the same buffering (670 buffers) raised the route's global overflow from 352 to 1,002 and
-# left about 800 router markers where r28 had 13 (r29), so it waits for this stage.
+# left 631 router markers where r28 had 13 (r29b), so it waits for this stage.
 repair_clock_nets -max_wire_length 300
 
 # HEAD OUTPUT HOLD
@@ -122,7 +122,7 @@ proc mend_hold {corner rounds} {
       set pin [get_pins -quiet $name]
       if {[llength $pin] == 0 || [get_property $pin slack_max] < 1.2} continue
       # The database's names escape the brackets that the timer's names carry, so the instance comes
-      # from the timer (on r28 every endpoint was lost in the name lookup and the pass added nothing).
+      # from the timer: looked up by the timer's name it was not found for any register of a bus.
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       lassign [$inst getLocation] x y
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \

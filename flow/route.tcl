@@ -25,7 +25,7 @@ report_timing_figures ${target_stage}_global_route
 # the global route's parasitics, took slow setup from -4.08 to -1.04 ns at r29's global route, but the
 # global route after it had 1,758 overflow against 1,002 before, and the detailed route ended with 2,406
 # markers, 1,805 of them in the channel between the mask memory and bank 3 (x 1,400 to 1,600 um,
-# y 1,000 to 1,200 um); the same tree without the repair ended with about 800 (r29).
+# y 1,000 to 1,200 um); the same tree without the repair ended with 631 (r29b).
 
 # FILL
 # Plain fill only: decap cells break M1.b. Fill goes in before detailed routing, which then routes round it.
