@@ -340,12 +340,13 @@ The die is 2,745 um by 3,570 um (9.80 mm2) and the core 2,045 um by 2,870 um.
 The SRAMs take 3.77 mm2, about two thirds of the core, and block Metal1 to Metal4, so no vertical
 route crosses them. The packing is therefore set by the vertical routes as much as by the macros.
 
-- Six banks stand in two columns of three in the north. The lower two rows face each other across
-  a 121 um channel and the bottom row faces the seam and mask memories across another.
+- Six banks stand in two columns of three in the north, the top row on the core's top edge. The
+  upper two rows face each other across a 121 um channel, and the bottom row faces the seam and mask
+  memories across a 157 um one, which also carries the crossbar and the mask unit into the spine.
 - The seam and mask memories sit under the west and east banks, next to the lanes and the mask
   unit in the channel between them.
 - Two ring memories face the link band from above, and the third lies in the east of the band,
-  facing them across an 85 um channel, beside the serializer.
+  facing them across a 71 um channel, beside the serializer.
 - The nozzle table stands turned in the east strip, under the notch.
 - A 160 um spine between the columns and a 50 um corridor west of them carry the vertical routes
   from the link band to the bank channels. They hold no rows.
@@ -382,21 +383,21 @@ Height, south to north:
    * - pad ring and margin
      - 350
    * - link band with the third ring memory and its channel
-     - 300
+     - 276
    * - ring memories
      - 191
    * - seam and mask memories, with a 21 um gap below
      - 213
-   * - bank channel
-     - 121
-   * - two bank rows back to back
-     - 1,268
-   * - bank channel
+   * - lower bank channel
+     - 157
+   * - two bank rows, 22 um apart
+     - 1,275
+   * - upper bank channel
      - 121
    * - top bank row
      - 627
    * - margin and pad ring
-     - 378
+     - 359
 
 The northeast square is 549 um on a side and reaches 199 um into the core. The core is notched
 round it with a 30 um clearance. No pad, row, cell, strap or ring of ours enters it, and the grid

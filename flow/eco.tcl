@@ -120,7 +120,12 @@ proc mend_hold {corner rounds} {
     foreach name [lsort -unique $pins] {
       # output ports are left to the pass above
       set pin [get_pins -quiet $name]
-      if {[llength $pin] == 0 || [get_property $pin slack_max] < 1.2} continue
+      if {[llength $pin] == 0} continue
+      if {[get_property $pin slack_max] < 1.2} {
+        puts [format "HOLD MEND %s skipped %s: hold %.3f ns, setup %.3f ns" $corner $name \
+                [get_property $pin slack_min] [get_property $pin slack_max]]
+        continue
+      }
       # The database's names escape the brackets that the timer's names carry, so the instance comes
       # from the timer: looked up by the timer's name it was not found for any register of a bus.
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]

@@ -34,6 +34,7 @@ set nozzle_width 596.48
 set nozzle_height 118.78
 set halo 20.0
 set channel 120.0
+set lower_channel 160.0
 
 # The signal pins lie on the south edge of every SRAM in R0, so the orientation follows from the side the
 # pins must face.
@@ -131,14 +132,17 @@ proc place_columns {} {
 # with the nozzle table at its head under the notch.
 proc place_block {} {
   global banks rings seam mask nozzle bank_width bank_height small_height nozzle_width nozzle_height
-  global halo channel core_x0 core_y0 core_x1 core_y1 core_notch_bottom spine_width west_corridor
+  global halo channel lower_channel core_x0 core_y0 core_x1 core_y1 core_notch_bottom spine_width west_corridor
   set west [expr {$core_x0 + $west_corridor}]
   set east [expr {$west + $bank_width + $spine_width}]
 
-  set top [expr {$core_y1 - $halo - $bank_height}]
+  # The top row stands on the core's edge, which needs no halo. The 20 um so gained, and 20 um of the link
+  # band, widen the lower bank channel: at 120 um, where it meets the spine, every global-route row of it
+  # was 2 to 5 tracks over (r31, 1,136 overflow in all), and the route fell to 18 overflow at 160 um (r32).
+  set top [expr {$core_y1 - $bank_height}]
   set middle [expr {$top - $channel - $bank_height}]
   set bottom [expr {$middle - $halo - $bank_height}]
-  set upper_small [expr {$bottom - $channel - $small_height}]
+  set upper_small [expr {$bottom - $lower_channel - $small_height}]
   set lower_small [expr {$upper_small - $halo - $small_height}]
   foreach column [list $west $east] first {0 3} {
     place_sram [lindex $banks [expr {$first + 2}]] south $column $top
