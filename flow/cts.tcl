@@ -163,6 +163,28 @@ foreach inst [$block getInsts] {
   incr inverted_index
 }
 
+# LONG CLOCK WIRES
+# Sign-off holds clock-pin slew to 150 ps at the typical corner. On the r28 tree 332 of 7,845 clock pins
+# were over it with placement parasitics, their registers a median 875 um from the buffer that drives them.
+# Clock wires get a buffer every 300 um: on that tree 833 buffers in 310 nets left 7 pins over. The buffers
+# go in here, before the SRAM taps and the link port balance are picked on the arrivals. With the 157 um
+# lower bank channel the route of this tree had 92 global overflow and no router marker (r33); with the
+# 121 um channel the same buffering had tripled the overflow (r29b).
+# The link port registers' tree stays out: its clock must reach them within about 2.4 ns of the pad for
+# link_credit's output delay, and with buffers every 300 um along the pad ring, and the balancing that
+# followed, it reached 6.8 ns (link_credit -4.15 ns at the slow corner after the tree).
+# Its buffer's input leaves the tree while the wires are buffered: the resizer stops on a net set
+# dont_touch instead of passing it (RSZ-3006).
+proc repair_long_clock_wires {} {
+  set input [[[ord::get_db_block] findInst link_port_clock] findITerm A]
+  set source [$input getNet]
+  $input disconnect
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length 300
+  $input connect $source
+}
+repair_long_clock_wires
+
 # SRAM CLOCK TAPS
 # Each SRAM hangs on the net of its wrapper's clock path whose arrival, plus the tap buffer's delay, comes
 # closest to 0.7 ns before the mean slow-corner arrival at the wrapper's registers. The path is that of the
@@ -329,6 +351,9 @@ dict for {net arrivals} [port_leaves] {
   puts [format "LINK PORT LEAF %-50s %2d registers, mean slow arrival %.3f ns" $net [llength $arrivals] [mean $arrivals]]
 }
 puts "LINK PORT BALANCE $port_delays buffers"
+
+# The tap buffers, head clock groups and port delays hang new clock nets, which get the same buffering.
+repair_long_clock_wires
 
 global_connect
 detailed_placement -max_displacement {1500 1500}

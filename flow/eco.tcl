@@ -34,14 +34,6 @@ global_route -start_incremental
 # routed again below.
 repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
 
-# LONG CLOCK WIRES
-# Sign-off holds clock-pin slew to 150 ps at the typical corner. On the r28 tree 332 of 7,845 clock pins
-# were over it with placement parasitics, their registers a median 875 um from the buffer that drives them.
-# Clock wires get a buffer every 300 um: on that tree 833 buffers in 310 nets left 7 pins over. At the
-# tree stage the same buffering (670 buffers) raised the route's global overflow from 352 to 1,002 and
-# left 631 router markers where r28 had 13 (r29b), so it waits for this stage.
-repair_clock_nets -max_wire_length 300
-
 # HEAD OUTPUT HOLD
 # The print head samples head_data and head_fire on the forwarded head_clk, and each output must change
 # after that clock's edge at its pad. This session loads both corners, so the divided clock carries the slow
