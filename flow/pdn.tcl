@@ -32,11 +32,16 @@ set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
-set notch_x 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] > [dbu [expr {$core_y1 - 1}]]} { set notch_x [expr {max($notch_x, [microns [$box xMax]])}] }
+# The notch's west edge is that of the floor plan's blockage over the northeast corner of the core. The rows
+# that reach the core's top no longer show it, since the top bank row stands on the core's edge: in r35 the
+# edge came out at 0, and the ring's legs round the notch crossed the west pad ring (an LVS short of
+# link_data[0]'s pad with VDD and VSS, and four TopMetal2 shorts with the pad ring's supplies).
+set notch_x {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] >= [$core xMax] && [$box yMax] >= [$core yMax]} { set notch_x [microns [$box xMin]] }
 }
+if {$notch_x eq {}} { error "no blockage over the northeast corner of the core" }
 set notch_y 0
 foreach row [$block getRows] {
   set box [$row getBBox]
