@@ -68,11 +68,20 @@ set_max_delay 30.0 -ignore_clock_latency -from $board_inputs -to [get_clocks lin
 # tester pattern into the link logic, no hold check
 set_false_path -hold -from $board_inputs -to [get_clocks link_clk]
 
-# The same pins reach the chain heads' scan inputs on core_clk, a path that scan_en, held at 0 here, does not
-# select. Its bound also counts the tester's 20 ns on tck, plus one core_clk period: with the crossing's
-# 11.7647 ns alone, r28 read -11.45 ns at the slow corner on a path of 3 ns after the pin.
-# tester pattern into the core_clk scan inputs, its 20 ns input delay plus one core_clk period
+# Any path from these pins into core_clk logic is bounded by the tester's 20 ns on tck plus one core_clk
+# period: with the crossing's 11.7647 ns alone, r28 read -11.45 ns at the slow corner.
+# tester pattern into core_clk logic, its 20 ns input delay plus one core_clk period
 set_max_delay 31.7647 -ignore_clock_latency -from $board_inputs -to [get_clocks core_clk]
+# Those paths are the core_clk chain heads' scan inputs, which scan_en, held at 0 here, does not select.
+# The kit's scan flops check setup at SCD whatever SCE holds, and r35 read -1.14 ns at the slow corner
+# against the bound above, after the delay cells that scan shift needs for its hold at these inputs.
+# Each scan-in buffer drives its chain head alone.
+set scan_in_buffers {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend scan_in_buffers [get_pins "u_core.u_scan_in_$chain.u_cell/X"]
+}
+# tester pattern into the core_clk chain heads' scan inputs, which scan_en at 0 does not select
+set_false_path -setup -through $scan_in_buffers
 
 # TAP INTERFACE
 # The tester drives tms and tdi and samples tdo within 20 ns of its tck edge, a fifth of the period.
