@@ -74,14 +74,15 @@ set_false_path -hold -from $board_inputs -to [get_clocks link_clk]
 set_max_delay 31.7647 -ignore_clock_latency -from $board_inputs -to [get_clocks core_clk]
 # Those paths are the core_clk chain heads' scan inputs, which scan_en, held at 0 here, does not select.
 # The kit's scan flops check setup at SCD whatever SCE holds, and r35 read -1.14 ns at the slow corner
-# against the bound above, after the delay cells that scan shift needs for its hold at these inputs.
-# Each scan-in buffer drives its chain head alone.
+# against the bound above, after the delay cells that scan shift needs for its hold at these inputs. They
+# are bounded instead by the period of scan shift, the one mode that uses them. Each scan-in buffer drives
+# its chain head alone.
 set scan_in_buffers {}
 for {set chain 0} {$chain < 8} {incr chain} {
   lappend scan_in_buffers [get_pins "u_core.u_scan_in_$chain.u_cell/X"]
 }
-# tester pattern into the core_clk chain heads' scan inputs, which scan_en at 0 does not select
-set_false_path -setup -through $scan_in_buffers
+# tester pattern into the core_clk chain heads' scan inputs, bounded by the scan shift period
+set_max_delay 50.0 -ignore_clock_latency -from $board_inputs -through $scan_in_buffers
 
 # TAP INTERFACE
 # The tester drives tms and tdi and samples tdo within 20 ns of its tck edge, a fifth of the period.

@@ -69,13 +69,14 @@ set_output_delay -clock link_clk -min 0.0 [get_ports link_credit]
 # The kit's scan flops check setup at SCD whatever SCE holds, so the core_clk chain heads' scan inputs are
 # timed in this mode although scan_en is 0 and they are never sampled. Scan shift needs delay cells after
 # link_data[7:0] for its hold at these inputs, which put the path some 6 ns past the link crossing's bound
-# (-7.41 ns in r35's sign-off). Each scan-in buffer drives its chain head alone.
+# (-7.41 ns in r35's sign-off). They are bounded instead by the period of scan shift, the one mode that
+# uses them. Each scan-in buffer drives its chain head alone.
 set scan_in_buffers {}
 for {set chain 0} {$chain < 8} {incr chain} {
   lappend scan_in_buffers [get_pins "u_core.u_scan_in_$chain.u_cell/X"]
 }
-# link pins into the core_clk chain heads' scan inputs, which scan_en at 0 does not select
-set_false_path -setup -through $scan_in_buffers
+# link pins into the core_clk chain heads' scan inputs, bounded by the scan shift period
+set_max_delay 50.0 -ignore_clock_latency -through $scan_in_buffers
 
 # HEAD INTERFACE
 set head_outputs [get_ports {head_data[*] head_fire[*]}]
