@@ -38,3 +38,10 @@ r29a-route,be2fad1,route,-1.035,-5.040,-2.959,1758,2406,,tree with clock wires b
 r29b-route,be2fad1,route,-7.24,-103.65,-0.42,1002,631,,as r29a without repair on the global route (route script with the repair switched off by hand); timing from an STA session a corner on the route's extraction (hold fast -0.33); not signed off
 r30-route,a4e2714,route,-5.13,-52.12,-0.71,345,18,,r28's tree stage with the tap rule (no SRAM tap on a clock gate's output) and the inverted tck in groups; route 27390 to 18 markers in 9 rounds; 277 antenna nets; timing from an STA session a corner on the route's extraction (hold fast -0.69; slow hold TNS -28.1 against -136.0 on r28's route); not signed off
 r30-eco-repair,a4e2714,eco,-1.997,-12.040,-1.010,,,,ECO repair alone on r30's route and extraction (reroute not run; both corners in one session): 578 antenna diodes; 836 clock buffers (300 um); 116 head output delay cells; last hold pass found 27 slow and 74 fast endpoints and added nothing
+r31-eco-route,cd5a548,eco,,,,1136,210,,ECO stage's full reroute of r30's ECO repair: global overflow 1136 (r30's route 345); 30725 markers after the first round and 210 after the 13th of 20 when stopped; the lower bank channel where it meets the spine 2 to 5 tracks over in every global-route row
+r32-route,e7fa959,route,-1.79,-41.97,-0.48,18,0,,lower bank channel 157 um (was 121) with the top bank row on the core edge and the link band 20 um lower; route 25445 to 0 markers in 8 rounds on 4 threads; 266 antenna nets; timing from an STA session a corner on the route's extraction (hold fast -0.41; slow hold TNS -4.5); grid legs round the notch from x 0 (found in r35)
+r33-route,c4536fa,route,-1.74,-28.60,-1.03,92,0,,r32's floor plan with the clock-wire buffering at the tree stage (699 buffers); route 0 markers in 9 rounds on 4 threads; 269 antenna nets; STA a corner a session on the route's extraction (hold fast -0.55)
+r34-eco,e7fa959,eco,-4.98,-138.66,-2.54,142,0,,ECO stage on r32 with the clock-wire buffering in the ECO stage (824 buffers) and full reroute (8 threads): 0 markers in 8 rounds; 149 antenna nets; STA on the extraction: fast setup 0.73 and hold -0.99; buffers in a balanced tree after routing shift its skews
+r35-eco,c4536fa,eco,-7.02,-42.94,0.10,152,0,,ECO stage on r33 (7 threads): 617 diodes; 125 head output delay cells; 59 hold delay cells; reroute 0 markers in 16 rounds; 184 antenna nets; STA on the extraction: fast setup -0.12 and hold -0.04; the -7.02 is the chain heads' scan inputs (-0.38 in core_clk)
+r35-signoff,c4536fa,signoff,-7.410,-50.26,-2.538,,2,861655,make signoff on r35: SIGNOFF OPEN; func hold +0.08 slow and -0.015 fast; scan_shift hold -0.40; bscan hold -2.54; the setup miss is the chain heads' scan inputs (-0.53 elsewhere); router violations 0; antenna 184; LVS 1 short and DRC 2 Pad.fR_TM2 from the grid's notch legs across the west pad ring; IR 0.47%; 54.0 mW
+r35-power,c4536fa,power,,,,,,,own power check on r35's routed netlist with its SPEF at typical: idle 13.2% (6.105 of 46.281 mW) passes; two_ink 46.7% (21.628 mW) over the 45% limit; the 943 long-wire buffers (most of them the tree stage's clock-wire buffers) take 2.3 mW at idle
