@@ -231,6 +231,43 @@ r35's database an STA session with the new SDCs reads func slow setup -0.38 ns (
 slow setup -0.38 ns. Both fixes change stage inputs and wait for a run from the grid stage and a
 sign-off.
 
+Run of the fixed flow (r36)
+---------------------------
+
+r36 ran the flow of 8aa2a33 (both fixes) from synthesis to the ECO stage on 8 threads: route stage 90
+global overflow and 1 marker after nine rounds, ECO stage 461 diodes, 133 head output and 129 hold
+delay cells, reroute 184 overflow and 0 markers after twelve rounds, 173 antenna nets. The grid script
+reports ``NOTCH core corner at 2166.00 2989.98``, and our TopMetal2 spacing check passes on its GDS
+(``PASS tm2 spacing: no line within 5.0 um of a line wider than 5.0 um over more than 50 um``).
+A sign-off run of the timing, constraint, routing, antenna and LVS groups alone (``--only``, its own
+folder) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow, typical, fast (ns)
+     - Hold slow, typical, fast (ns)
+   * - func
+     - -1.76, +1.22, +2.49
+     - -0.04, +0.004, -0.10
+   * - scan_shift
+     - 18.57, 26.71, 31.17
+     - -1.09, -0.67, -0.42
+   * - mbist
+     - -1.86, +1.22, +2.49
+     - -1.09, -0.67, -0.42
+   * - bscan
+     - -1.76, 3.66, 5.85
+     - -3.25, -2.08, -1.40
+
+The chain heads' scan inputs no longer show; the worst func setup is the seam store's write_byte
+register from lane 0 (-1.76 ns) and the packet decoder from the link FIFO (-1.60 ns), against -0.53 ns
+on the same kind of paths in r35, so the reroute's spread from run to run is over a nanosecond.
+The routing check found no short (r35 had five, at the notch legs); its one open item is the 70 pad
+nets on TopMetal2. The LVS run had not ended when this record was written, and r36 was not taken
+through DRC, the rest of the sign-off or our power runs.
+
 Runs
 ----
 

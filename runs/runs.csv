@@ -45,3 +45,4 @@ r34-eco,e7fa959,eco,-4.98,-138.66,-2.54,142,0,,ECO stage on r32 with the clock-w
 r35-eco,c4536fa,eco,-7.02,-42.94,0.10,152,0,,ECO stage on r33 (7 threads): 617 diodes; 125 head output delay cells; 59 hold delay cells; reroute 0 markers in 16 rounds; 184 antenna nets; STA on the extraction: fast setup -0.12 and hold -0.04; the -7.02 is the chain heads' scan inputs (-0.38 in core_clk)
 r35-signoff,c4536fa,signoff,-7.410,-50.26,-2.538,,2,861655,make signoff on r35: SIGNOFF OPEN; func hold +0.08 slow and -0.015 fast; scan_shift hold -0.40; bscan hold -2.54; the setup miss is the chain heads' scan inputs (-0.53 elsewhere); router violations 0; antenna 184; LVS 1 short and DRC 2 Pad.fR_TM2 from the grid's notch legs across the west pad ring; IR 0.47%; 54.0 mW
 r35-power,c4536fa,power,,,,,,,own power check on r35's routed netlist with its SPEF at typical: idle 13.2% (6.105 of 46.281 mW) passes; two_ink 46.7% (21.628 mW) over the 45% limit; the 943 long-wire buffers (most of them the tree stage's clock-wire buffers) take 2.3 mW at idle
+r36-eco,8aa2a33,eco,-1.76,,-0.04,184,0,,flow of 8aa2a33 (grid notch fix and the scan-input bound) from synthesis on 8 threads: route stage 90 overflow and 1 marker; ECO reroute 0 markers; 173 antenna nets; sign-off --only timing constraint routing antenna lvs: func setup -1.76 slow (seam store write_byte) hold -0.04 slow and -0.10 fast; scan_shift hold -1.09; bscan hold -3.25; routing no short (70 pad nets on TopMetal2); own TM2 spacing check passes on its GDS; LVS not finished; not fully signed off

@@ -138,10 +138,13 @@ a work folder and is never committed.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Sign-off of the two fixes made after r35: the grid script now takes the notch's edge from the floor
-  plan's blockage over the northeast corner (r35's legs round the notch started at x 0 and crossed the
-  west pad ring), and the mission, MBIST and boundary-scan modes bound the core_clk chain heads' scan
-  inputs by the scan shift period (50 ns) in place of the link crossing's 10 ns. Both change stage inputs, so the flow runs again from the grid stage.
+- Full sign-off of the two fixes made after r35: the grid script now takes the notch's edge from the
+  floor plan's blockage over the northeast corner (r35's legs round the notch started at x 0 and
+  crossed the west pad ring), and the mission, MBIST and boundary-scan modes bound the core_clk chain
+  heads' scan inputs by the scan shift period (50 ns) in place of the link crossing's 10 ns. r36 ran
+  that flow from synthesis: its GDS passes our TopMetal2 spacing check, sign-off's routing check finds
+  no short, and func setup reads -1.76 ns and hold -0.04 ns slow, -0.10 ns fast (run record r31);
+  DRC, LVS and the power runs were not finished on it.
 - Antennas: 184 nets in r35. The ECO stage places its diodes for the route before its full reroute.
   Repair on the rerouted design was followed by a whole new detailed route (r34 trial), and on the ECO
   stage's global route it did not end in 15 minutes. The router keeping the unchanged nets' wires, or a
