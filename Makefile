@@ -29,7 +29,7 @@ $(BUILD_DIR)/kit/%.lib: $(KIT_LIB)/%.lib
 
 STAGE_SCRIPTS := flow/setup.tcl $(SRAM_VIEWS)
 # The stages read the mission mode's SDC only; the test modes' SDCs are sign-off's.
-SDC_FILES := constraints/phdp_func.sdc
+SDC_FILES := constraints/phdp_func.sdc constraints/phdp_repair.sdc
 
 .PHONY: synth floorplan pdn place cts route eco final ci-flow check-floorplan test-check-floorplan groute-probe picture clean
 

@@ -65,11 +65,13 @@ foreach inst [$block getInsts] {
 }
 
 # LINK PORT REGISTERS
-# The registers on link port paths must be clocked within 0.5 ns of their mean (sign-off's port skew). On the
-# main tree the capture registers spread over 1.2 ns, and the credit register, behind its own gate, came
-# 1.2 ns before their mean (r27). They get a net of their own from the root, which the builder balances on
-# its own: the capture registers, the credit enable register and the credit gate, whose short subtree then
-# follows the capture registers by a gate and a buffer.
+# The registers on link port paths must be clocked within 0.5 ns of the mean over every link_clk register,
+# which the FIFO array sets near 2.1 ns at the slow corner, and link_credit's output budget wants its
+# register early. Their clock pins leave the tree while the builder runs: over the pad ring's L it put the
+# root of their net in the middle of the core and reached them at 3.3 to 4.2 ns (r37), and the capture
+# registers then needed 11 delay cells each on their inputs for hold. They get a tree of their own below,
+# from the link_clk pad along the two link edges: the capture registers, the credit enable register and the
+# credit gate, whose short subtree then follows the capture registers by a gate and a buffer.
 set port_pins {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
@@ -82,10 +84,7 @@ set port_nets [lsort -unique [lmap pin $port_pins {$pin getNet}]]
 if {[llength $port_pins] < 35 || [llength $port_nets] != 1} {
   error "link port registers: [llength $port_pins] clock pins on [llength $port_nets] nets"
 }
-set root_driver [[lindex $port_nets 0] getFirstOutput]
-lassign [$root_driver getAvgXY] found x y
-hang_loads $port_pins [lindex $port_nets 0] link_port_clock $x $y
-puts "LINK PORT TREE [llength $port_pins] clock pins"
+foreach pin $port_pins { $pin disconnect }
 
 # TREE
 # The kit's fanout limit of 8 holds on the tree too: leaves in clusters of 8. The root is a corner pad 4 mm
@@ -109,13 +108,91 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -repair_clock_nets -apply_ndr none
 foreach box $lifted { odb::dbBlockage_create $block {*}$box }
 
+# LINK PORT TREE
+# The port registers sit in groups along the two link edges: in the link band, at the west ends of the bank
+# channels and beside the south pads. Each group of at most eight, within 250 um along its edge, gets a
+# trunk buffer (sg13g2_buf_16) and a leaf buffer at its centre, and the trunk runs from a buffer beside the
+# link_clk pad through the groups in order along each edge. Over the west macro column there are no rows, so
+# the trunk crosses from one channel to the next in one wire. The balance below then delays the groups near
+# the pad to the far ones, and the whole tree to the FIFO array's clock.
+proc build_link_port_tree {pins} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set span [expr {250 * $dbu}]
+  set buf16 [[ord::get_db] findMaster sg13g2_buf_16]
+  set buf8 [[ord::get_db] findMaster sg13g2_buf_8]
+  set pad_pin [[$block findInst pad_link_clk] findITerm p2c]
+  lassign [$pad_pin getAvgXY] found pad_x pad_y
+
+  # registers by edge, with their distance from the pad along it
+  set arms [dict create west {} south {}]
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    if {$y - $pad_y > $x - $pad_x} {
+      dict lappend arms west [list [expr {$y - $pad_y}] $pin]
+    } else {
+      dict lappend arms south [list [expr {$x - $pad_x}] $pin]
+    }
+  }
+
+  set root [odb::dbInst_create $block $buf16 link_port_clock]
+  set root_net [odb::dbNet_create $block link_port_clock_net]
+  $root setLocation $pad_x $pad_y
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect [$pad_pin getNet]
+  [$root findITerm X] connect $root_net
+
+  dict for {arm entries} $arms {
+    set groups {}
+    set group {}
+    foreach entry [lsort -integer -index 0 $entries] {
+      if {[llength $group] == 8 || ([llength $group] > 0 && [lindex $entry 0] - [lindex $group 0 0] > $span)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $entry
+    }
+    lappend groups $group
+
+    set net $root_net
+    set index 0
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        lassign [[[lindex $entry 1] getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set trunk [odb::dbInst_create $block $buf16 link_port_trunk_${arm}_$index]
+      $trunk setLocation $x $y
+      $trunk setPlacementStatus PLACED
+      [$trunk findITerm A] connect $net
+      set net [odb::dbNet_create $block link_port_trunk_${arm}_${index}_net]
+      [$trunk findITerm X] connect $net
+      set leaf [odb::dbInst_create $block $buf8 link_port_leaf_${arm}_$index]
+      $leaf setLocation $x $y
+      $leaf setPlacementStatus PLACED
+      [$leaf findITerm A] connect $net
+      set leaf_net [odb::dbNet_create $block link_port_leaf_${arm}_${index}_net]
+      [$leaf findITerm X] connect $leaf_net
+      foreach entry $group { [lindex $entry 1] connect $leaf_net }
+      incr index
+    }
+    puts "LINK PORT TREE $arm: [llength $entries] registers in [llength $groups] groups"
+  }
+}
+build_link_port_tree $port_pins
+
 # HEAD CLOCK BUFFERS
 # A clock net that the builder does not reach gets one buffer for each group of at most seven clock pins, by
 # position, at the group's centre.
-proc split_clock_net {net name} {
+proc split_clock_net {net name {every_input 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
+    if {($every_input && [$iterm isInputSignal]) || [[$iterm getMTerm] getName] eq "CLK"} {
       lassign [[$iterm getInst] getLocation] x y
       lappend loads [list $x $y $iterm]
     }
@@ -191,6 +268,7 @@ repair_long_clock_wires
 # register nearest the mean, and the first pick takes 0.35 ns for the buffer.
 set ::clock_tree_built 1
 read_sdc constraints/phdp_func.sdc
+read_sdc constraints/phdp_repair.sdc
 proc clock_arrivals {} {
   set arrivals [dict create]
   foreach pin [get_pins -quiet {*/CLK */A_CLK */X */GCLK}] {
@@ -314,14 +392,102 @@ foreach {inst path mean} $sram_taps {
 }
 
 # LINK PORT BALANCE
-# The builder balances the port net's tree coarsely over the pad ring's L: on the r25 placement the capture
-# registers of the south pads came 1.1 ns before those of the west pads. Each leaf net of the port
-# registers whose mean slow-corner arrival lies 0.2 ns or more before the latest leaf's gets a buffer in
-# front of its driver, one a round, until every leaf is within 0.2 ns.
+# The port tree's root is delayed towards the mean over every link_clk register, and the leaves near the pad
+# to the latest leaf, within 0.2 ns.
 source flow/link_port.tcl
 balance_link_port 0.2 16 1
 
-# The tap buffers, head clock groups and port delays hang new clock nets, which get the same buffering.
+# UNIT GATE BALANCE
+# The builder takes each unit gate as a sink and builds the tree behind it on its own, so the units came out
+# up to 2 ns apart at the slow corner: the MBIST controller's registers at 4.1 ns against the bank collars'
+# 6.2 ns, which put hold delay cells on the MBIST run flag and cost 1.44 ns of setup behind them, and the
+# head serializer 1.15 ns before the dot ring that feeds it (r37). Each unit gate on core_clk whose
+# registers' mean slow arrival lies more than 0.3 ns before the mean over every core_clk register gets a
+# buffer in front of its driver, one a round. Lower gates belong to the unit gate above them.
+proc unit_gate_of {pin} {
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      if {[string match *u_cell [$inst getName]]} { return $inst }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc balance_unit_gates {window rounds} {
+  set members [dict create]
+  set registers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name $clocks] ne "core_clk"} continue
+    set name [get_full_name $pin]
+    lappend registers $name
+    set gate [unit_gate_of [sta::sta_to_db_pin $pin]]
+    if {$gate ne ""} { dict lappend members $gate $name }
+  }
+  set delays 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set all [mean [lmap name $registers {get_property [get_pins $name] arrival_max_rise}]]
+    set inserted 0
+    dict for {gate names} $members {
+      set own [mean [lmap name $names {get_property [get_pins $name] arrival_max_rise}]]
+      if {$all - $own <= $window} continue
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set driver_input $iterm }
+      }
+      set input [get_pins [string map {\\ ""} [[$driver_input getInst] getName]]/A]
+      lassign [$gate getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $input] -load_pins $input \
+        -buffer_name unit_gate_delay -net_name unit_gate_delay_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      incr inserted
+    }
+    incr delays $inserted
+    if {$inserted == 0} break
+  }
+  estimate_parasitics -placement
+  set all [mean [lmap name $registers {get_property [get_pins $name] arrival_max_rise}]]
+  dict for {gate names} $members {
+    puts [format "UNIT GATE %-58s %5d registers, mean slow arrival %.3f ns (all %.3f)" [$gate getName] \
+      [llength $names] [mean [lmap name $names {get_property [get_pins $name] arrival_max_rise}]] $all]
+  }
+  puts "UNIT GATE BALANCE $delays buffers"
+}
+balance_unit_gates 0.3 16
+
+# CLOCK NETS OVER EIGHT LOADS
+# The builder roots a small subtree, such as a gate driver's with 9 to 16 registers, on one buffer that
+# drives every leaf: seven such roots had 16 loads in r37, over the kit's limit of 8. Every clock net with
+# more than eight loads gives them to buffers in groups of at most seven, like the head clock.
+set split_index 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads 0
+  set clock_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[[$iterm getMTerm] getName] eq "CLK"} { incr clock_loads }
+  }
+  if {$loads <= 8} continue
+  if {$clock_loads == 0 && ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  puts "CLOCK NET [$net getName]: $loads loads"
+  split_clock_net $net clock_split_$split_index 1
+  incr split_index
+}
+
+# The tap buffers, head clock groups, port delays and split nets hang new clock nets, which get the same
+# buffering.
 repair_long_clock_wires
 
 global_connect

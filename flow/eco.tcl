@@ -7,12 +7,17 @@ load_stage $source_stage
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc constraints/phdp_func.sdc
+read_sdc constraints/phdp_repair.sdc
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
 set report_dir $build_dir/reports
 set block [ord::get_db_block]
 
 # PARASITICS
+# Placement estimates stand under the extraction for the nets that this session's repair makes, which the
+# extraction does not know: without them the repair timed its new nets as bare pins and left 68 slew and 44
+# capacitance misses on them (r37).
+estimate_parasitics -placement
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/$source_stage.spef }
 report_timing_figures ${target_stage}_start
 report_checks -corner slow -path_delay max -group_path_count 3 -digits 3
@@ -117,8 +122,7 @@ set_false_path -setup -from $scan_inputs -to [get_clocks core_clk]
 #   across clocks.
 set_input_delay -clock tck -clock_fall -min 0.0 -add_delay [get_ports {link_data[*] link_valid}]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks link_clk]
-# - The head outputs' hold is mended above.
-set_false_path -hold -to [get_ports {head_data[*] head_fire[*]}]
+# - The head outputs' hold is mended above, and the repair constraints leave it out of the repair.
 
 # TIMING AND ELECTRICAL REPAIR
 # On extracted parasitics, repair_design mends the slew, capacitance and fanout that placement estimates

@@ -1,7 +1,8 @@
+# The credit register hangs behind the credit gate, whose clock pin is a leaf here, so it follows that leaf.
 proc port_leaves {} {
   set leaves [dict create]
-  foreach pin [get_pins -hierarchical {u_core.u_link_rx.capture_*/CLK u_core.u_link_rx.credit$*/CLK \
-                 u_core.u_link_rx.credit_clock_enable*/CLK}] {
+  foreach pin [get_pins -hierarchical {u_core.u_link_rx.capture_*/CLK u_core.u_link_rx.credit_clock_enable*/CLK \
+                 u_core.u_link_rx.u_credit_gate.u_cell/CLK}] {
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
   }
   return $leaves
@@ -11,10 +12,35 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Each leaf net of the link port registers whose mean slow-corner arrival lies window ns or more before the
-# latest leaf's gets a buffer in front of its driver, one a round. The tree stage estimates placement
-# parasitics again each round; the ECO stage times its extraction.
+proc link_clock_mean {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_full_name $clocks] eq "link_clk"} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [mean $arrivals]
+}
+
+# Sign-off holds the port registers within 0.5 ns of the mean over every link_clk register, which the FIFO
+# array sets. While the latest leaf lies more than window ns before that mean, the port tree's root gets a
+# buffer after it, one a round. Then each leaf whose mean slow-corner arrival lies window ns or more before
+# the latest leaf's gets a buffer in front of its driver, one a round. The tree stage estimates placement
+# parasitics again each round, and the ECO stage times its extraction.
 proc balance_link_port {window rounds estimate} {
+  set root_delays 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    if {$estimate} { estimate_parasitics -placement }
+    set latest [tcl::mathfunc::max {*}[lmap {net arrivals} [port_leaves] {mean $arrivals}]]
+    if {$latest >= [link_clock_mean] - $window} break
+    set root_net [get_nets -of_objects [get_pins link_port_clock/X]]
+    set loads [get_pins -of_objects $root_net -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $root_net -load_pins $loads -buffer_name link_port_root_delay \
+      -net_name link_port_root_delay_net
+    incr root_delays
+  }
+
   set delays 0
   for {set round 0} {$round < $rounds} {incr round} {
     if {$estimate} { estimate_parasitics -placement }
@@ -34,8 +60,14 @@ proc balance_link_port {window rounds estimate} {
     incr delays $inserted
     if {$inserted == 0} break
   }
+
+  if {$estimate} { estimate_parasitics -placement }
   dict for {net arrivals} [port_leaves] {
     puts [format "LINK PORT LEAF %-50s %2d registers, mean slow arrival %.3f ns" $net [llength $arrivals] [mean $arrivals]]
   }
-  puts "LINK PORT BALANCE $delays buffers"
+  foreach pin [get_pins -hierarchical {u_core.u_link_rx.credit$*/CLK}] {
+    puts [format "LINK PORT CREDIT slow arrival %.3f ns" [get_property $pin arrival_max_rise]]
+  }
+  puts [format "LINK PORT BALANCE %d root and %d leaf buffers, mean over every link_clk register %.3f ns" \
+    $root_delays $delays [link_clock_mean]]
 }

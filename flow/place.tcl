@@ -96,10 +96,74 @@ foreach inst $reset_flops {
 }
 puts [format "LINK RESET SYNCHRONISER at %.1f %.1f um" [expr {double($reset_x) / $dbu}] [expr {double($reset_y) / $dbu}]]
 
+# LINK CREDIT
+# The credit register, the other registers behind its clock gate, the gate and the gate's enable register go
+# down together at the free row positions nearest to link_credit's pad, which lie in the upper bank channel.
+# Left to the placer, the credit register sat in that channel and its gate 2 mm away in the link band, at
+# the end of a gated clock wire that gave the register 524 ps of clock-pin slew at typical (r37).
+proc place_near_pad {inst pad_name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pad [[$block findInst $pad_name] getBBox]
+  if {[$pad xMax] <= [$core xMin]} {
+    set target_x [$core xMin]
+    set target_y [expr {([$pad yMin] + [$pad yMax]) / 2}]
+  } else {
+    set target_x [expr {([$pad xMin] + [$pad xMax]) / 2}]
+    set target_y [$core yMin]
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $width} continue
+    set site [[$row getSite] getWidth]
+    set x [expr {min(max($target_x, [$box xMin]), [$box xMax] - $width)}]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    set y [$box yMin]
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {[llength $best] > 0 && $distance >= [lindex $best 0]} continue
+    set free 1
+    foreach held $::held_boxes {
+      lassign $held x0 y0 x1 y1
+      if {$x0 < $x + $width && $x1 > $x && $y0 < $y + $height && $y1 > $y} {
+        set free 0
+        break
+      }
+    }
+    if {$free} { set best [list $distance $x $y $row] }
+  }
+  if {[llength $best] == 0} { error "no free row position near $pad_name" }
+  lassign $best distance x y row
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend ::held_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+}
+
+set held_boxes {}
+foreach inst [concat $fifo_flops $reset_flops] {
+  set box [$inst getBBox]
+  lappend held_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set credit_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_core\.u_link_rx\.(credit\$|credits_started|credit_pending|credit_clock_enable|u_credit_gate\.u_cell)} $name]} {
+    place_near_pad $inst pad_link_credit
+    lappend credit_cells $inst
+  }
+}
+if {[llength $credit_cells] != 10} { error "link credit: [llength $credit_cells] cells, 10 expected" }
+lassign [[lindex $credit_cells 0] getLocation] x y
+puts [format "LINK CREDIT %d cells near %.1f %.1f um" [llength $credit_cells] [expr {double($x) / $dbu}] \
+  [expr {double($y) / $dbu}]]
+
 # GLOBAL PLACEMENT
 set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
-foreach inst [concat $fifo_flops $reset_flops] { $inst setPlacementStatus PLACED }
+foreach inst [concat $fifo_flops $reset_flops $credit_cells] { $inst setPlacementStatus PLACED }
 
 # SCAN CHAINS
 # The chain lists feed the scan shift simulation.
