@@ -63,6 +63,9 @@ module config_regs (
   reg         snapshot_capture;
   reg         snapshot_loaded;
   reg         answer;
+  reg         requested;           // request level of the snapshot in flight
+  reg         answer_due;
+  reg  [1:0]  request_crossed;
   reg  [62:0] status_held;
   reg  [13:0] mbist_held;
 
@@ -74,6 +77,7 @@ module config_regs (
   wire [31:0] dropped_base;
   wire [32:0] dropped_sum;
   wire        request;
+  wire        capture_next;
   wire [62:0] status_now;
 
   // EVENT STAGE
@@ -175,16 +179,33 @@ module config_regs (
     .data_out (request)
   );
 
-  // The answer toggles a cycle after the load so that the held snapshot is stable before the TAP sees it.
+  // The answer takes the request level a cycle after the load so that the held snapshot is stable
+  // before the TAP sees it. After rst_n one snapshot is due whatever the levels, because a request
+  // that the reset cut off can equal the answer's reset level. It waits until the request has
+  // crossed the synchroniser, so the level it answers was seen before the load.
+  assign capture_next = request_crossed[1] && ((request != answer) || answer_due) && !snapshot_capture &&
+                        !snapshot_loaded;
+
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      request_crossed <= 2'b00;
+      answer_due <= 1'b1;
       snapshot_capture <= 1'b0;
       snapshot_loaded <= 1'b0;
+      requested <= 1'b0;
       answer <= 1'b0;
     end else begin
-      snapshot_capture <= (request != answer) && !snapshot_capture && !snapshot_loaded;
+      request_crossed <= {request_crossed[0], 1'b1};
+      snapshot_capture <= capture_next;
       snapshot_loaded <= snapshot_capture;
-      answer <= answer ^ snapshot_loaded;
+
+      if (capture_next) begin
+        answer_due <= 1'b0;
+        requested <= request;
+      end
+      if (snapshot_loaded) begin
+        answer <= requested;
+      end
     end
   end
 
