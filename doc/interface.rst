@@ -492,5 +492,10 @@ Resets
 - ``head_clk`` stops low and every head output is 0 while the core domain is in reset.
 - A TAP reset selects IDCODE and leaves the core running. A BIST run in progress goes on, and a
   STATUS request in flight is answered and then taken as stale until the next request.
-- ``rst_n`` alone leaves the TAP state and instruction as they are. A snapshot request that the
-  reset cut off is answered after the reset.
+- ``rst_n`` alone leaves the TAP state and instruction as they are. The core loads a new snapshot
+  on the fourth ``core_clk`` rising edge after it leaves reset and answers the request level it
+  saw, whether or not a request was outstanding. A snapshot request that the reset cut off is
+  answered this way, and the next capture shows the state after the reset.
+- The core's answer resets low, so while ``rst_n`` is low and until that snapshot is loaded a
+  capture can show the snapshot from before the reset without the stale bit when the last request
+  left the toggle low.
