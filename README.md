@@ -119,7 +119,8 @@ the ECO stage, which is how the full passes r27 and r28 were made.
 memory BIST through the TAP, TopMetal2 spacing, signals above Metal5, clock slew, power ratios), and
 `make test-checks` shows each of them failing on a bad input. `make power-groups` splits the three
 power runs by instance group (clock trunk, trees behind the gates, SRAMs, flops, logic).
-`make power-workloads` runs sign-off's power and IR checks with each workload. `make -C tests/formal`
+`make power-workloads` runs sign-off's power and IR checks with each workload. `make -C tb all` runs
+every bench run, and all 13 pass, reset_crossings_falling among them. `make -C tests/formal`
 runs the equivalence proofs of surviving mutants with their bad inputs. `make check-floorplan` holds
 the placed design to the floor plan and scan targets.
 
@@ -177,11 +178,6 @@ Each miss stands in `signoff/pending` with its figure.
   whenever a job is pending or the FIFO holds a word. Enables that follow each unit's own accesses are an
   RTL change that we have not made; they would save up to 3 mW at two_ink (an estimate from r35's
   activity).
-- A STATUS request that rst_n alone cuts off, with the request toggle falling, is never answered: the
-  TAP shows the snapshot from before the request as fresh, where the interface note has the request
-  answered after the reset. config_regs resets its answer register while the TAP's request keeps its
-  level. The failing run, reset_crossings_falling, stays out of sign-off's runs, since the mutant check
-  stops on any failing run; `make -C tb all` runs it and fails.
 - Mutants: six survive the bench. The pixel stage clock enable without its reset is proved equal to the
   design at the outputs of the job sequencer and pixel stage (`tests/formal`), with inputs from
   registers that core reset clears taken as low in reset. The extra reads of ring memory 0 pass a proof
