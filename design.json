@@ -17,8 +17,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=full_load", "+test=two_ink", "+test=idle", "+test=failed_nozzles", "+test=pass_boundary",
-                 "+test=one_tile_n1", "+test=two_pages", "+test=link_errors", "+test=resets", "+test=reset_crossings",
-                 "+test=reset_crossings_falling", "+test=jtag", "+test=mbist"]
+                 "+test=one_tile_n1", "+test=two_pages", "+test=link_errors", "+test=resets", "+test=reset_crossings_both",
+                 "+test=jtag", "+test=mbist"]
   },
   "spec": "doc/plan.rst",
   "model": "model/phdp_model.py",

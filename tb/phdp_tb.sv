@@ -1018,8 +1018,9 @@ module phdp_tb;
   // link packet that start together, from a reset that ends as the request reaches the core to one
   // that comes after the answer has crossed back to tck. The request toggle rises in
   // reset_crossings and falls in reset_crossings_falling, since the core's answer register resets
-  // to only one of the two levels. trst_n at power-up leaves the toggle low, and each request
-  // turns it over. The snapshot before the request shows the packet error bit alone, the state at
+  // to only one of the two levels. reset_crossings_both runs the two sweeps one after the other,
+  // because sign-off takes twelve runs at most. trst_n at power-up leaves the toggle low, and each
+  // request turns it over. The snapshot before the request shows the packet error bit alone, the state at
   // the request adds the pass in progress bit, and the state after the reset is all zeros.
   localparam int         SWEEP_FIRST = -12;
   localparam int         SWEEP_LAST = 22;
@@ -1147,6 +1148,7 @@ module phdp_tb;
   task automatic test_reset_crossings(input bit falling);
     logic [7:0] value;
     string      direction;
+    sweep_record = "";
     sender.words_in_reset = 1;
     jtag.ir_scan(STATUS);
     jtag.idle(ANSWER_TCK_CYCLES);
@@ -1812,6 +1814,11 @@ module phdp_tb;
       "reset_crossings", "reset_crossings_falling": begin
         watchdog_ns = 1.0e6;
         test_reset_crossings(test_name == "reset_crossings_falling");
+      end
+      "reset_crossings_both": begin
+        watchdog_ns = 2.0e6;
+        test_reset_crossings(0);
+        test_reset_crossings(1);
       end
       "jtag": begin
         watchdog_ns = 2.0e6;

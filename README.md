@@ -120,8 +120,9 @@ memory BIST through the TAP, TopMetal2 spacing, signals above Metal5, clock slew
 `make test-checks` shows each of them failing on a bad input. `make power-groups` splits the three
 power runs by instance group (clock trunk, trees behind the gates, SRAMs, flops, logic).
 `make power-workloads` runs sign-off's power and IR checks with each workload. `make -C tb all` runs
-every bench run, and all 13 pass, reset_crossings_falling among them. `make -C tests/formal`
-runs the equivalence proofs of surviving mutants with their bad inputs. `make check-floorplan` holds
+every bench run, and all 14 pass, reset_crossings_falling among them. Sign-off takes twelve runs at
+most, so its list has reset_crossings_both, which runs the rising and the falling reset sweep in
+turn. `make -C tests/formal` runs the equivalence proofs of surviving mutants with their bad inputs. `make check-floorplan` holds
 the placed design to the floor plan and scan targets.
 
 Sign-off's routing check counts the 70 signal bond pads as nets above Metal5, since the die's terminals
