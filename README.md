@@ -122,8 +122,8 @@ power runs by instance group (clock trunk, trees behind the gates, SRAMs, flops,
 `make power-workloads` runs sign-off's power and IR checks with each workload. `make -C tb all` runs
 every bench run, and all 14 pass, reset_crossings_falling among them. Sign-off takes twelve runs at
 most, so its list has reset_crossings_both, which runs the rising and the falling reset sweep in
-turn. `make -C tests/formal` runs the equivalence proofs of surviving mutants with their bad inputs. `make check-floorplan` holds
-the placed design to the floor plan and scan targets.
+turn. `make -C tests/formal` runs the equivalence proofs of surviving mutants with their bad
+inputs. `make check-floorplan` holds the placed design to the floor plan and scan targets.
 
 Sign-off's routing check counts the 70 signal bond pads as nets above Metal5, since the die's terminals
 are those pads on TopMetal2, the layer that the bond wire lands on. Our own check (`make
