@@ -1020,8 +1020,8 @@ module phdp_tb;
   // reset_crossings and falls in reset_crossings_falling, since the core's answer register resets
   // to only one of the two levels. reset_crossings_both runs the two sweeps one after the other,
   // because sign-off takes twelve runs at most. trst_n at power-up leaves the toggle low, and each
-  // request turns it over. The snapshot before the request shows the packet error bit alone, the state at
-  // the request adds the pass in progress bit, and the state after the reset is all zeros.
+  // request turns it over. The snapshot before the request shows the packet error bit alone, the
+  // state at the request adds the pass in progress bit, and the state after the reset is all zeros.
   localparam int         SWEEP_FIRST = -12;
   localparam int         SWEEP_LAST = 22;
   localparam logic [7:0] STATUS_BEFORE = 8'h04;
