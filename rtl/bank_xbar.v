@@ -5,7 +5,9 @@ module bank_xbar #(
   input                      core_clk,
   input                      core_rst_n,
   input                      scan_en,
-  input                      active,
+  input                      job_capture,       // prepare follows next cycle
+  input                      group_decide,      // launch follows next cycle
+  input        [LANES-1:0]   lane_enable,
   input                [5:0] bist_run,
   output                     bank_clk,
   output                     bank_busy,
@@ -85,13 +87,17 @@ module bank_xbar #(
   wire issue = write_due | issue_read;
 
   // CLOCK GATE
+  // The enable is set a cycle ahead of every edge that can change a register here. A job capture
+  // comes a cycle before prepare and a group decision a cycle before launch. A lane's own enable is
+  // high in the cycle before each of its dots, so the row A-1 gather and the last lane's store are
+  // covered by the lanes.
   assign bank_busy = (tail != 3'd0) | (prepare_state != PREPARE_IDLE) | write_due;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       bank_enable <= 1'b0;
     else
-      bank_enable <= active | bank_busy | (|bist_run);
+      bank_enable <= job_capture | prepare | group_decide | top_reading | (|lane_enable) | bank_busy | (|bist_run);
   end
 
   clock_gate u_clock_gate (
