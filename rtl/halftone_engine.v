@@ -50,6 +50,7 @@ module halftone_engine #(
   output                 tile_start,
 
   output                 jobs_busy,
+  output                 pixel_blocked,      // no pixel word is taken this cycle or the next
 
   // memory BIST, banks 0 to 5 and seam
   input            [6:0] bist_run,
@@ -197,6 +198,9 @@ module halftone_engine #(
     .active              (active),
     .jobs_busy           (jobs_busy)
   );
+
+  // Every word buffer is full and no lane reads one, so no buffer frees before the next edge.
+  assign pixel_blocked = (&group_ready) & ~(|pixel_take);
 
   // LANES
   genvar l;

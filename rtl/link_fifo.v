@@ -11,7 +11,8 @@ module link_fifo (
   output        read_valid,
   output [35:0] read_word,
   input         read_ready,
-  output        read_active          // read side clocked next cycle
+  output        read_active,         // read side clocked next cycle
+  input         read_held            // the output word is not taken next cycle
 );
 
   reg  [35:0] storage [0:31];
@@ -110,7 +111,7 @@ module link_fifo (
     if (!core_rst_n) begin
       read_clock_enable <= 1'b0;
     end else begin
-      read_clock_enable <= !empty || word_valid;
+      read_clock_enable <= (!empty || word_valid) && !read_held;
     end
   end
 

@@ -9,6 +9,7 @@ module packet_decoder (
   input  [35:0] read_word,
   input         read_active,
   output        read_ready,
+  output        read_held,           // the word at the FIFO output stays there next cycle
 
   input         bist_hold,
   input         job_done,
@@ -19,6 +20,7 @@ module packet_decoder (
   output        pixel_valid,
   output [31:0] pixel_data,
   input         pixel_ready,
+  input         pixel_blocked,
   output        pixel_job_first,
   output [2:0]  job_ink,
   output [9:0]  job_tile,
@@ -160,7 +162,11 @@ module packet_decoder (
 
   // FREE-RUNNING CONTROL
   // The decoder clock runs whenever the FIFO may present a word, a pixel word waits, or a done pulse has
-  // to be counted; each of these is known a cycle before the edge that acts on it.
+  // to be counted; each of these is known a cycle before the edge that acts on it. It stops while a pixel
+  // word waits at the FIFO behind a held pixel output and the halftone buffers stay full through the next
+  // cycle, since neither word can move before the edge after that.
+  assign read_held = read_valid && word_tag == TAG_PIXEL && pass_active && pixel_out_valid && pixel_blocked;
+
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ready <= 1'b0;
@@ -169,7 +175,7 @@ module packet_decoder (
       setup_done_seen <= 1'b0;
     end else begin
       ready <= 1'b1;
-      decoder_clock_enable <= read_active || pixel_out_valid || job_done || setup_done;
+      decoder_clock_enable <= ((read_active || pixel_out_valid) && !read_held) || job_done || setup_done;
       job_done_seen <= job_done;
       setup_done_seen <= setup_done;
     end

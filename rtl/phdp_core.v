@@ -76,6 +76,8 @@ module phdp_core (
   wire        ring_tile_free;
   wire        tile_start;
   wire        jobs_busy;
+  wire        pixel_blocked;
+  wire        read_held;
 
   // TABLES AND REGISTERS
   wire        nozzle_write_valid;
@@ -162,7 +164,8 @@ module phdp_core (
     .read_valid         (read_valid),
     .read_word          (read_word),
     .read_ready         (read_ready),
-    .read_active        (read_active)
+    .read_active        (read_active),
+    .read_held          (read_held)
   );
 
   // DECODER
@@ -175,6 +178,7 @@ module phdp_core (
     .read_word              (read_word),
     .read_active            (read_active),
     .read_ready             (read_ready),
+    .read_held              (read_held),
     .bist_hold              (bist_hold),
     .job_done               (job_done),
     .setup_done             (setup_done),
@@ -183,6 +187,7 @@ module phdp_core (
     .pixel_valid            (pixel_valid),
     .pixel_data             (pixel_data),
     .pixel_ready            (pixel_ready),
+    .pixel_blocked          (pixel_blocked),
     .pixel_job_first        (pixel_job_first),
     .job_ink                (job_ink),
     .job_tile               (job_tile),
@@ -254,6 +259,7 @@ module phdp_core (
     .ring_tile_free      (ring_tile_free),
     .tile_start          (tile_start),
     .jobs_busy           (jobs_busy),
+    .pixel_blocked       (pixel_blocked),
     .bist_run            (bist_run[6:0]),
     .bist_done           (bist_done[6:0]),
     .bist_fail           (bist_fail[6:0])

@@ -110,6 +110,7 @@ module halftone_tb;
     .ring_tile_free      (ring_tile_free),
     .tile_start          (tile_start),
     .jobs_busy           (jobs_busy),
+    .pixel_blocked       (),
     .bist_run            (bist_run),
     .bist_done           (bist_done),
     .bist_fail           (bist_fail)

@@ -42,6 +42,7 @@ module link_tb;
   wire [35:0]  read_word;
   wire         read_ready;
   wire         read_active;
+  wire         read_held;
 
   logic        bist_hold = 1'b0;
   logic        job_done = 1'b0;
@@ -111,7 +112,8 @@ module link_tb;
     .read_valid         (read_valid),
     .read_word          (read_word),
     .read_ready         (read_ready),
-    .read_active        (read_active)
+    .read_active        (read_active),
+    .read_held          (read_held)
   );
 
   packet_decoder u_decoder (
@@ -123,6 +125,7 @@ module link_tb;
     .read_word              (read_word),
     .read_active            (read_active),
     .read_ready             (read_ready),
+    .read_held              (read_held),
     .bist_hold              (bist_hold),
     .job_done               (job_done),
     .setup_done             (setup_done),
@@ -131,6 +134,7 @@ module link_tb;
     .pixel_valid            (pixel_valid),
     .pixel_data             (pixel_data),
     .pixel_ready            (pixel_ready),
+    .pixel_blocked          (1'b0),
     .pixel_job_first        (pixel_job_first),
     .job_ink                (job_ink),
     .job_tile               (job_tile),
