@@ -47,6 +47,7 @@ module halftone_engine #(
 
   // ring
   input                  ring_tile_free,
+  input                  ring_release,       // a ring half is freed at the next edge
   output                 tile_start,
 
   output                 jobs_busy,
@@ -266,6 +267,12 @@ module halftone_engine #(
     end
   endgenerate
 
+  // RING WAIT
+  // A tile's first job waits for a free ring half with the lanes idle. No group can start in the next
+  // cycle unless a half is released in this one, so the seam store needs no clock edge for it.
+  wire ring_wait = ~|first_row & start_first_of_tile & ~ring_tile_free & ~ring_release & ~first_read &
+                   ~(pixel_valid & pixel_ready & pixel_job_first) & ~prepare & ~launch & ~launch_start & ~|lane_enable;
+
   // SEAM MEMORY
   seam_store #(
     .LANES (LANES)
@@ -274,6 +281,7 @@ module halftone_engine #(
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .active          (active),
+    .ring_wait       (ring_wait),
     .first_read      (first_read),
     .first_row       (first_row),
     .first_ink       (first_ink),

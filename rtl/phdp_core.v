@@ -74,6 +74,7 @@ module phdp_core (
   wire [10:0] start_pass_width;
   wire        start_pass_first;
   wire        ring_tile_free;
+  wire        ring_release;
   wire        tile_start;
   wire        jobs_busy;
   wire        pixel_blocked;
@@ -257,6 +258,7 @@ module phdp_core (
     .start_pass_width    (start_pass_width),
     .start_pass_first    (start_pass_first),
     .ring_tile_free      (ring_tile_free),
+    .ring_release        (ring_release),
     .tile_start          (tile_start),
     .jobs_busy           (jobs_busy),
     .pixel_blocked       (pixel_blocked),
@@ -291,6 +293,7 @@ module phdp_core (
     .start_pass_width     (start_pass_width),
     .start_pass_first     (start_pass_first),
     .ring_tile_free       (ring_tile_free),
+    .ring_release         (ring_release),
     .tile_start           (tile_start),
     .nozzle_write_valid   (nozzle_write_valid),
     .nozzle_write_address (nozzle_write_address),

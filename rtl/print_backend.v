@@ -33,6 +33,7 @@ module print_backend (
 
   // ring handshake
   output        ring_tile_free,
+  output        ring_release,
   input         tile_start,
 
   // decoder
@@ -144,7 +145,6 @@ module print_backend (
   wire [2:0]  ring_read_word;
   wire        ring_read_grant;
   wire [63:0] ring_read_data;
-  wire        ring_release;
   wire        ring_release_half;
   wire [1:0]  half_complete;
   wire [11:0] half_inks;

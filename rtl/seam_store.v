@@ -6,6 +6,7 @@ module seam_store #(
   input                    core_rst_n,
   input                    scan_en,
   input                    active,
+  input                    ring_wait,         // no group start, job or lane activity next cycle
 
   // lane reads
   input                    first_read,
@@ -78,7 +79,7 @@ module seam_store #(
     if (!core_rst_n)
       seam_enable <= 1'b0;
     else
-      seam_enable <= active | seam_busy | bist_run;
+      seam_enable <= (active & ~ring_wait) | seam_busy | bist_run;
   end
 
   clock_gate u_clock_gate (

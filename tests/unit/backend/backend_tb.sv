@@ -78,6 +78,7 @@ module backend_tb;
     .start_pass_width     (job_word[67:57]),
     .start_pass_first     (job_word[68]),
     .ring_tile_free       (ring_tile_free),
+    .ring_release         (),
     .tile_start           (tile_start),
     .nozzle_write_valid   (nozzle_write_valid),
     .nozzle_write_address (nozzle_write_address),

@@ -61,6 +61,7 @@ module halftone_tb;
   wire        [10:0] start_pass_width;
   wire               start_pass_first;
   reg                ring_tile_free = 1'b0;
+  reg                ring_release = 1'b0;
   wire               tile_start;
   wire               jobs_busy;
   wire         [6:0] bist_done;
@@ -108,6 +109,7 @@ module halftone_tb;
     .start_pass_width    (start_pass_width),
     .start_pass_first    (start_pass_first),
     .ring_tile_free      (ring_tile_free),
+    .ring_release        (ring_release),
     .tile_start          (tile_start),
     .jobs_busy           (jobs_busy),
     .pixel_blocked       (),
@@ -250,6 +252,7 @@ module halftone_tb;
       end
       free_halves = free_halves + releases - (tile_start ? 1 : 0);
       ring_tile_free <= free_halves > 0;
+      ring_release <= (release_at[0] == cycle + 1) || (release_at[1] == cycle + 1);
     end
   end
 
