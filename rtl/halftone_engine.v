@@ -47,9 +47,11 @@ module halftone_engine #(
 
   // ring
   input                  ring_tile_free,
+  input                  ring_release,       // a ring half is freed at the next edge
   output                 tile_start,
 
   output                 jobs_busy,
+  output                 pixel_blocked,      // no pixel word is taken this cycle or the next
 
   // memory BIST, banks 0 to 5 and seam
   input            [6:0] bist_run,
@@ -198,6 +200,9 @@ module halftone_engine #(
     .jobs_busy           (jobs_busy)
   );
 
+  // Every word buffer is full and no lane reads one, so no buffer frees before the next edge.
+  assign pixel_blocked = (&group_ready) & ~(|pixel_take);
+
   // LANES
   genvar l;
 
@@ -262,6 +267,12 @@ module halftone_engine #(
     end
   endgenerate
 
+  // RING WAIT
+  // A tile's first job waits for a free ring half with the lanes idle. No group can start in the next
+  // cycle unless a half is released in this one, so the seam store needs no clock edge for it.
+  wire ring_wait = ~|first_row & start_first_of_tile & ~ring_tile_free & ~ring_release & ~first_read &
+                   ~(pixel_valid & pixel_ready & pixel_job_first) & ~prepare & ~launch & ~launch_start & ~|lane_enable;
+
   // SEAM MEMORY
   seam_store #(
     .LANES (LANES)
@@ -270,6 +281,7 @@ module halftone_engine #(
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .active          (active),
+    .ring_wait       (ring_wait),
     .first_read      (first_read),
     .first_row       (first_row),
     .first_ink       (first_ink),
@@ -303,7 +315,9 @@ module halftone_engine #(
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
-    .active          (active),
+    .job_capture     (pixel_valid & pixel_ready & pixel_job_first),
+    .group_decide    (first_read),
+    .lane_enable     (lane_enable),
     .bist_run        (bist_run[5:0]),
     .bank_clk        (bank_clk),
     .bank_busy       (bank_busy),
