@@ -7,7 +7,6 @@ load_stage $source_stage
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc constraints/phdp_func.sdc
-read_sdc constraints/phdp_repair.sdc
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
 set report_dir $build_dir/reports
@@ -102,6 +101,8 @@ source flow/link_port.tcl
 balance_link_port 0.15 8 0
 
 # REPAIR CONSTRAINTS
+# The flow's repair exceptions come in here, after the head outputs' own pass above, which they would hide.
+read_sdc constraints/phdp_repair.sdc
 # This session's repair also takes in the paths that only the test modes time, with these additions to the
 # mission mode's constraints, for the repair only:
 # - MBIST runs at the mission clock; its run flag is free here, so that setup repair reaches the collars and
