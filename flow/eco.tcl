@@ -13,10 +13,8 @@ set report_dir $build_dir/reports
 set block [ord::get_db_block]
 
 # PARASITICS
-# Placement estimates stand under the extraction for the nets that this session's repair makes, which the
-# extraction does not know: without them the repair timed its new nets as bare pins and left 68 slew and 44
-# capacitance misses on them (r37).
-estimate_parasitics -placement
+# Placement estimates under the extraction, for the nets that the repair makes, stop the first buffer
+# insertion with EST-0104 (inconsistent parasitics state), so the new nets go without parasitics.
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/$source_stage.spef }
 report_timing_figures ${target_stage}_start
 report_checks -corner slow -path_delay max -group_path_count 3 -digits 3
