@@ -947,6 +947,109 @@ module phdp_tb;
     check_pass_window("two_ink");
   endtask
 
+  // LINK STALLS IN A TILE'S FIRST JOB
+  // The sender stops halfway through rows 32 to 35 of the first job of each tile after a pass's
+  // first, and the encoder is held, so the tile before keeps its ring half. The lanes run dry with
+  // a part group buffered. When the words come again the seam store must read that group's seam
+  // rows, since a group inside a job starts without a free ring half.
+  localparam int STALL_JOB_WORD = 4 * 34;
+
+  realtime stall_ns = 3000.0;
+  bit      stall_encoder_free = 0;    // bad input only: the encoder runs through each stall
+
+  int stall_index [$];                // link word the sender stops before
+  int stall_pass [$];
+  int stall_tile [$];
+
+  task automatic find_stall_points();
+    int          index = 0;
+    int          length;
+    int          pass = -1;
+    int          inks = 0;
+    int          pass_word = 0;
+    int          words_left = 0;
+    int          job;
+    logic [3:0]  kind;
+    logic [31:0] payload;
+    stall_index.delete();
+    stall_pass.delete();
+    stall_tile.delete();
+    while (index < case_words.size()) begin
+      kind = case_words[index][31:28];
+      length = int'(case_words[index][19:0]);
+
+      // Pass starts that the chip accepts
+      if (kind == 4'd4 && length == 2 && index + 2 < case_words.size() && words_left == 0) begin
+        payload = case_words[index + 2];
+        if (payload[10:0] != 0 && payload[10:0] <= 1024 && payload[21:16] != 0) begin
+          pass++;
+          inks = ink_count(payload[21:16]);
+          pass_word = 0;
+          words_left = 1024 * int'(payload[10:0]) * inks;
+        end
+      end
+
+      // Pixel words of the pass in progress
+      if (kind == 4'd5 && length > 0 && length % 1024 == 0 && words_left > 0) begin
+        for (int w = 0; w < length && w < words_left; w++) begin
+          job = (pass_word + w) / 1024;
+          if ((pass_word + w) % 1024 == STALL_JOB_WORD && job >= inks && job % inks == 0) begin
+            stall_index.push_back(index + 1 + w);
+            stall_pass.push_back(pass);
+            stall_tile.push_back(job / inks);
+          end
+        end
+        pass_word += length;
+        words_left = length < words_left ? words_left - length : 0;
+      end
+      index += 1 + length;
+    end
+  endtask
+
+  // Every word sent must have left the FIFO, so the pixel buffers hold the part group. The tile
+  // before gives up its ring half only once the serializer has read its last column, which takes
+  // at least 14 of its columns fired.
+  task automatic stall_link(input int stall);
+    realtime deadline;
+    int      tile_start;
+    deadline = $realtime + case_budget();
+    while (sender.pending() > 0 && $realtime < deadline) #(100.0);
+    if (sender.pending() > 0) begin
+      fail($sformatf("case %s: the words before stall %0d were never sent", case_name, stall));
+      return;
+    end
+    encoder_hold = !stall_encoder_free;
+    #(stall_ns);
+    tile_start = pass_first_column[stall_pass[stall]] + 16 * (stall_tile[stall] - 1);
+    if (sender.credits != FIFO_DEPTH)
+      fail($sformatf("stall %0d of case %s ended with %0d of %0d link credits back", stall, case_name,
+                     sender.credits, FIFO_DEPTH));
+    if (monitor.columns_fired >= tile_start + 14)
+      fail($sformatf("stall %0d of case %s found %0d columns of the tile before fired, so its ring half may be free",
+                     stall, case_name, monitor.columns_fired - tile_start));
+    encoder_hold = 0;
+  endtask
+
+  task automatic test_case_with_stalls(input string name);
+    load_case(name);
+    find_stall_points();
+    if (stall_index.size() == 0) begin
+      fail($sformatf("case %s has no tile after a pass's first to stall in", name));
+      return;
+    end
+    $display("case %s: link stalls at %0d tiles' first jobs", name, stall_index.size());
+    start_case(ENCODER_REACTIVE, stall_index[0]);
+    for (int stall = 0; stall < stall_index.size(); stall++) begin
+      stall_link(stall);
+      if (stall + 1 < stall_index.size())
+        send_case_words(stall_index[stall], stall_index[stall + 1]);
+      else
+        send_case_words(stall_index[stall], case_words.size());
+    end
+    wait_case_done(case_budget());
+    finish_case(0);
+  endtask
+
   // A second case in the same run starts from cleared sticky bits and counts.
   task automatic test_next_case(input string name);
     sender.push(32'h1000_0001);
@@ -1763,6 +1866,8 @@ module phdp_tb;
     void'($value$plusargs("trst_low_ns=%f", trst_low_ns));
     sweep_without_reset = $test$plusargs("sweep_without_reset");
     void'($value$plusargs("strobe_delay_ns=%f", encoder.strobe_delay));
+    void'($value$plusargs("stall_ns=%f", stall_ns));
+    stall_encoder_free = $test$plusargs("stall_encoder_free");
     if ($test$plusargs("verilator+rand+reset+2")) begin
       if (!$value$plusargs("verilator+seed+%d", seed)) seed = 0;
       $display("start state: registers and memories random, Verilator seed %0d", seed);
@@ -1789,9 +1894,13 @@ module phdp_tb;
         watchdog_ns = 3.0e6;
         test_two_ink();
       end
-      "two_pages", "link_errors": begin
+      "two_pages": begin
         watchdog_ns = 3.0e6;
-        test_case_plain(test_name);
+        test_case_with_stalls("two_pages");
+      end
+      "link_errors": begin
+        watchdog_ns = 3.0e6;
+        test_case_plain("link_errors");
       end
       "failed_nozzles": begin
         watchdog_ns = 4.0e6;
