@@ -72,11 +72,11 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/routing.tcl $(S
 
 # Parasitics for a stage come from a session of their own, since extraction drops the router's patches from
 # the database it runs on.
-$(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
+$(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef $(BUILD_DIR)/eco_3.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
 	EXTRACT_STAGE=$* EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# The ECO stage runs three passes. Each repairs the database before it on that database's parasitics,
+# The ECO stage runs four passes. Each repairs the database before it on that database's parasitics,
 # routes only the nets that it touched, and places diodes for the antenna misses of that route; a pass that
 # finds nothing to repair leaves the route as it is.
 ECO_INPUTS := flow/eco.tcl flow/link_port.tcl flow/routing.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
@@ -89,8 +89,12 @@ $(BUILD_DIR)/eco_2.odb: $(BUILD_DIR)/eco_1.odb $(BUILD_DIR)/eco_1.spef $(ECO_INP
 	ECO_SOURCE=eco_1 ECO_TARGET=eco_2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_2.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_2.odb $(BUILD_DIR)/eco_2.spef $(ECO_INPUTS)
-	ECO_SOURCE=eco_2 ECO_TARGET=eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_3.log; \
+$(BUILD_DIR)/eco_3.odb: $(BUILD_DIR)/eco_2.odb $(BUILD_DIR)/eco_2.spef $(ECO_INPUTS)
+	ECO_SOURCE=eco_2 ECO_TARGET=eco_3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_3.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_3.odb $(BUILD_DIR)/eco_3.spef $(ECO_INPUTS)
+	ECO_SOURCE=eco_3 ECO_TARGET=eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_4.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # FINAL_STAGE=route takes the routed database as it is, without the ECO stage.

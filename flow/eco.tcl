@@ -129,6 +129,40 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks link_clk]
 # Buffer removal stays off: it merges nets that the incremental global route does not know yet, and stops it
 # (GRT-0013 on the r28 route).
 repair_design -slew_margin 10 -cap_margin 10
+
+# NETS OVER THE LIMITS
+# repair_design passes over some nets in every pass. Most run from a weak gate in one channel across the
+# seam store and ring memory 0 to the link band, 430 to 480 um with no row to buffer in between (4.05 ns of
+# slew from an o21ai_1 on the r38a trial). Each net still over the slew or capacitance limit gets an
+# sg13g2_buf_8 at its driver's pin, which then drives the wire. The pads' own pins are left out: their
+# board load is sign-off's.
+set violators $report_dir/${target_stage}_violators.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $violators
+set stream [open $violators r]
+set drivers [dict create]
+while {[gets $stream line] >= 0} {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name]} continue
+  if {[string match pad_* $name]} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] == 0} continue
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  dict set drivers [get_full_name $driver] [get_full_name $net]
+}
+close $stream
+set buffered 0
+dict for {driver_name net_name} $drivers {
+  set net [get_nets $net_name]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength [lsearch -all -glob [lmap pin $loads {get_full_name $pin}] */CLK]] > 0} continue
+  lassign [[sta::sta_to_db_pin [get_pins $driver_name]] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -buffer_name long_net \
+    -net_name long_net_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  incr buffered
+}
+puts "ECO $target_stage: $buffered nets over the limits buffered at their drivers"
+
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 report_timing_figures repaired
