@@ -120,7 +120,6 @@ proc build_link_port_tree {pins} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set span [expr {250 * $dbu}]
   set buf16 [[ord::get_db] findMaster sg13g2_buf_16]
-  set buf8 [[ord::get_db] findMaster sg13g2_buf_8]
   set pad_pin [[$block findInst pad_link_clk] findITerm p2c]
   lassign [$pad_pin getAvgXY] found pad_x pad_y
 
@@ -172,13 +171,7 @@ proc build_link_port_tree {pins} {
       [$trunk findITerm A] connect $net
       set net [odb::dbNet_create $block link_port_trunk_${arm}_${index}_net]
       [$trunk findITerm X] connect $net
-      set leaf [odb::dbInst_create $block $buf8 link_port_leaf_${arm}_$index]
-      $leaf setLocation $x $y
-      $leaf setPlacementStatus PLACED
-      [$leaf findITerm A] connect $net
-      set leaf_net [odb::dbNet_create $block link_port_leaf_${arm}_${index}_net]
-      [$leaf findITerm X] connect $leaf_net
-      foreach entry $group { [lindex $entry 1] connect $leaf_net }
+      hang_loads [lmap entry $group {lindex $entry 1}] $net link_port_leaf_${arm}_$index $x $y
       incr index
     }
     puts "LINK PORT TREE $arm: [llength $entries] registers in [llength $groups] groups"
