@@ -185,9 +185,12 @@ name = ["pad_head_data_*/pad", "pad_head_fire_*/pad", "pad_head_clk/pad", "pad_l
 reason = "the 5 pF board load on each output lies above the output pads' own Liberty limits (0.7 to 2.6 pF), which no cell of the kit can meet, but inside their delay tables, which reach 10 to 30 pF"
 
 # CLOCK-DOMAIN CROSSINGS
+# The core's ready level is the packet decoder's ready register in the RTL. Synthesis merges it with the
+# snapshot handshake's request_crossed[0], which also rises on the first clock after core reset, and keeps
+# that name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_config_regs.answer", "u_core.u_link_fifo.taken_gray", "u_core.u_link_fifo.write_gray", "u_core.u_link_fifo.write_pointer[5]", "u_tap.mbist_selected", "u_tap.request", "u_core.u_packet_decoder.ready"]
+from = ["u_core.u_config_regs.answer", "u_core.u_link_fifo.taken_gray", "u_core.u_link_fifo.write_gray", "u_core.u_link_fifo.write_pointer[5]", "u_tap.mbist_selected", "u_tap.request", "u_core.u_config_regs.request_crossed[0]"]
 reason = "two-stage synchronisers: the snapshot answer toggle into tck, the link FIFO's Gray pointers both ways, the TAP's snapshot request and MBIST selection into core_clk, and the core's ready level into link_clk"
 
 [[crossing]]
