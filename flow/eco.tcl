@@ -135,7 +135,10 @@ repair_design -slew_margin 10 -cap_margin 10
 # seam store and ring memory 0 to the link band, 430 to 480 um with no row to buffer in between (4.05 ns of
 # slew from an o21ai_1 on the r38a trial). Each net still over the slew or capacitance limit gets an
 # sg13g2_buf_8 at its driver's pin, which then drives the wire. The pads' own pins are left out: their
-# board load is sign-off's.
+# board load is sign-off's. The limits are taken 15% tighter here, since sign-off's slow extraction read
+# up to 1.6 times this session's slew on the same nets (fanout_tree_4_0/A 4.30 ns against 2.74 ns, r38).
+set_max_transition 2.13 [current_design]
+set_max_capacitance 0.255 [current_design]
 set violators $report_dir/${target_stage}_violators.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $violators
 set stream [open $violators r]
