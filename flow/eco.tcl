@@ -135,10 +135,11 @@ repair_design -slew_margin 10 -cap_margin 10
 # seam store and ring memory 0 to the link band, 430 to 480 um with no row to buffer in between (4.05 ns of
 # slew from an o21ai_1 on the r38a trial). Each net still over the slew or capacitance limit gets an
 # sg13g2_buf_8 at its driver's pin, which then drives the wire. The pads' own pins are left out: their
-# board load is sign-off's. The limits are taken 15% tighter here, since sign-off's slow extraction read
+# board load is sign-off's. The slew limit is taken 15% tighter here, since sign-off's slow extraction read
 # up to 1.6 times this session's slew on the same nets (fanout_tree_4_0/A 4.30 ns against 2.74 ns, r38).
+# A net that an sg13g2_buf_8 or buf_16 already drives gains nothing from another; with the capacitance
+# limit taken tighter as well, the first pass of r39 buffered 511 nets, most of them already so driven.
 set_max_transition 2.13 [current_design]
-set_max_capacitance 0.255 [current_design]
 set violators $report_dir/${target_stage}_violators.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $violators
 set stream [open $violators r]
@@ -156,6 +157,8 @@ while {[gets $stream line] >= 0} {
 close $stream
 set buffered 0
 dict for {driver_name net_name} $drivers {
+  set driver_cell [get_property [get_cells -of_objects [get_pins $driver_name]] ref_name]
+  if {$driver_cell in {sg13g2_buf_8 sg13g2_buf_16}} continue
   set net [get_nets $net_name]
   set loads [get_pins -of_objects $net -filter "direction == input"]
   if {[llength [lsearch -all -glob [lmap pin $loads {get_full_name $pin}] */CLK]] > 0} continue
