@@ -1,11 +1,13 @@
 Repair exceptions, link port tree and unit gate balance
 =======================================================
 
-r38 is a full build from synthesis with three RTL changes and a reworked tree stage. It went through
-``make signoff`` on 8 threads at d926e4f, with the ECO stage of e0d67ef (the later commits up to
-d926e4f touch only the bench and the RTL merges). Trial r38a ran the new tree and ECO stages on r37's
-power-grid database first (r37's RTL, 6 threads). Figures marked "flow" come from the stages' own
-sessions, which load both corners; sign-off's come from its own extraction, one corner a session.
+r38 is a full build from synthesis with three RTL changes and a reworked tree stage. ``make
+signoff`` on 8 threads started at 5faa0a1. Its ECO stage ran e0d67ef's script, with the two fixes that
+the first trial pass called for, and its sign-off ran at d926e4f, which adds a link stall to the
+bench's two_pages run. The files of the stages before the ECO stage are the same at all three. Trial
+r38a ran the new tree and ECO stages on r37's power-grid database first (r37's RTL, 6 threads).
+Figures marked "flow" come from the stages' own sessions, which load both corners; sign-off's come
+from its own extraction, one corner a session.
 
 What r37 left
 -------------

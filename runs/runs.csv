@@ -52,3 +52,8 @@ r37-route,4db56d6,route,-2.03,-25.09,-3.32,18,0,,full build from synthesis of th
 r37-eco,4db56d6,eco,-0.43,-1.65,0.06,0,0,,three ECO passes on extracted parasitics with incremental routes: 639+57+9 diodes; 593+60+30 cells touched; markers 0 after each route; antenna nets 39 then 7 then 2; flow STA both corners with one extraction
 r37-signoff,4db56d6,signoff,-2.143,-128.6,0.0059,,0,849985,make signoff on r37 then sign-off again after the stale drc and lvs rows came out of pending: SIGNOFF OPEN; DRC and LVS clean; hold met in every mode; recovery -2.14 on 98 reset pins; setup -0.40; link_credit -0.60; mbist setup -1.44; link_clk port skew 1.34; 68 slew 44 cap 8 fanout pins; 2 antenna nets; IR 0.55%; 53.0 mW with pads
 r37-power,4db56d6,power,,,,,,,own power check on r37's routed netlist with its SPEF at typical: idle 11.3% (5.099 of 45.176 mW) passes; two_ink 45.7% (20.656 mW) over the 45% limit; sign-off's power and ir with -D workload: whole-run averages idle 8.10 two_ink 39.97 full_load 53.00 mW with pads; IR VDD 0.14 0.44 0.55%
+r38a-cts,b7d46fd,cts,0.41,0.000,0.055,,,,trial on r37's power-grid database (6 threads): own link port tree from the pad through the register groups (leaves 1.72 to 1.89 ns against a link_clk mean of 2.07 ns; credit register 2.18); credit group placed at the credit pad's channel; unit gates raised to the core_clk mean; repair exceptions for the two-corner head_clk phantom; 2483 hold buffers; raising every unit to the crossbar instead read -0.58 ns after repair and was dropped
+r38a-eco,e0d67ef,eco,-0.49,-1.62,0.05,0,0,,trial ECO passes on r38a's route; placement estimates under the extraction stopped on EST-0104 and were taken out; a fourth trial pass buffering nets over the limits at their drivers took non-pad slew pins 25 to 4 and capacitance 22 to 13 on our own STA
+r38-eco,e0d67ef,eco,0.18,0.000,0.083,4,0,,make signoff from synthesis started at 5faa0a1 (8 threads; ECO stage at e0d67ef) with the RTL enables and STATUS fix; tree stage setup +0.14 hold +0.05; three ECO passes: antenna nets 272 then 42 then 6 then 3; repaired setup +0.007 +0.137 +0.183 (flow STA)
+r38-signoff,d926e4f,signoff,-1.093,-4.665,-0.727,,0,,SIGNOFF FAIL only for a stale clocks row and the ready crossing that synthesis renamed (listed since); clocks pass (port skew and typical clock slew within limits); recovery met; setup -1.09 lane 3 into the crossbar (18 endpoints); hold -0.73 at the head gate's enable (repair cut too broad); 36 slew 26 cap pins; 3 antenna nets; DRC and LVS clean; own checks stopped at the power runs for r39's sign-off
+r39-eco,db98704,eco,0.066,0.000,0.088,1,0,,build/r39 from synthesis (8 threads): narrower repair exception; nets near the slew limit buffered at their drivers; four ECO passes: antenna nets 263 then 40 then 12 then 1 then 0; fourth pass started with setup met; own STA of the final extraction setup +0.060 hold +0.051 fast
