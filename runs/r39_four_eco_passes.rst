@@ -82,3 +82,14 @@ ns at slow, hold +0.088 / +0.080 / +0.051 ns (slow, typical, fast); mbist setup 
 No pin but the pads' is over the slew limit at slow; four are over the capacitance limit (two SRAM
 A_DOUT pins at 0.08 pF against 0.064 pF, and two long-wire buffers at 0.30 and 0.36 pF). On r38 the
 same STA read setup -0.59 ns where sign-off read -1.09 ns.
+
+Trial fifth pass on sign-off's parasitics
+-----------------------------------------
+
+While sign-off ran, a trial pass (r39p5, not in the flow) loaded r39's ECO database with sign-off's own
+slow and fast extractions in place of the flow's. It started at sign-off's figure (setup -0.556 ns at
+slow, TNS -5.72) and repaired to setup +0.018 ns and hold +0.080 / +0.050 ns with 18 nets buffered and
+85 cells touched. Its own route then left 5 antenna nets, and our own STA of that route's flow
+extraction read setup -0.026 ns and hold -0.039 / -0.094 ns (slow, fast). Repairing on sign-off's
+parasitics closes the gap that the flow's extraction leaves, but the pass needs the same convergence
+as the others, so it is not in the flow yet.
