@@ -93,3 +93,19 @@ slow, TNS -5.72) and repaired to setup +0.018 ns and hold +0.080 / +0.050 ns wit
 extraction read setup -0.026 ns and hold -0.039 / -0.094 ns (slow, fast). Repairing on sign-off's
 parasitics closes the gap that the flow's extraction leaves, but the pass needs the same convergence
 as the others, so it is not in the flow yet.
+
+Sign-off and power
+------------------
+
+Sign-off on r39 reads SIGNOFF OPEN with 26 checks passed. Open are slack (setup -0.556 ns at slow in
+func and bscan on 25 endpoints, -0.726 ns in mbist into the nozzle table's A_MEN, hold -0.012 ns at
+fast on two of the nozzle table's A_DIN pins), electrical (11 slew and 14 capacitance pins at slow,
+most of them SRAM pins and long-wire buffers) and the bond-pad item of the routing check. Clocks,
+crossings, antennas, DRC and LVS pass, recovery is met (+1.64 ns) and so is link_credit (+0.38 ns).
+The link_clk port skew is 0.434 ns (limit 0.5 ns).
+
+Our own power check on the routed netlist with its SPEF (``make check-power``, typical, the bench's
+windows) reads 44.799 mW at full load, 5.306 mW idle (11.8%) and 18.691 mW for two inks (41.7%), so
+both ratios pass. In r37 two-ink was 45.7%; the unit gates of the crossbar, seam store, packet decoder
+and FIFO read side now close while a tile's first job waits for a ring half. r38's own power runs were
+stopped unfinished to free the build folder for r39's sign-off, so r38 has no power figure.
