@@ -6,11 +6,12 @@ BUILD := $(ROOT)/build/formal
 SBY   := sby -f -j 2
 
 PROOFS := stage_enable_reset serializer_reads
-BITES  := stage_enable_reset_bites serializer_reads_bites ring_extra_read_bites
+BITES  := stage_enable_reset_bites serializer_reads_bites ring_extra_read_bites pass_log2n_reload_bites
 
 # Not decided: the dot ring proof passes, but it assumes that no ring read comes while memory 0's collar
-# holds the macro, which nothing proves yet (see its constraints).
-OPEN := ring_extra_read
+# holds the macro, which nothing proves yet (see its constraints). The start_pass_log2n proof likewise
+# assumes that the pass context stays while a captured job waits for its launch.
+OPEN := ring_extra_read pass_log2n_reload
 
 .PHONY: all proofs bites open clean $(PROOFS) $(BITES) $(OPEN)
 
@@ -112,6 +113,26 @@ stage_enable_reset: $(STAGE_INPUTS) $(STAGE)/job_sequencer_mutant.v
 
 $(eval $(call bites,stage_enable_reset,formal_stage_enable_late.sh,job_sequencer_mutant.v,$(STAGE)/job_sequencer.v,\
   $(STAGE_INPUTS)))
+
+# JOB SEQUENCER: START_PASS_LOG2N RELOADED BETWEEN CAPTURES
+LOG2N := $(BUILD)/pass_log2n_reload
+
+$(LOG2N)/job_sequencer.v: $(RTL)/job_sequencer.v strip_assertions.sh
+	./strip_assertions.sh $< $@
+
+$(LOG2N)/job_sequencer_mutant.v: $(LOG2N)/job_sequencer.v pass_log2n_reload/mutate.sh
+	pass_log2n_reload/mutate.sh $< $@
+
+$(eval $(call miter_inputs,pass_log2n_reload,job_sequencer,$(RTL)/clock_gate.v $(LOG2N)/job_sequencer.v,,start_pass_log2n,\
+  --registered core_clk:core_rst_n --unregistered scan_en))
+
+LOG2N_INPUTS := $(LOG2N)/miter.sv $(LOG2N)/job_sequencer.v
+
+pass_log2n_reload: $(LOG2N_INPUTS) $(LOG2N)/job_sequencer_mutant.v
+	$(call run_proof,pass_log2n_reload,pass_log2n_reload)
+
+$(eval $(call bites,pass_log2n_reload,formal_log2n_between_jobs.sh,job_sequencer_mutant.v,$(LOG2N)/job_sequencer.v,\
+  $(LOG2N_INPUTS)))
 
 # SERIALIZER: RING READ INKS AND READ DATA TIMING
 SERIALIZER_RTL := $(RTL)/clock_gate.v $(RTL)/head_serializer.v

@@ -15,8 +15,8 @@ SRAM_BENCH      := sram_tb.v sram_harness.v
 CTRL_RTL        := $(RTL)/sync_2ff.v $(RTL)/clock_gate.v
 CHIP_RTL        := $(RTL)/phdp_chip.v $(RTL)/jtag_tap.v $(RTL)/sync_2ff.v $(RTL)/bsr_input_cell.v $(RTL)/bsr_output_cell.v
 
-TESTS := lint sram sram_stuck mbist_ctrl tap
-BITES := sram_bites mbist_ctrl_bites tap_bites_idcode tap_bites_order
+TESTS := lint sram sram_stuck sram_coupled mbist_ctrl tap
+BITES := sram_bites sram_coupled_bites mbist_ctrl_bites tap_bites_idcode tap_bites_order
 
 .PHONY: all clean kit $(TESTS) $(BITES)
 
@@ -50,6 +50,14 @@ sram_stuck: kit
 	  stuck_sram_512x64.v $(SRAM_RTL) $(filter-out %512x64_c2_bm_bist.v,$(SRAM_MODELS)) $(SRAM_MODEL_CORE) && \
 	  vvp -n $(BUILD)/sram_stuck.vvp +stuck_512x64'
 
+# Clearing one cell of the 512 x 64 macro sets a cell above it, a fault that only the final r0 of
+# March C- finds
+COUPLED_MODELS := coupled_sram_512x64.v $(filter-out %512x64_c2_bm_bist.v,$(SRAM_MODELS)) $(SRAM_MODEL_CORE)
+
+sram_coupled: kit
+	@$(RUN) sram_coupled sram $(BUILD)/sram_coupled.log sh -c '$(IVERILOG) -o $(BUILD)/sram_coupled.vvp $(SRAM_BENCH) \
+	  $(SRAM_RTL) $(COUPLED_MODELS) && vvp -n $(BUILD)/sram_coupled.vvp +stuck_512x64'
+
 # BIST CONTROLLER
 mbist_ctrl: kit
 	@$(RUN) mbist_ctrl mbist_ctrl $(BUILD)/mbist_ctrl.log sh -c '$(IVERILOG) -o $(BUILD)/mbist_ctrl.vvp \
@@ -71,6 +79,15 @@ tap: kit
 sram_bites: kit
 	@EXPECT=failure $(RUN) sram_bites sram $(BUILD)/sram_bites.log sh -c '$(IVERILOG) -o $(BUILD)/sram_bites.vvp \
 	  $(SRAM_BENCH) $(SRAM_RTL) $(SRAM_MODELS) $(SRAM_MODEL_CORE) && vvp -n $(BUILD)/sram_bites.vvp +stuck_512x64'
+
+# The collar's last element stops after its first read.
+sram_coupled_bites: kit
+	@sed "s/assign march_end = element_end \&\& (element == 3'd5);/assign march_end = (element == 3'd5);/" \
+	  $(RTL)/mbist_collar.v >$(BUILD)/bites/mbist_collar.v
+	@grep -q "assign march_end = (element == 3'd5);" $(BUILD)/bites/mbist_collar.v
+	@EXPECT=failure $(RUN) sram_coupled_bites sram $(BUILD)/sram_coupled_bites.log sh -c '$(IVERILOG) \
+	  -o $(BUILD)/sram_coupled_bites.vvp $(SRAM_BENCH) $(filter-out %/mbist_collar.v,$(SRAM_RTL)) \
+	  $(BUILD)/bites/mbist_collar.v $(COUPLED_MODELS) && vvp -n $(BUILD)/sram_coupled_bites.vvp +stuck_512x64'
 
 mbist_ctrl_bites: kit
 	@sed "s/SETTLE_CYCLES = 3'd6/SETTLE_CYCLES = 3'd4/" $(RTL)/mbist_ctrl.v >$(BUILD)/bites/mbist_ctrl.v

@@ -189,17 +189,23 @@ Each miss stands in `signoff/pending` with its figure.
 - The job sequencer's unit gate still opens in 66% of two_ink's cycles. Its enable carries the same
   wait for a ring half as the seam store's could, but the equivalence proof of the pixel stage's
   surviving mutant matches that enable's line as it is.
-- Mutants: five survive the bench. The pixel stage clock enable without its reset is proved equal to
-  the design at the outputs of the job sequencer and pixel stage (`tests/formal`), with inputs from
-  registers that core reset clears taken as low in reset. The extra reads of ring memory 0 pass a proof
-  that assumes no ring read while memory 0's collar holds the macro, which nothing proves yet (`make -C
-  tests/formal open`). The mask-unit busy term of the idle condition is observable: after a mask table
-  packet the mask unit stays busy for three cycles in which nothing else is, so with MBIST requested
-  during the packet the mutant starts the run three cycles early and the collar drops the last entry's
-  write; a complete run rewrites the table, the interface note fixes neither the run's end time nor the
-  table after an aborted run, and the bench has no test for it. The reload of start_pass_log2n and the
-  March C- end condition of ring memory 1 are argued but not proved, since each argument needs the whole
-  core.
+- Mutants: five survive the bench. The pixel stage clock enable without its reset is proved equal to the
+  design at the outputs of the job sequencer and pixel stage (`tests/formal`), with inputs from registers
+  that core reset clears taken as low in reset. The extra reads of ring memory 0 pass a proof that
+  assumes no ring read while memory 0's collar holds the macro, which nothing proves yet (`make -C
+  tests/formal open`). The mask-unit busy term of the idle condition shows only in a run's timing. After
+  a mask table packet the mask unit stays busy for three cycles in which nothing else is, so with MBIST
+  requested during the packet the mutant starts the run three cycles early and the collar drops the last
+  entry's write. The run then rewrites the table, and at the pins only the credits of the words held in
+  the FIFO come back 30 ns early. The integration notes count the run's cycles from the collars' start,
+  which the pins do not show, and neither they nor the interface note fix that start to the cycle or the
+  table after an aborted run, so no bench check follows from them. The reload of start_pass_log2n at
+  every stage clock edge but a capture is proved equal at the job sequencer's outputs and at the mask
+  unit's load, assuming that the pass context stays while a captured job waits for its launch (`make -C
+  tests/formal open`). Proving that needs the decoder, the pixel stage and the lanes together. The March
+  C- end condition of ring memory 1 ends the last r0 after its first word. The unit bench `sram_coupled`
+  catches it with a macro model in which clearing one cell sets a cell above it, but at the chip's pins
+  the 2,048-word memories end the run and the kit's macros have no faults, so no chip bench run can.
 - The fill covers the northeast square, which the floor plan keeps clear of everything else; the
   analog group's block must replace it there.
 - The error clamps of the lane are reached only by the lane's unit bench, since legal streams from
