@@ -51,7 +51,7 @@ sram_stuck: kit
 	  vvp -n $(BUILD)/sram_stuck.vvp +stuck_512x64'
 
 # Clearing one cell of the 512 x 64 macro sets a cell above it, a fault that only the final r0 of
-# March C- finds
+# March C- finds.
 COUPLED_MODELS := coupled_sram_512x64.v $(filter-out %512x64_c2_bm_bist.v,$(SRAM_MODELS)) $(SRAM_MODEL_CORE)
 
 sram_coupled: kit

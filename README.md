@@ -196,12 +196,12 @@ Each miss stands in `signoff/pending` with its figure.
   tests/formal open`). The mask-unit busy term of the idle condition shows only in a run's timing. After
   a mask table packet the mask unit stays busy for three cycles in which nothing else is, so with MBIST
   requested during the packet the mutant starts the run three cycles early and the collar drops the last
-  entry's write. The run then rewrites the table, and at the pins only the credits of the words held in
-  the FIFO come back 30 ns early. The integration notes count the run's cycles from the collars' start,
-  which the pins do not show, and neither they nor the interface note fix that start to the cycle or the
-  table after an aborted run, so no bench check follows from them. The reload of start_pass_log2n at
-  every stage clock edge but a capture is proved equal at the job sequencer's outputs and at the mask
-  unit's load, assuming that the pass context stays while a captured job waits for its launch (`make -C
+  entry's write. The run then rewrites the table, and at the pins the credits of the words held in the
+  FIFO come back 30 ns early. The integration notes count the run's cycles from the collars' start, which
+  the pins do not show, and neither they nor the interface note fix that start to the cycle or the table
+  after an aborted run, so no bench check follows from them. The reload of start_pass_log2n at every
+  stage clock edge but a capture is proved equal at the job sequencer's outputs and at the mask unit's
+  load, assuming that the pass context stays while a captured job waits for its launch (`make -C
   tests/formal open`). Proving that needs the decoder, the pixel stage and the lanes together. The March
   C- end condition of ring memory 1 ends the last r0 after its first word. The unit bench `sram_coupled`
   catches it with a macro model in which clearing one cell sets a cell above it, but at the chip's pins
