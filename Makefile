@@ -71,14 +71,16 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/routing.tcl $(S
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/route.log; test $${PIPESTATUS[0]} -eq 0
 
 # Parasitics for a stage come from a session of their own, since extraction drops the router's patches from
-# the database it runs on.
-$(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef $(BUILD_DIR)/eco_3.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
+# the database it runs on. Each writes the nominal SPEF and, beside it, the slow and fast corners' (_slow,
+# _fast), which the ECO passes read.
+$(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef $(BUILD_DIR)/eco_3.spef $(BUILD_DIR)/eco_4.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
 	EXTRACT_STAGE=$* EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# The ECO stage runs four passes. Each repairs the database before it on that database's parasitics,
+# The ECO stage runs five passes. Each repairs the database before it on that database's parasitics,
 # routes only the nets that it touched, and places diodes for the antenna misses of that route; a pass that
-# finds nothing to repair leaves the route as it is.
+# finds nothing to repair leaves the route as it is. The last two only resize cells and mend hold
+# (ECO_FINISH), so that the final route has no net that a repair has sized without its wire.
 ECO_INPUTS := flow/eco.tcl flow/link_port.tcl flow/routing.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 
 $(BUILD_DIR)/eco_1.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(ECO_INPUTS)
@@ -93,8 +95,12 @@ $(BUILD_DIR)/eco_3.odb: $(BUILD_DIR)/eco_2.odb $(BUILD_DIR)/eco_2.spef $(ECO_INP
 	ECO_SOURCE=eco_2 ECO_TARGET=eco_3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_3.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_3.odb $(BUILD_DIR)/eco_3.spef $(ECO_INPUTS)
-	ECO_SOURCE=eco_3 ECO_TARGET=eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_4.log; \
+$(BUILD_DIR)/eco_4.odb: $(BUILD_DIR)/eco_3.odb $(BUILD_DIR)/eco_3.spef $(ECO_INPUTS)
+	ECO_FINISH=1 ECO_SOURCE=eco_3 ECO_TARGET=eco_4 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_4.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_4.odb $(BUILD_DIR)/eco_4.spef $(ECO_INPUTS)
+	ECO_FINISH=1 ECO_SOURCE=eco_4 ECO_TARGET=eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_5.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # FINAL_STAGE=route takes the routed database as it is, without the ECO stage.
@@ -113,7 +119,7 @@ $(BUILD_DIR)/final.def $(BUILD_DIR)/final_die.args $(BUILD_DIR)/final.v $(BUILD_
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_FILES := $(VIEW_DIR)/phdp_chip.gds $(VIEW_DIR)/phdp_chip.lef $(VIEW_DIR)/phdp_chip.v $(VIEW_DIR)/phdp_chip_powered.v \
-  $(VIEW_DIR)/phdp_chip.spef $(foreach c,$(VIEW_CORNERS),$(VIEW_DIR)/phdp_chip_$(c).lib) \
+  $(VIEW_DIR)/phdp_chip.spef $(VIEW_DIR)/phdp_chip_slow.spef $(VIEW_DIR)/phdp_chip_fast.spef $(foreach c,$(VIEW_CORNERS),$(VIEW_DIR)/phdp_chip_$(c).lib) \
   $(foreach m,func scan_shift mbist bscan,$(VIEW_DIR)/phdp_chip_$(m).sdc)
 
 .PHONY: views
@@ -133,6 +139,8 @@ $(VIEW_DIR)/phdp_chip.spef: $(BUILD_DIR)/final.odb flow/extract.tcl
 	mkdir -p $(@D)
 	EXTRACT_STAGE=final EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_final.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+
+$(VIEW_DIR)/phdp_chip_slow.spef $(VIEW_DIR)/phdp_chip_fast.spef: $(VIEW_DIR)/phdp_chip.spef ;
 
 $(VIEW_DIR)/phdp_chip_%.lib: $(VIEW_DIR)/phdp_chip.spef flow/views.tcl $(STAGE_SCRIPTS)
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0

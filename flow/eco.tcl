@@ -8,14 +8,15 @@ set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc constraints/phdp_func.sdc
 source $platform/setRC.tcl
-set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+set_dont_use [get_lib_cells $dont_use_cells]
 set report_dir $build_dir/reports
 set block [ord::get_db_block]
 
 # PARASITICS
-# Placement estimates under the extraction, for the nets that the repair makes, stop the first buffer
+# Each corner reads its own extraction (see flow/extract.tcl). Placement estimates under the extraction, for the nets that the repair makes, stop the first buffer
 # insertion with EST-0104 (inconsistent parasitics state), so the new nets go without parasitics.
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/$source_stage.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/${source_stage}_$corner.spef }
 report_timing_figures ${target_stage}_start
 report_checks -corner slow -path_delay max -group_path_count 3 -digits 3
 report_checks -corner fast -path_delay min -group_path_count 3 -digits 3
@@ -128,7 +129,14 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks link_clk]
 # missed (603, 229 and 14 pins over in r27).
 # Buffer removal stays off: it merges nets that the incremental global route does not know yet, and stops it
 # (GRT-0013 on the r28 route).
-repair_design -slew_margin 10 -cap_margin 10
+# The last passes add no net: a new net has no parasitics until the next extraction, so the cell that drives
+# it is sized for a wire that nobody has seen. r40's last pass strung sg13g2_buf_1 and buf_2 cells on routes
+# of 0.3 to 0.55 pF (setup -1.25 ns and 23 slew misses at sign-off, on nets that the flow saw without
+# wires). These passes only resize and swap cells, and mend hold with delay cells at the sink.
+set finishing [expr {[info exists ::env(ECO_FINISH)] && $::env(ECO_FINISH) eq "1"}]
+if {!$finishing} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 # NETS OVER THE LIMITS
 # repair_design passes over some nets in every pass. Most run from a weak gate in one channel across the
@@ -155,9 +163,30 @@ while {[gets $stream line] >= 0} {
   dict set drivers [get_full_name $driver] [get_full_name $net]
 }
 close $stream
+# A finishing pass gives the driver a stronger cell of its own kind instead: sg13g2_buf_8 or inv_8 for a
+# buffer or inverter, the largest size of any other cell.
+proc stronger_cell {cell_name} {
+  if {![regexp {^(sg13g2_.*_)([0-9]+)$} $cell_name - stem size]} { return "" }
+  set sizes [expr {[regexp {^sg13g2_(buf|inv)_$} $stem] ? {2 4 8} : {2 4 8 16}}]
+  set stronger ""
+  foreach bigger $sizes {
+    if {$bigger <= $size || "$stem$bigger" in $::dont_use_cells} continue
+    if {[llength [get_lib_cells -quiet $stem$bigger]] > 0} { set stronger $stem$bigger }
+  }
+  return $stronger
+}
+
 set buffered 0
+set resized 0
 dict for {driver_name net_name} $drivers {
   set driver_cell [get_property [get_cells -of_objects [get_pins $driver_name]] ref_name]
+  if {$finishing} {
+    set stronger [stronger_cell $driver_cell]
+    if {$stronger eq ""} continue
+    replace_cell [get_cells -of_objects [get_pins $driver_name]] $stronger
+    incr resized
+    continue
+  }
   if {$driver_cell in {sg13g2_buf_8 sg13g2_buf_16}} continue
   set net [get_nets $net_name]
   set loads [get_pins -of_objects $net -filter "direction == input"]
@@ -167,9 +196,14 @@ dict for {driver_name net_name} $drivers {
     -net_name long_net_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   incr buffered
 }
+puts "ECO $target_stage: $resized drivers of nets over the limits resized"
 puts "ECO $target_stage: $buffered nets over the limits buffered at their drivers"
 
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
+if {$finishing} {
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+} else {
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
+}
 repair_timing -hold -hold_margin 0.05
 report_timing_figures repaired
 

@@ -7,8 +7,8 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 
 # PARASITICS
-# The kit's extraction rules hold one corner, so every corner's timing model reads the same parasitics.
-read_spef $view_dir/phdp_chip.spef
+# Each corner's timing model reads that corner's parasitics (see flow/extract.tcl); typical is the nominal.
+read_spef [expr {$corner eq "typical" ? "$view_dir/phdp_chip.spef" : "$view_dir/phdp_chip_$corner.spef"}]
 
 # TIMING MODEL
 # One corner a session: with several loaded, a view takes the slow corner's clock-to-output.
