@@ -154,9 +154,13 @@ set stream [open $violators r]
 set drivers [dict create]
 while {[gets $stream line] >= 0} {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name]} continue
-  if {[string match pad_* $name]} continue
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {[llength $pin] == 0} continue
+  if {[string match pad_* $name] || [string match IO_BOND_* $name]} continue
+  # A bus pin's brackets must reach get_pins escaped once: up to r41 every bus pin was passed over here,
+  # the SRAMs' inputs and outputs among them (0.66 ns slew against 0.595, 92 fF against 64).
+  set escaped [string map {[ \[ ] \]} $name]
+  if {[llength [get_ports -quiet $escaped]] > 0} continue
+  set pin [get_pins -quiet $escaped]
+  if {[llength $pin] == 0} { error "$violators: no pin $name" }
   set net [get_nets -of_objects $pin]
   set driver [get_pins -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} continue
