@@ -57,7 +57,7 @@ r38a-eco,e0d67ef,eco,-0.49,-1.62,0.05,0,0,,trial ECO passes on r38a's route; pla
 r38-eco,e0d67ef,eco,0.18,0.000,0.083,4,0,,make signoff from synthesis started at 5faa0a1 (8 threads; ECO stage at e0d67ef) with the RTL enables and STATUS fix; tree stage setup +0.14 hold +0.05; three ECO passes: antenna nets 272 then 42 then 6 then 3; repaired setup +0.007 +0.137 +0.183 (flow STA)
 r38-signoff,d926e4f,signoff,-1.093,-4.665,-0.727,,0,,SIGNOFF FAIL only for a stale clocks row and the ready crossing that synthesis renamed (listed since); clocks pass (port skew and typical clock slew within limits); recovery met; setup -1.09 lane 3 into the crossbar (18 endpoints); hold -0.73 at the head gate's enable (repair cut too broad); 36 slew 26 cap pins; 3 antenna nets; DRC and LVS clean; own checks stopped at the power runs for r39's sign-off
 r39-eco,db98704,eco,0.066,0.000,0.088,1,0,,build/r39 from synthesis (8 threads): narrower repair exception; nets near the slew limit buffered at their drivers; four ECO passes: antenna nets 263 then 40 then 12 then 1 then 0; fourth pass started with setup met; own STA of the final extraction setup +0.060 hold +0.051 fast
-r39-signoff,cbc7a68,signoff,-0.726,-6.448,-0.012,,0,853510,signoff run --record on build/r39 as build/phdp: SIGNOFF OPEN with 26 checks passed; open slack (func setup -0.56 on 25 endpoints in the dot ring; mbist -0.73 into the nozzle table's A_MEN; hold -0.012 fast on 2 A_DIN pins), electrical (11 slew 14 cap pins at slow), routing (bond pads only); clocks crossings antenna DRC LVS pass; recovery +1.64; link_credit +0.38; IR 0.50%; 52.5 mW with pads
+r39-signoff,cbc7a68,signoff,-0.726,-6.448,-0.012,,0,853510,"signoff run --record on build/r39 as build/phdp: SIGNOFF OPEN with 26 checks passed; open slack (func setup -0.56 on 25 endpoints in the dot ring; mbist -0.73 into the nozzle table's A_MEN; hold -0.012 fast on 2 A_DIN pins), electrical (11 slew 14 cap pins at slow), routing (bond pads only); clocks crossings antenna DRC LVS pass; recovery +1.64; link_credit +0.38; IR 0.50%; 52.5 mW with pads"
 r39-power,cbc7a68,power,,,,,,,own power check (make check-power) on r39's routed netlist with its SPEF at typical over the bench's windows: idle 11.8% (5.306 of 44.799 mW) and two_ink 41.7% (18.691 mW) both pass (r37 11.3% and 45.7%); sign-off's power and ir with -D workload: whole-run idle 8.30 two_ink 37.99 full_load 52.53 mW with pads; IR VDD 0.08 0.39 0.50%
 r40-eco,50cef64,eco,-1.247,,0.050,,0,,build/r40 from r39's route (8 threads): slow and fast SPEFs at sign-off's 1.12 and 0.88 capacitance unit; four full ECO passes; sign-off --only timing: setup -1.247 (six crossbar endpoints behind the last pass's buf_1 and buf_2 on 0.3 to 0.55 pF routes) equal to our own STA of the final SPEF; hold met at fast +0.050; 23 slew and 8 capacitance pins
 r41-eco,50cef64,eco,0.174,0.000,0.050,,0,,build/r41 from r40's third pass (8 threads): fourth and fifth passes only resize and mend hold; sign-off --only timing: setup +0.174 (mbist) +0.202 (func); hold +0.050; electrical only SRAM pins (9 slew 5 capacitance); clocks pass
