@@ -139,6 +139,10 @@ the check's 7,200 s limit, where r39's took 5,806 s beside its own sign-off. The
 runs ended. So ``make signoff`` failed, and it did not reach the floor plan check, which passed when
 run alone afterwards (``make check-floorplan``, 53.7% of the free core).
 
+``signoff run signoff/phdp.toml --release`` on the same files (its own ``--out``, 8 threads, 70
+minutes) gave SIGNOFF FAIL with 27 checks passed, the record check among them; failed are routing,
+clocks and electrical, the three items that the pending list holds, since a release allows none.
+
 Sign-off's own power with each workload (``make power-workloads`` on r43's files, whole-run averages
 with pads, ``runs/r43_power_ir.txt``) moved by under 0.2% from r39: 8.32, 38.04 and 52.59 mW against
 8.30, 37.99 and 52.53 mW. That suggests, but does not show, that r39's shares (idle 11.8%, two-ink
