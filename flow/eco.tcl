@@ -14,8 +14,9 @@ set report_dir $build_dir/reports
 set block [ord::get_db_block]
 
 # PARASITICS
-# Each corner reads its own extraction (see flow/extract.tcl). Placement estimates under the extraction, for the nets that the repair makes, stop the first buffer
-# insertion with EST-0104 (inconsistent parasitics state), so the new nets go without parasitics.
+# Each corner reads its own extraction (see flow/extract.tcl). Placement estimates under the extraction,
+# for the nets that the repair makes, stop the first buffer insertion with EST-0104 (inconsistent
+# parasitics state), so the new nets go without parasitics.
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/${source_stage}_$corner.spef }
 report_timing_figures ${target_stage}_start
 report_checks -corner slow -path_delay max -group_path_count 3 -digits 3
@@ -203,11 +204,8 @@ dict for {driver_name net_name} $drivers {
 puts "ECO $target_stage: $resized drivers of nets over the limits resized"
 puts "ECO $target_stage: $buffered nets over the limits buffered at their drivers"
 
-if {$finishing} {
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
-} else {
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
-}
+set setup_moves [expr {$finishing ? {-skip_buffering -skip_gate_cloning} : {}}]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal {*}$setup_moves
 repair_timing -hold -hold_margin 0.05
 report_timing_figures repaired
 

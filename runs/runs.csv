@@ -65,3 +65,4 @@ r42-eco,ac3f99a,eco,0.111,0.000,0.050,,0,,build/r42 from r39's route (8 threads)
 r43-eco,ac3f99a,eco,0.028,0.000,0.105,8,0,,"release run: make build/phdp/final.gds views in a fresh clone (8 threads, 66 min from synthesis); five ECO passes: start -1.844, then -0.330, -0.984, -0.566 (first finishing pass), +0.028; antenna 244 48 7 4 0 0"
 r43-signoff,8453581,signoff,0.028,0.000,0.052,8,0,855999,"make signoff in the same clone (build up to date): SIGNOFF OPEN with 26 checks passed; open electrical (pad_test_mode/p2c 1.243 ns against 1.2), clocks (core_clk port skew in scan_shift 1.592 against 1.5), routing (bond pads, tool: row); DRC 0, LVS clean, antenna 0; IR 0.50%; 52.59 mW with pads; own checks 7 of 8 (power: two_ink run stopped at its 7,200 s limit)"
 r43-release,8453581,signoff,0.028,0.000,0.052,8,0,855999,"signoff run --release on r43 (own --out, 8 threads): SIGNOFF FAIL with 27 checks passed; failed routing (bond pads), clocks (core_clk port skew in scan_shift), electrical (test_mode pad pin), the three pending items"
+r43-padfix,ac3f99a,eco,0.028,0.000,0.105,,0,,"trial: one full ECO pass on r43's final database (4 threads, own folder) that skips only the pads' outside pins: the test_mode net buffered, pad_test_mode/p2c within its limit on our own STA of the extraction, one new buffer (fanout13644) 30 fF over its 300 fF limit and no finishing pass after it; the change waits for a run with all five passes"

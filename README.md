@@ -40,7 +40,9 @@ of the eight own checks passed. The power check failed, since its two-ink run st
 limit, so `make signoff` failed and did not reach the floor plan check, which passed when run alone
 afterwards on r43's placement. `signoff run signoff/phdp.toml --release` on the same build gives
 SIGNOFF FAIL with 27 checks passed (failed: routing, clocks, electrical, the three items on the pending
-list), since nothing may be open for a release. Release 1.0 is therefore not signed off.
+list), since nothing may be open for a release. Release 1.0 is therefore not signed off. Since the release
+commit, flow/eco.tcl has changed only in comment layout and in writing the finishing passes' setup
+repair options once instead of twice, with the same options in each pass.
 
 - Closed since r39: setup (-0.56 ns in func, -0.73 ns in mbist), the fast hold miss (-0.012 ns),
   and every SRAM pin and long-wire buffer over the slew or capacitance limit. Two surviving mutants
