@@ -59,7 +59,7 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb flow/place.tcl flow/scan.tcl $(STAG
 # CLOCK TREE
 cts: $(BUILD_DIR)/cts.odb
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/link_port.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/link_port.tcl flow/scan_port.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/cts.log; test $${PIPESTATUS[0]} -eq 0
 
 # ROUTING AND ECO
@@ -81,7 +81,7 @@ $(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef $(BUILD_
 # routes only the nets that it touched, and places diodes for the antenna misses of that route; a pass that
 # finds nothing to repair leaves the route as it is. The last two only resize cells and mend hold
 # (ECO_FINISH), so that the final route has no net that a repair has sized without its wire.
-ECO_INPUTS := flow/eco.tcl flow/link_port.tcl flow/routing.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+ECO_INPUTS := flow/eco.tcl flow/link_port.tcl flow/scan_port.tcl flow/routing.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 
 $(BUILD_DIR)/eco_1.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(ECO_INPUTS)
 	ECO_SOURCE=route ECO_TARGET=eco_1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_1.log; \
@@ -235,17 +235,21 @@ FINAL_CHECK_VARS := CHECK_NETLIST=$(BUILD_DIR)/final.v BSDL_NETLIST=$(BUILD_DIR)
   POWER_NETLIST=$(BUILD_DIR)/final.v POWER_SPEF=$(VIEW_DIR)/phdp_chip.spef
 
 .PHONY: signoff
-# The own checks run beside sign-off, since the power runs alone take up to an hour.
+# The own checks run beside sign-off, and the power check beside the others, since its bench runs take up
+# to two hours.
 signoff:
 	$(MAKE) $(BUILD_DIR)/final.gds views NUM_CORES=$(NUM_CORES)
 	rm -rf build/signoff/phdp
 	@status=0; \
+	$(MAKE) --no-print-directory check-power $(FINAL_CHECK_VARS) > $(BUILD_DIR)/logs/check_power.log 2>&1 & power=$$!; \
 	$(MAKE) --no-print-directory checks check-floorplan $(FINAL_CHECK_VARS) NUM_CORES=$(NUM_CORES) \
-	  > $(BUILD_DIR)/logs/checks.log 2>&1 & checks=$$!; \
+	  CHECK_TARGETS="$(filter-out check-power,$(CHECK_TARGETS))" > $(BUILD_DIR)/logs/checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record 2>&1 | tee $(BUILD_DIR)/logs/signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD_DIR)/logs/checks.log; \
+	wait $$power && echo "check-power passed" || { status=1; echo "check-power failed"; }; \
+	cat $(BUILD_DIR)/logs/check_power.log; \
 	exit $$status
 
 include mk/checks.mk

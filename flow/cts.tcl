@@ -457,6 +457,12 @@ proc balance_unit_gates {window rounds} {
 }
 balance_unit_gates 0.3 16
 
+# SCAN PORT BALANCE
+# A chain end can sit on a leaf below a lower gate that the unit balance does not reach: on r43 the tail of
+# chain 6 came 1.59 ns before the mean over every core_clk register at sign-off, against 1.5 ns allowed.
+source flow/scan_port.tcl
+balance_scan_ports $build_dir/scan_chains.txt 0.9 16 1
+
 # CLOCK NETS OVER EIGHT LOADS
 # The builder roots a small subtree, such as a gate driver's with 9 to 16 registers, on one buffer that
 # drives every leaf: seven such roots had 16 loads in r37, over the kit's limit of 8. Every clock net with

@@ -100,6 +100,12 @@ puts "HEAD HOLD $head_delays delay cells"
 source flow/link_port.tcl
 balance_link_port 0.15 8 0
 
+# SCAN PORT BALANCE
+# The chain ends that the tree stage left early are moved later on the extracted route. Sign-off read the
+# tail of chain 6 on r43 1.59 ns before the mean, where this stage's own timing read 1.64 ns.
+source flow/scan_port.tcl
+balance_scan_ports $build_dir/scan_chains.txt 1.1 8 0
+
 # REPAIR CONSTRAINTS
 # The flow's repair exceptions come in here, after the head outputs' own pass above, which they would hide.
 read_sdc constraints/phdp_repair.sdc
@@ -143,8 +149,9 @@ if {!$finishing} {
 # repair_design passes over some nets in every pass. Most run from a weak gate in one channel across the
 # seam store and ring memory 0 to the link band, 430 to 480 um with no row to buffer in between (4.05 ns of
 # slew from an o21ai_1 on the r38a trial). Each net still over the slew or capacitance limit gets an
-# sg13g2_buf_8 at its driver's pin, which then drives the wire. The pads' own pins are left out: their
-# board load is sign-off's. The slew limit is taken 15% tighter here, since sign-off's slow extraction read
+# sg13g2_buf_8 at its driver's pin, which then drives the wire. The pads' outside pins and the bond pads are
+# left out, since their board load is sign-off's. A pad's core-side pin is not: test_mode's input pad drives
+# its net across the core, 1.243 ns of slew at p2c against 1.2 ns at sign-off on r43. The slew limit is taken 15% tighter here, since sign-off's slow extraction read
 # up to 1.6 times this session's slew on the same nets (fanout_tree_4_0/A 4.30 ns against 2.74 ns, r38).
 # A net that an sg13g2_buf_8 or buf_16 already drives gains nothing from another; with the capacitance
 # limit taken tighter as well, the first pass of r39 buffered 511 nets, most of them already so driven.
@@ -155,7 +162,7 @@ set stream [open $violators r]
 set drivers [dict create]
 while {[gets $stream line] >= 0} {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name]} continue
-  if {[string match pad_* $name] || [string match IO_BOND_* $name]} continue
+  if {[string match pad_*/pad $name] || [string match IO_BOND_* $name]} continue
   # A bus pin's brackets must reach get_pins escaped once: up to r41 every bus pin was passed over here,
   # the SRAMs' inputs and outputs among them (0.66 ns slew against 0.595, 92 fF against 64).
   set escaped [string map {[ \[ ] \]} $name]

@@ -228,9 +228,10 @@ $(POWER_BINARY): $(POWER_NETLIST) $(POWER_BENCH) scripts/checks/power_top.sv scr
 
 # Time limits: the two_ink window lies in the case's fourth pass, past 1.08 ms of chip time, which the
 # routed netlist simulates at about 225 ns a second (r28: full_load's window to 322 us took 24 minutes, and
-# two_ink took 92 minutes, past the one-hour limit it had).
+# two_ink took 92 minutes, past the one-hour limit it had). Beside sign-off's DRC on r43, two_ink passed its
+# two-hour limit too, so it has three.
 POWER_TIME_LIMIT_idle := 3600
-POWER_TIME_LIMIT_two_ink := 7200
+POWER_TIME_LIMIT_two_ink := 10800
 POWER_TIME_LIMIT_full_load := 3600
 
 $(POWER_OUT)/%.vcd: $(POWER_BINARY)
