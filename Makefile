@@ -73,7 +73,8 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/routing.tcl $(S
 # Parasitics for a stage come from a session of their own, since extraction drops the router's patches from
 # the database it runs on. Each writes the nominal SPEF and, beside it, the slow and fast corners' (_slow,
 # _fast), which the ECO passes read.
-$(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef $(BUILD_DIR)/eco_3.spef $(BUILD_DIR)/eco_4.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
+$(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef $(BUILD_DIR)/eco_3.spef $(BUILD_DIR)/eco_4.spef \
+  $(BUILD_DIR)/antenna.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
 	EXTRACT_STAGE=$* EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -103,8 +104,18 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_4.odb $(BUILD_DIR)/eco_4.spef $(ECO_INPUT
 	ECO_FINISH=1 ECO_SOURCE=eco_4 ECO_TARGET=eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_5.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# The antenna stage routes again each net still over the antenna ratio, with its diodes, and a last
+# finishing pass repairs setup and hold on that route's parasitics (r44: -0.089 ns at sign-off after the
+# fifth pass rerouted the two nets of the cell it resized).
+$(BUILD_DIR)/antenna.odb: $(BUILD_DIR)/eco.odb flow/antenna.tcl flow/routing.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD_DIR)/logs/antenna.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/closing.odb: $(BUILD_DIR)/antenna.odb $(BUILD_DIR)/antenna.spef $(ECO_INPUTS)
+	ECO_FINISH=1 ECO_SOURCE=antenna ECO_TARGET=closing $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/closing.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
 # FINAL_STAGE=route takes the routed database as it is, without the ECO stage.
-FINAL_STAGE ?= eco
+FINAL_STAGE ?= closing
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINAL_STAGE).odb flow/final.tcl $(STAGE_SCRIPTS)
 	FINAL_STAGE=$(FINAL_STAGE) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/final.log; test $${PIPESTATUS[0]} -eq 0

@@ -1,6 +1,6 @@
 source flow/setup.tcl
-# The final database comes from the ECO stage, or from the route where FINAL_STAGE names it.
-load_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "eco"}]
+# The final database comes from the closing pass, or from the stage that FINAL_STAGE names.
+load_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "closing"}]
 
 # SUPPLIES
 global_connect
