@@ -66,3 +66,9 @@ r43-eco,ac3f99a,eco,0.028,0.000,0.105,8,0,,"release run: make build/phdp/final.g
 r43-signoff,8453581,signoff,0.028,0.000,0.052,8,0,855999,"make signoff in the same clone (build up to date): SIGNOFF OPEN with 26 checks passed; open electrical (pad_test_mode/p2c 1.243 ns against 1.2), clocks (core_clk port skew in scan_shift 1.592 against 1.5), routing (bond pads, tool: row); DRC 0, LVS clean, antenna 0; IR 0.50%; 52.59 mW with pads; own checks 7 of 8 (power: two_ink run stopped at its 7,200 s limit)"
 r43-release,8453581,signoff,0.028,0.000,0.052,8,0,855999,"signoff run --release on r43 (own --out, 8 threads): SIGNOFF FAIL with 27 checks passed; failed routing (bond pads), clocks (core_clk port skew in scan_shift), electrical (test_mode pad pin), the three pending items"
 r43-padfix,ac3f99a,eco,0.028,0.000,0.105,,0,,"trial: one full ECO pass on r43's final database (4 threads, own folder) that skips only the pads' outside pins: the test_mode net buffered, pad_test_mode/p2c within its limit on our own STA of the extraction, one new buffer (fanout13644) 30 fF over its 300 fF limit and no finishing pass after it; the change waits for a run with all five passes"
+r43-power,8453581,checks,,,,,,,"make check-power alone on r43's files after the release run, with the two_ink limit at 12,000 s on the command line: two_ink took 8,178 s beside the r44 builds; idle 11.9% (5.322 of 44.869 mW) and two-ink 41.7% (18.726 of 44.869 mW), both pass"
+r44-cts,61a3903,cts,0.136,0.000,0.050,,,,"trial: the tree stage alone on r43's placement with the scan port balance (own folder, 4 threads): 14 buffers, the two chain ends of chain 6 at -0.843 ns from the core_clk mean on estimated parasitics; timing equal to r43's tree stage"
+r44-eco,61a3903,eco,0.007,0.000,0.064,3,0,,"fresh clone, make build/phdp/final.gds views NUM_CORES=8 in 67 minutes: the first ECO pass buffered the test_mode net behind its pad; no scan port buffer was needed on the route (worst chain end -0.820 ns); the five passes left 5 nets over the antenna ratio"
+r44-timing1,61a3903,signoff,-0.089,-0.335,0.051,3,,,"signoff run --only timing on the fifth pass's route (own --out): electrical and the scan port skew pass, under stale pending rows; setup -0.089 ns at slow in func, mbist and bscan on 5 endpoints, through the crossbar write flag that the fifth pass routed again"
+r44-antenna-trial,7e58c68,antenna,,,,,0,,"trial: the antenna stage on r44's fifth-pass database (own folder, 4 threads): a first version without the buffer upsizing went from 5 to 2 nets in its first round and was stopped; the committed version went 5, 1, 0"
+r44-timing2,7e58c68,signoff,0.072,0.000,0.051,3,,,"signoff run --only timing on the final route, after the antenna stage (5, 1, 0 nets) and a closing pass that changed nothing: setup +0.072 ns at slow, hold +0.051 at fast, core_clk scan port skew 0.801 ns, no pin over its slew, capacitance or fanout limit; only the two stale pending rows failed"
