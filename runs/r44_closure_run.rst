@@ -155,3 +155,87 @@ extraction.
 
 Global route left 3 overflows in the route stage, all on Metal5 (r43 8), and the detailed router
 cleared them to 0 markers.
+
+The three are single cells of the routing grid; one of them (net6898 near 2,290 um, 2,462 um) has no
+horizontal capacity at all.
+
+Sign-off
+--------
+
+``make signoff`` at da9e503 gave SIGNOFF OPEN with 28 checks passed in 83 minutes, most of them DRC's
+(4,958 s). The one open check is routing, whose only failing item is the 70 bond pads on TopMetal2,
+the ``tool:`` row. Before it, ``signoff run --only timing`` on the same files (its own ``--out``)
+showed that the pending rows for electrical and the scan port skew had nothing left under them, and
+both rows were taken out.
+
+.. list-table:: r44 at sign-off
+   :header-rows: 1
+
+   * - Item
+     - r43
+     - r44
+   * - Setup, worst mode at slow (ns)
+     - +0.028 in func, mbist and bscan
+     - +0.072 in func, mbist and bscan
+   * - Hold, worst at fast (ns)
+     - +0.052
+     - +0.051
+   * - Slew / capacitance pins at slow
+     - 1 / 0 (pad_test_mode/p2c at 1.243 ns against 1.2 ns)
+     - 0 / 0
+   * - core_clk port skew in scan_shift at slow (ns)
+     - 1.592 (limit 1.5)
+     - 0.801
+   * - link_clk port skew at slow (ns)
+     - 0.310
+     - 0.255
+   * - Clock-pin slew at typical (ps)
+     - 131
+     - 123
+   * - Placed cells, cell area (um2)
+     - 37,869, 855,999
+     - 37,832, 855,813
+   * - Wire, vias
+     - 4.20 m, 312,603
+     - 4.21 m, 313,756
+   * - DRC, LVS, antenna
+     - 0, clean, 0
+     - 0, clean, 0
+   * - IR drop at full load, VDD / VSS
+     - 0.501% / 0.365%
+     - 0.491% / 0.366%
+   * - Power, full_load run with pads (mW)
+     - 52.59
+     - 52.61
+
+Coverage stays at 99.4% of lines and 97.2% of branches, and the mutants at 93% (28 of 30) and 85%
+(17 of 20), with the same five survivors.
+
+Own checks
+----------
+
+The own checks ran beside sign-off, the power check in a make of its own beside the others, as ``make
+signoff`` now runs them. The seven others passed in 7 minutes: four-state on the RTL and the netlist,
+gated flops (96.48%, 7,286 of 7,552), BSDL with the 12-macro BIST (done 252.1 us after the request),
+TopMetal2 spacing, scan shift through all nine chains, clock slew at every tree pin (15,660 clock
+pins in func) and signals above Metal5. The floor plan check passed (53.7% of the free core).
+The power check passed: idle 12.1% (5.416 of 44.889 mW) and two-ink 41.9% (18.801 of 44.889 mW),
+cells and SRAMs at typical with the final SPEF, over the bench's windows (r43, run alone after its
+release run: 11.9% and 41.7%). Its two-ink bench run took 8,349 s beside sign-off and the release run,
+inside the new three-hour limit. ``make signoff`` reported no failure.
+
+``signoff run signoff/phdp.toml --release`` on the same files (its own ``--out``, 8 threads) gave
+SIGNOFF FAIL with 29 checks passed, the record check among them; failed is routing, the bond-pad item
+that the pending list holds, since a release allows no open item.
+
+Sign-off's own power with each workload (``make power-workloads`` on r44's files, whole-run averages
+with pads, ``runs/r44_power_ir.txt``): 8.41, 38.09 and 52.61 mW for idle, two_ink and full_load.
+
+Not checked
+-----------
+
+- ``global_route -end_incremental -congestion_report_file`` does not write its report at the path
+  given. No ECO pass has left one, and the antenna stage's report appeared in the working folder
+  under a garbled name. The overflow counts of those routes come from their logs.
+- The antenna stage's routes are not seen by the flow's timing before the closing pass, which found
+  nothing to repair on them; sign-off's timing is the check.

@@ -72,3 +72,5 @@ r44-eco,61a3903,eco,0.007,0.000,0.064,3,0,,"fresh clone, make build/phdp/final.g
 r44-timing1,61a3903,signoff,-0.089,-0.335,0.051,3,,,"signoff run --only timing on the fifth pass's route (own --out): electrical and the scan port skew pass, under stale pending rows; setup -0.089 ns at slow in func, mbist and bscan on 5 endpoints, through the crossbar write flag that the fifth pass routed again"
 r44-antenna-trial,7e58c68,antenna,,,,,0,,"trial: the antenna stage on r44's fifth-pass database (own folder, 4 threads): a first version without the buffer upsizing went from 5 to 2 nets in its first round and was stopped; the committed version went 5, 1, 0"
 r44-timing2,7e58c68,signoff,0.072,0.000,0.051,3,,,"signoff run --only timing on the final route, after the antenna stage (5, 1, 0 nets) and a closing pass that changed nothing: setup +0.072 ns at slow, hold +0.051 at fast, core_clk scan port skew 0.801 ns, no pin over its slew, capacitance or fanout limit; only the two stale pending rows failed"
+r44-signoff,da9e503,signoff,0.072,0.000,0.051,3,0,855813,"make signoff in the release clone (build up to date, made at 61a3903 and 7e58c68): SIGNOFF OPEN with 28 checks passed, open only routing (the 70 bond pads, tool: row); DRC 0, LVS clean, antenna 0; IR 0.49%; 52.61 mW with pads; own checks 8 of 8 and the floor plan check pass (idle 12.1%, two-ink 41.9%)"
+r44-release,da9e503,signoff,0.072,0.000,0.051,3,0,855813,"signoff run --release on r44 (own --out, 8 threads): SIGNOFF FAIL with 29 checks passed; failed routing (the bond-pad item), the one pending item"
