@@ -239,3 +239,6 @@ Not checked
   under a garbled name. The overflow counts of those routes come from their logs.
 - The antenna stage's routes are not seen by the flow's timing before the closing pass, which found
   nothing to repair on them; sign-off's timing is the check.
+- The antenna stage mends what the ECO passes leave. The cause lies in the passes, which count only
+  CORE cells as touched, so the fix at its depth is to count a new diode too; that change was not made,
+  since it needs a full rebuild to show.

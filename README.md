@@ -189,6 +189,11 @@ Each miss stands in `signoff/pending` with its figure.
   pass to pass (r44: four nets through the last three passes). The antenna stage after the passes
   routes those nets again, and the closing pass repairs on that route. Setup at the crossbar's
   gather registers is +0.072 ns at slow, and a change there must be judged on a new extraction.
+  The fix belongs in the ECO passes themselves, which should count a new diode as a touched cell;
+  the antenna stage stands in until a full rebuild can show that change.
+- The scan port balance (flow/scan_port.tcl) repeats the shape of the link port leaf balance, and it
+  expects 16 chain ends where it could count two for each core_clk chain in the list. Both wait for
+  the next rebuild, since any edit to either script reruns the tree stage.
 - The crossbar's tree reaches all six banks and ends about 1 ns after the other units at slow; the
   tree stage brings the others to the mean, not to the crossbar, since raising them all cost about 1 ns of
   setup after the tree's repair (r38a). The lanes' paths into the crossbar carry the hold delay cells.
