@@ -4,11 +4,10 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 
 # ANTENNA ROUNDS
-# The ECO passes place diodes but route again only the nets of new or resized logic cells. A diode is an
-# antenna cell, so its net keeps its wire, and the router joins the diode from the nearest metal above the
-# segment that breaks the rule: on r44 four nets kept their ratio (up to 472 against 200) through the last
-# three passes with three to five diodes each. Here each net over the ratio loses its wires after the repair, and
-# is routed again with its diodes and the repair's new guides. The other nets keep their wires.
+# Each net still over the antenna ratio after the ECO passes loses its wires after the repair, and is routed
+# again with its diodes and the repair's new guides. The other nets keep their wires. Up to r44 the passes
+# did not route a diode's net again, and four nets kept their ratio (up to 472 against 200) through the
+# last three passes with three to five diodes each.
 remove_fillers
 source flow/routing.tcl
 
@@ -65,7 +64,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$net eq "NULL"} { error "antenna report names no net $name" }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental -congestion_report_file $report_dir/antenna_round_${round}_congestion.rpt
+  global_route -end_incremental -verbose
   detailed_route -output_drc $report_dir/antenna_round_${round}_drc.rpt -droute_end_iter 20 -save_guide_updates \
     -verbose 1
 }

@@ -44,9 +44,12 @@ report_classes ${target_stage}_start
 # Fill comes out so that repair can place its cells. Cells that were there stay locked while the new ones are
 # legalised, and only the nets of new, resized or moved cells are routed again (ROUTE below).
 remove_fillers
+# Diodes count as cells here, so that a net that gains one is routed again with it. Its old wire kept the
+# segment that broke the rule, and the router joined the diode from a higher metal (four nets over the
+# ratio through r44's last three passes).
 set before [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE"} {
+  if {[[$inst getMaster] getType] in {CORE CORE_ANTENNACELL}} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 }
@@ -263,7 +266,7 @@ report_classes repaired
 set unchanged {}
 set touched {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
+  if {[[$inst getMaster] getType] ni {CORE CORE_ANTENNACELL}} continue
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -291,7 +294,8 @@ foreach inst $touched {
   }
 }
 puts "ECO $target_stage: [llength $touched] new or changed cells, wires of [dict size $cleared] nets cleared"
-global_route -end_incremental -congestion_report_file $report_dir/${target_stage}_congestion.rpt -verbose
+# The overflow is in the log: -end_incremental writes its congestion report under a garbled name.
+global_route -end_incremental -verbose
 
 set rounds [expr {[info exists ::env(ROUTE_ROUNDS)] ? $::env(ROUTE_ROUNDS) : 20}]
 if {[llength $touched] > 0} {

@@ -12,15 +12,23 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-proc link_clock_mean {} {
+# Mean slow-corner arrival over every register clocked by clock_name alone.
+proc clock_mean {clock_name} {
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
     set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 1 && [get_full_name $clocks] eq "link_clk"} {
+    if {[llength $clocks] == 1 && [get_full_name $clocks] eq $clock_name} {
       lappend arrivals [get_property $pin arrival_max_rise]
     }
   }
   return [mean $arrivals]
+}
+
+# A buffer in front of one input pin, placed at that pin's cell.
+proc delay_pin {pin name} {
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $pin] -load_pins $pin -buffer_name $name \
+    -net_name ${name}_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
 # Sign-off holds the port registers within 0.5 ns of the mean over every link_clk register, which the FIFO
@@ -33,7 +41,7 @@ proc balance_link_port {window rounds estimate} {
   for {set round 0} {$round < $rounds} {incr round} {
     if {$estimate} { estimate_parasitics -placement }
     set latest [tcl::mathfunc::max {*}[lmap {net arrivals} [port_leaves] {mean $arrivals}]]
-    if {$latest >= [link_clock_mean] - $window} break
+    if {$latest >= [clock_mean link_clk] - $window} break
     set root_net [get_nets -of_objects [get_pins link_port_clock/X]]
     set loads [get_pins -of_objects $root_net -filter "direction == input"]
     insert_buffer -buffer_cell sg13g2_buf_8 -net $root_net -load_pins $loads -buffer_name link_port_root_delay \
@@ -52,9 +60,7 @@ proc balance_link_port {window rounds estimate} {
       set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
       set input [get_pins -of_objects $driver -filter "direction == input"]
       if {[llength $input] > 1} { set input [get_pins [get_full_name $driver]/CLK] }
-      lassign [[sta::sta_to_db_inst $driver] getLocation] x y
-      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $input] -load_pins $input \
-        -buffer_name link_port_delay -net_name link_port_delay_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      delay_pin $input link_port_delay
       incr inserted
     }
     incr delays $inserted
@@ -69,5 +75,5 @@ proc balance_link_port {window rounds estimate} {
     puts [format "LINK PORT CREDIT slow arrival %.3f ns" [get_property $pin arrival_max_rise]]
   }
   puts [format "LINK PORT BALANCE %d root and %d leaf buffers, mean over every link_clk register %.3f ns" \
-    $root_delays $delays [link_clock_mean]]
+    $root_delays $delays [clock_mean link_clk]]
 }

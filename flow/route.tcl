@@ -15,8 +15,9 @@ file mkdir $report_dir
 # GLOBAL ROUTE
 source flow/routing.tcl
 # The route goes on with the overflow that is left, which the detailed router must clear; its count is in
-# the log.
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/${target_stage}_congestion.rpt \
+# the log. Ten rounds of rerouting left three Metal5 cells one track over on r44's tree, and the twelfth
+# round cleared them.
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report_dir/${target_stage}_congestion.rpt \
   -verbose
 estimate_parasitics -global_routing
 report_timing_figures ${target_stage}_global_route

@@ -1,21 +1,25 @@
-# The first and last register of each core_clk chain, as the scan stage listed them.
+# The first and last register of each core_clk chain, as the scan stage listed them. The procs shared with
+# the link port balance come from flow/link_port.tcl.
+source flow/link_port.tcl
+
 proc scan_port_registers {list_file} {
-  set registers {}
-  set names {}
+  set chains {}
   set domain ""
   set stream [open $list_file r]
   while {[gets $stream line] >= 0} {
-    if {[regexp {^chain [0-9]+ (\S+)} $line - next_domain]} {
-      if {$domain eq "core_clk"} { lappend registers [lindex $names 0] [lindex $names end] }
-      set domain $next_domain
-      set names {}
+    if {[regexp {^chain [0-9]+ (\S+)} $line - domain]} {
+      if {$domain eq "core_clk"} { lappend chains {} }
       continue
     }
-    lappend names $line
+    if {$domain eq "core_clk"} { lset chains end [list {*}[lindex $chains end] $line] }
   }
   close $stream
-  if {$domain eq "core_clk"} { lappend registers [lindex $names 0] [lindex $names end] }
-  if {[llength $registers] != 16} { error "$list_file: [llength $registers] core_clk chain ends, expected 16" }
+  if {[llength $chains] == 0} { error "$list_file: no core_clk chain" }
+  set registers {}
+  foreach chain $chains {
+    if {[llength $chain] == 0} { error "$list_file: an empty core_clk chain" }
+    lappend registers [lindex $chain 0] [lindex $chain end]
+  }
   return $registers
 }
 
@@ -28,17 +32,6 @@ proc scan_port_pins {registers} {
   return $pins
 }
 
-proc core_clock_mean {} {
-  set arrivals {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 1 && [get_full_name $clocks] eq "core_clk"} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
 # Sign-off holds the scan port registers within 1.5 ns of the mean over every core_clk register in
 # scan_shift, where the unit gates pass the clock as in mission mode. Each chain end whose slow-corner
 # arrival lies window ns or more before that mean gets a buffer in front of its clock pin, one a round,
@@ -49,13 +42,11 @@ proc balance_scan_ports {list_file window rounds estimate} {
   set delays 0
   for {set round 0} {$round < $rounds} {incr round} {
     if {$estimate} { estimate_parasitics -placement }
-    set mean [core_clock_mean]
+    set mean [clock_mean core_clk]
     set inserted 0
     foreach pin $pins {
       if {$mean - [get_property $pin arrival_max_rise] < $window} continue
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $pin] -load_pins $pin \
-        -buffer_name scan_port_delay -net_name scan_port_delay_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      delay_pin $pin scan_port_delay
       incr inserted
     }
     incr delays $inserted
@@ -63,7 +54,7 @@ proc balance_scan_ports {list_file window rounds estimate} {
   }
 
   if {$estimate} { estimate_parasitics -placement }
-  set mean [core_clock_mean]
+  set mean [clock_mean core_clk]
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     puts [format "SCAN PORT %-70s slow arrival %.3f ns, %+.3f from the mean" [get_full_name $pin] $arrival \
