@@ -74,3 +74,5 @@ r44-antenna-trial,7e58c68,antenna,,,,,0,,"trial: the antenna stage on r44's fift
 r44-timing2,7e58c68,signoff,0.072,0.000,0.051,3,,,"signoff run --only timing on the final route, after the antenna stage (5, 1, 0 nets) and a closing pass that changed nothing: setup +0.072 ns at slow, hold +0.051 at fast, core_clk scan port skew 0.801 ns, no pin over its slew, capacitance or fanout limit; only the two stale pending rows failed"
 r44-signoff,da9e503,signoff,0.072,0.000,0.051,3,0,855813,"make signoff in the release clone (build up to date, made at 61a3903 and 7e58c68): SIGNOFF OPEN with 28 checks passed, open only routing (the 70 bond pads, tool: row); DRC 0, LVS clean, antenna 0; IR 0.49%; 52.61 mW with pads; own checks 8 of 8 and the floor plan check pass (idle 12.1%, two-ink 41.9%)"
 r44-release,da9e503,signoff,0.072,0.000,0.051,3,0,855813,"signoff run --release on r44 (own --out, 8 threads): SIGNOFF FAIL with 29 checks passed; failed routing (the bond-pad item), the one pending item"
+r44-groute-probe,e92ab52,global_route,,,,0,,,"probe: r44's tree database globally routed again with 30 congestion rounds instead of 10 (4 threads, own folder): overflow 0 after the twelfth round, 4.95 m of guides as before; 10 rounds had left 3 Metal5 cells one track over"
+r44-routing-retry,da9e503,signoff,,,,,,,"signoff 1.6d run --only routing on r44 again (own --out): the same 70 bond-pad items on TopMetal2, 5 of 6 items passed; the tool: row stays"
