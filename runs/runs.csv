@@ -76,3 +76,7 @@ r44-signoff,da9e503,signoff,0.072,0.000,0.051,3,0,855813,"make signoff in the re
 r44-release,da9e503,signoff,0.072,0.000,0.051,3,0,855813,"signoff run --release on r44 (own --out, 8 threads): SIGNOFF FAIL with 29 checks passed; failed routing (the bond-pad item), the one pending item"
 r44-groute-probe,e92ab52,global_route,,,,0,,,"probe: r44's tree database globally routed again with 30 congestion rounds instead of 10 (4 threads, own folder): overflow 0 after the twelfth round, 4.95 m of guides as before; 10 rounds had left 3 Metal5 cells one track over"
 r44-routing-retry,da9e503,signoff,,,,,,,"signoff 1.6d run --only routing on r44 again (own --out): the same 70 bond-pad items on TopMetal2, 5 of 6 items passed; the tool: row stays"
+r45-route,805d111,route,-1.392,-5.416,-2.453,0,0,,"fresh clone, make build/phdp/final.gds views NUM_CORES=8: global route with 30 congestion rounds ended with no overflow after 13 (figures at global route, before any repair); detailed route 0 markers; tree stage equal to r44's"
+r45-eco,805d111,closing,0.045,0.000,0.051,0,0,,"five ECO passes that count diodes as changed cells: nets over the antenna ratio after each route 52, 12, 1, 0, 0; the antenna stage found none and the closing pass changed nothing; 71 minutes from synthesis to views"
+r45-signoff,dc12f4b,signoff,0.045,0.000,0.051,0,0,855863,"make signoff in the release clone (build up to date, made at 805d111): SIGNOFF OPEN with 28 checks passed, open only routing (the 70 bond pads, tool: row); worst setup now in the dot ring; DRC 0, LVS clean, antenna 0; IR 0.51%; 52.50 mW with pads; own checks 7 of 7 and the floor plan check pass, power check passed (idle 11.8%, two-ink 41.7%; two_ink's bench run 9,967 s)"
+r45-release,dc12f4b,signoff,0.045,0.000,0.051,0,0,855863,"signoff run --release on r45 (own --out, 6 threads): SIGNOFF FAIL with 29 checks passed; failed routing (the bond-pad item), the one pending item"

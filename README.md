@@ -7,45 +7,47 @@ lanes, applies per-pass weave masks and moves the dots of failed nozzles to anot
 streams 2-bit drop codes to the head on 20 serial lanes with four fire strobes. It is one flat
 level, `phdp`, in IHP SG13G2 at an 85 MHz core clock, with 12 SRAM macros and 91 pads.
 
-![Routed chip of the release run r44](runs/layout.png)
+![Routed chip of the release run r45](runs/layout.png)
 
-The design is not signed off. Release 1.0 is the run r44, built from a clean checkout, and its
+The design is not signed off. Release 1.1 is the run r45, built from a clean checkout, and its
 sign-off gives SIGNOFF OPEN with 28 checks passed. The one open item is the routing check's
 bond-pad item, a limit of the command with our own check standing in (`signoff/pending`). Setup and
-hold are met in every mode and at every corner (+0.072 ns setup and +0.051 ns hold at worst), every
+hold are met in every mode and at every corner (+0.045 ns setup and +0.051 ns hold at worst), every
 pin is within its slew, capacitance and fanout limits, and clocks, crossings, antennas, DRC and LVS
-pass. Every own check passes, the power ratios among them: idle 12.1% and two-ink 41.9% of full
-load (limits 15% and 45%), and `make signoff` ends without a failure.
+pass, and global routing ends without overflow. Every own check passes, the power ratios among them:
+idle 11.8% and two-ink 41.7% of full load (limits 15% and 45%), and `make signoff` ends without
+a failure.
 
 The flow repairs on the parasitics that sign-off times. Sign-off extracts with the kit's one set of
 rules and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the flow
 writes its slow and fast SPEFs the same way. The ECO stage runs three full passes and two that only
-resize cells and mend hold, so that no net of the final route was sized without its wire. An antenna
-stage then routes again each net that is still over the antenna ratio, and a closing pass repairs on
-that route. The tree stage builds the link port registers' tree from the link_clk pad, brings the
-unit gates' trees towards the mean core_clk arrival and delays the scan chain ends that come early,
-and in the RTL the crossbar, seam store, packet decoder and FIFO read side are clocked only on cycles
-with work.
+resize cells and mend hold, so that no net of the final route was sized without its wire. Each pass
+routes again every net whose cells it added, resized or moved, diodes included. An antenna stage then
+routes again each net that is still over the antenna ratio, and a closing pass repairs on that route
+(on r45 neither found anything to do). The tree stage builds the link port registers' tree from the
+link_clk pad, brings the unit gates' trees towards the mean core_clk arrival and delays the scan chain
+ends that come early, and in the RTL the crossbar, seam store, packet decoder and FIFO read side are
+clocked only on cycles with work.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit da9e503 and the run r44 (`runs/r44_closure_run.rst`). In a fresh clone with
-`build` linked to an empty folder, `make build/phdp/final.gds views NUM_CORES=8` built everything at
-61a3903, from synthesis through the five ECO passes to the GDS and the views, in 77 minutes. The
-antenna stage and the closing pass came at 7e58c68, and the same command there rebuilt from the
-antenna stage on (20 minutes), since no input of the stages before it had changed. The clone was
-then brought to da9e503, which differs from 7e58c68 only in the pending list, and `make signoff
-NUM_CORES=8` found every build target up to date and ran sign-off with `--record` and our own checks
-on the final files. Sign-off gave SIGNOFF OPEN with 28 checks passed, in 83 minutes, and all eight own checks and the
-floor plan check passed, so `make signoff` ended without a failure. `signoff run signoff/phdp.toml
---release` on the same build gives SIGNOFF FAIL with 29 checks passed, the record check among them,
-and routing failed (the bond-pad item on the pending list), since nothing may be open for a release.
-Release 1.0 is therefore not signed off.
+Release 1.1 is commit dc12f4b and the run r45 (`runs/r45_overflow_and_diodes.rst`). In a fresh clone
+with `build` linked to an empty folder, `make build/phdp/final.gds views NUM_CORES=8` built everything
+at 805d111, from synthesis through the ECO passes, the antenna stage and the closing pass to the GDS
+and the views, in 71 minutes. The clone was then brought to dc12f4b, which differs from 805d111 only
+in the pending list and the run table, and `make signoff NUM_CORES=8` found every build target up to
+date and ran sign-off with `--record` and our own checks on the final files. Sign-off gave SIGNOFF
+OPEN with 28 checks passed, in 95 minutes, and all eight own checks and the floor plan check passed,
+so `make signoff` ended without a failure. `signoff run signoff/phdp.toml --release` on the same
+build (its own output folder, 6 threads) gives SIGNOFF FAIL with 29 checks passed, the record check
+among them, and routing failed (the bond-pad item on the pending list), since nothing may be open for
+a release. Release 1.1 is therefore not signed off.
 
-- Closed since r43: the test_mode pad pin's slew (1.243 ns against 1.2 ns), now buffered behind the
-  pad, and the core_clk port skew in scan_shift (1.592 ns against 1.5 ns, now 0.801 ns).
-- Open: the bond-pad item of the routing check (a `tool:` row), the global-route overflow (3 on
-  Metal5), and the items listed under Open items below.
+- Closed since r44 (release 1.0, da9e503): the global-route overflow (3 on Metal5, now 0), and the
+  antenna repair now converges inside the ECO passes (r44 left five nets for the antenna stage, r45
+  none).
+- Open: the bond-pad item of the routing check (a `tool:` row), and the items listed under Open items
+  below.
 
 ## RTL freeze and outline
 
@@ -54,45 +56,45 @@ test. The last ones are the unit gate enables for two-ink power (dc9c57c, 238093
 STATUS answer after a core reset (b011840), which the reset sweep of the bench called for.
 The outline comes from the 53% rule on the frozen synthesis (542,935 um2 of standard cells):
 the die is 2,745 um by 3,570 um (9.80 mm2) and the core 2,045 um by 2,870 um. The placed netlist with
-scan fills 53.7% of the free core (r44, `make check-floorplan`).
+scan fills 53.7% of the free core (r45, `make check-floorplan`).
 
 ## Targets and results
 
-Figures marked r44 come from the release run's sign-off (`make signoff` at da9e503 on the build made
-at 61a3903 and 7e58c68, 8 threads) and our own checks in it, unless the row says otherwise.
+Figures marked r45 come from the release run's sign-off (`make signoff` at dc12f4b on the build made
+at 805d111, 8 threads) and our own checks in it, unless the row says otherwise.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, full load | at least 340 Mpixel/s | 340.02 Mpixel/s on the RTL | sign-off r44 |
+| Throughput, full load | at least 340 Mpixel/s | 340.02 Mpixel/s on the RTL | sign-off r45 |
 | Lanes | 3 to 5 | 4 | r00, bf8d69d |
-| Placed cells | about 32,000 | 37,832 placed, with scan, fanout trees, clock, delay and repair buffers and antenna diodes; sign-off's size check counts 24,412 logic cells | sign-off r44 |
-| Utilization of the free core | 53% | 53.7% at placement | `make check-floorplan`, r44 |
-| Die | about 1.3:1, taller than wide; at most 9,800,000 um2 | 2,745 x 3,570 um (1.30), 9,799,650 um2 | sign-off r44 |
-| Global-route overflow | 0 | 3 in the route stage, all on Metal5 (r43 8); 0 in each ECO pass | r44 |
-| Router markers after detailed route | 0 | 0 after the route, each ECO pass and the antenna stage; 0 in sign-off's routing check | sign-off r44 |
-| Antenna | no violation | none | sign-off r44 |
-| Setup, every mode, slow | met | +0.072 ns (func, mbist and bscan; r43 +0.028); recovery +2.45; link_credit +0.58 | sign-off r44 |
-| Hold, every mode | met | +0.051 ns at fast, +0.061 slow, +0.058 typical | sign-off r44 |
-| Port skew | the larger of 3% of the period and 0.5 ns (with macros) | link_clk 0.255 ns, head_clk 0.115, tck 1.957 (bscan 2.659, limit 3); core_clk in scan_shift 0.801 (limit 1.5; r43 1.592) | sign-off r44 |
-| Clock-pin slew at typical | 150 ps | 123 ps at worst | sign-off r44 |
-| Slew, capacitance, fanout | Liberty and SDC limits | every pin within its limits (r43: the test_mode pad's p2c at 1.243 ns against 1.2 ns) | sign-off r44 |
-| LVS | clean | clean | sign-off r44 |
-| DRC | clean | clean (0 markers) | sign-off r44 |
-| Static IR drop | 2% at 1.25 times full load | 0.49% (5.90 mV) on VDD and 0.37% (4.39 mV) on VSS at the full-load workload (limit 1.6% there); two_ink 0.38% / 0.26%, idle 0.08% / 0.09% | sign-off r44, `runs/r44_power_ir.txt` |
-| Flops behind a clock gate | at least 92% | 96.48% (7,286 of 7,552) | `make check-gating` on the final netlist, r44 |
-| Idle power | at most 15% of full load | 12.1% (5.416 of 44.889 mW, cells and SRAMs, typical, with SPEF, over the bench's idle window) | own power check, r44 |
-| Two-ink power | at most 45% of full load | 41.9% (18.801 of 44.889 mW) | own power check, r44 |
-| Full-load power | reported | 52.6 mW at typical over the whole full_load run, cells, SRAMs and pads (clock 17.7, pads 12.8, SRAMs 3.5 mW); 39.9 mW without the pads | sign-off's power check, r44 |
+| Placed cells | about 32,000 | 37,887 placed, with scan, fanout trees, clock, delay and repair buffers and antenna diodes; sign-off's size check counts 24,412 logic cells | sign-off r45 |
+| Utilization of the free core | 53% | 53.7% at placement | `make check-floorplan`, r45 |
+| Die | about 1.3:1, taller than wide; at most 9,800,000 um2 | 2,745 x 3,570 um (1.30), 9,799,650 um2 | sign-off r45 |
+| Global-route overflow | 0 | 0 in the route stage after 13 rounds (r44 3 after 10); 0 in each ECO pass | r45 |
+| Router markers after detailed route | 0 | 0 after the route and each ECO pass; 0 in sign-off's routing check | sign-off r45 |
+| Antenna | no violation | none (0 nets after the fourth ECO pass) | sign-off r45 |
+| Setup, every mode, slow | met | +0.045 ns (func, mbist and bscan; r44 +0.072); recovery +2.28; link_credit +0.49 | sign-off r45 |
+| Hold, every mode | met | +0.051 ns at fast, +0.127 slow, +0.078 typical | sign-off r45 |
+| Port skew | the larger of 3% of the period and 0.5 ns (with macros) | link_clk 0.367 ns, head_clk 0.120, tck 1.900 (bscan 2.619, limit 3); core_clk in scan_shift 0.865 (limit 1.5) | sign-off r45 |
+| Clock-pin slew at typical | 150 ps | 117 ps at worst | sign-off r45 |
+| Slew, capacitance, fanout | Liberty and SDC limits | every pin within its limits | sign-off r45 |
+| LVS | clean | clean | sign-off r45 |
+| DRC | clean | clean (0 markers) | sign-off r45 |
+| Static IR drop | 2% at 1.25 times full load | 0.51% (6.06 mV) on VDD and 0.37% (4.39 mV) on VSS at the full-load workload (limit 1.6% there); two_ink 0.39% / 0.26%, idle 0.08% / 0.10% | sign-off r45, `runs/r45_power_ir.txt` |
+| Flops behind a clock gate | at least 92% | 96.48% (7,286 of 7,552) | `make check-gating` on the final netlist, r45 |
+| Idle power | at most 15% of full load | 11.8% (5.294 of 44.769 mW, cells and SRAMs, typical, with SPEF, over the bench's idle window) | own power check, r45 |
+| Two-ink power | at most 45% of full load | 41.7% (18.676 of 44.769 mW) | own power check, r45 |
+| Full-load power | reported | 52.5 mW at typical over the whole full_load run, cells, SRAMs and pads (clock 17.6, pads 12.8, SRAMs 3.5 mW); 39.7 mW without the pads | sign-off's power check, r45 |
 | Fire strobe | within 6 core cycles of the encoder edge | 5.00 core cycles (58.8 ns) at worst, over every strobe of the bench's runs on the RTL | bench, 3567e2c |
-| Mutants caught | 85% of 30, 70% of 20 | 93% (28 of 30) and 85% (17 of 20) | sign-off r44 |
-| Coverage, lines and branches | 90% | 99.4% and 97.2% | sign-off r44 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes | `make check-tm2`, r44 |
-| Signals above Metal5 | none | none outside the pad cells and bond pads | `make check-top-layer`, r44 |
-| Scan shift, every chain | passes | passes on the final netlist (nine chains, 746 to 747 and 1,290 flops) | `make check-scan`, r44 |
-| BSDL, IDCODE, capture value, 12-macro BIST | match | pass on the final netlist (BIST done 252.1 us after the request) | `make check-bsdl`, r44 |
-| Clock slew at every tree pin | Liberty and SDC limits | every pin within its limit at each corner and mode (15,660 clock pins in func) | `make check-clock-slew`, r44 |
+| Mutants caught | 85% of 30, 70% of 20 | 93% (28 of 30) and 85% (17 of 20) | sign-off r45 |
+| Coverage, lines and branches | 90% | 99.4% and 97.2% | sign-off r45 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes | `make check-tm2`, r45 |
+| Signals above Metal5 | none | none outside the pad cells and bond pads | `make check-top-layer`, r45 |
+| Scan shift, every chain | passes | passes on the final netlist (nine chains, 746 to 747 and 1,290 flops) | `make check-scan`, r45 |
+| BSDL, IDCODE, capture value, 12-macro BIST | match | pass on the final netlist (BIST done 252.1 us after the request) | `make check-bsdl`, r45 |
+| Clock slew at every tree pin | Liberty and SDC limits | every pin within its limit at each corner and mode (15,668 clock pins in func) | `make check-clock-slew`, r45 |
 
-Sign-off on r44 gives SIGNOFF OPEN with 28 checks passed: the one miss is in `signoff/pending`.
+Sign-off on r45 gives SIGNOFF OPEN with 28 checks passed: the one miss is in `signoff/pending`.
 
 | Group | Passed | Open |
 |---|---|---|
@@ -100,22 +102,22 @@ Sign-off on r44 gives SIGNOFF OPEN with 28 checks passed: the one miss is in `si
 | function | design, bench, coverage, mutants, gatesim (all runs on the final netlist) | none |
 | logic | size, structure, equiv, rtl, crossings (14 of 14) | none |
 | timing | parasitics, corners, sdc, constrained, exceptions, slack, electrical, clocks | none |
-| layout | placement, grid, macros, antenna, power (52.6 mW at full load, typical), ir (0.49%, limit 1.6%) | routing (only the 70 bond pads on TopMetal2, a limit of the command) |
+| layout | placement, grid, macros, antenna, power (52.5 mW at full load, typical), ir (0.51%, limit 1.6%) | routing (only the 70 bond pads on TopMetal2, a limit of the command) |
 | decks | drc, lvs | none |
 
-Worst slack by mode and corner (ns; sign-off r44). Setup includes recovery and the port budgets, and
+Worst slack by mode and corner (ns; sign-off r45). Setup includes recovery and the port budgets, and
 hold includes removal and the output holds.
 
 | Mode | Corner | Setup | Hold |
 |---|---|---|---|
-| func | slow, typical, fast | +0.072, +2.77, +3.40 | +0.061, +0.058, +0.051 |
-| scan_shift | slow, typical, fast | +21.90, +28.78, +32.51 | +0.061, +0.058, +0.054 |
-| mbist | slow, typical, fast | +0.072, +2.77, +3.40 | +0.061, +0.058, +0.051 |
-| bscan | slow, typical, fast | +0.072, +4.40, +6.55 | +0.061, +0.058, +0.051 |
+| func | slow, typical, fast | +0.045, +2.86, +3.46 | +0.127, +0.078, +0.051 |
+| scan_shift | slow, typical, fast | +22.34, +29.09, +32.72 | +0.127, +0.078, +0.051 |
+| mbist | slow, typical, fast | +0.045, +2.86, +3.46 | +0.127, +0.078, +0.051 |
+| bscan | slow, typical, fast | +0.045, +4.41, +6.40 | +0.127, +0.078, +0.051 |
 
-The run wrote its figures to `runs/signoff.csv`: cell area 855,813 um2, 37,832 placed cells, 4.21 m of
-wire, 313,756 vias. Power and IR with each workload (`make power-workloads`, sign-off's own checks with
-`-D workload=NAME`, whole-run averages) are in `runs/r44_power_ir.txt`.
+The run wrote its figures to `runs/signoff.csv`: cell area 855,863 um2, 37,887 placed cells, 4.19 m of
+wire, 309,306 vias. Power and IR with each workload (`make power-workloads`, sign-off's own checks with
+`-D workload=NAME`, whole-run averages) are in `runs/r45_power_ir.txt`.
 
 Figures from placed and tree databases rest on estimated parasitics.
 
@@ -134,11 +136,12 @@ final` runs the antenna stage and the closing pass after the five ECO passes.
 supplies, for LVS), SPEF for each corner, a Liberty timing model for each corner and the SDC of each
 mode.
 `make signoff` builds all of it and then runs `signoff run signoff/phdp.toml --record` and our own
-checks on the final files, the power check beside the others. In r44, from synthesis to the end of
-the ECO passes took 73 minutes on 8 threads (the route 22 and the five passes 38 of them), the
-antenna stage 14, the closing pass, GDS and views 6, and sign-off 83 minutes (most of
+checks on the final files, the power check beside the others. In r45, from synthesis to the end of
+the ECO passes took 65 minutes on 8 threads (the route 21 and the five passes 33 of them), the
+antenna stage, the closing pass, GDS and views 6, and sign-off 95 minutes (most of
 it DRC). The own checks other than power took 7 minutes beside it, and the power check's two-ink
-bench run on the routed netlist 139 minutes.
+bench run on the routed netlist 166 minutes, beside the release run's sign-off (139 minutes on r44
+with less beside it, against a limit of 180).
 `FINAL_STAGE=route` takes the routed database as the final one without the ECO stage, which is how the
 full passes r27 and r28 were made.
 
@@ -155,9 +158,9 @@ inputs. `make check-floorplan` holds the placed design to the floor plan and sca
 Sign-off's routing check counts the 70 signal bond pads as nets above Metal5, since the die's terminals
 are those pads on TopMetal2, the layer that the bond wire lands on. Our own check (`make
 check-top-layer`) stands in for that item: it finds no signal wire, via, special wire, terminal or pin
-above Metal5 outside the pad cells and bond pads on r44's database, and it fails a copy with one
-TopMetal1 segment added in the core. The routing check was tried again with signoff 1.6d on r43 and
-on r44, and it still lists the 70 bond pads.
+above Metal5 outside the pad cells and bond pads on r45's database, and it fails a copy with one
+TopMetal1 segment added in the core. The routing check was tried again with signoff 1.6d on r43, r44
+(twice) and r45, and it still lists the 70 bond pads.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts, Yosys,
 Verilator, Icarus Verilog, SBY with Z3, KLayout and Python 3 with pytest, with the IHP SG13G2 kit. `build/` is
@@ -181,19 +184,9 @@ a work folder and is never committed.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- Global route leaves 3 overflows in the route stage of r44, all on Metal5 and each in one cell of
-  the routing grid (one of them where the grid has no capacity at all), which the detailed router
-  clears. The target is none before the detailed route (`signoff/pending`, own key groute-overflow).
-- The ECO passes route again only the nets of new or resized logic cells, so a diode that a pass
-  places is joined to its net's old wire from above, and some nets keep their antenna ratio from
-  pass to pass (r44: four nets through the last three passes). The antenna stage after the passes
-  routes those nets again, and the closing pass repairs on that route. Setup at the crossbar's
-  gather registers is +0.072 ns at slow, and a change there must be judged on a new extraction.
-  The fix belongs in the ECO passes themselves, which should count a new diode as a touched cell;
-  the antenna stage stands in until a full rebuild can show that change.
-- The scan port balance (flow/scan_port.tcl) repeats the shape of the link port leaf balance, and it
-  expects 16 chain ends where it could count two for each core_clk chain in the list. Both wait for
-  the next rebuild, since any edit to either script reruns the tree stage.
+- The power check's two-ink bench run took 166 minutes on r45 beside the release run's sign-off, and 139
+  on r44, against its time limit of 180 minutes. On a fuller machine it can stop, and the check then
+  fails.
 - The crossbar's tree reaches all six banks and ends about 1 ns after the other units at slow; the
   tree stage brings the others to the mean, not to the crossbar, since raising them all cost about 1 ns of
   setup after the tree's repair (r38a). The lanes' paths into the crossbar carry the hold delay cells.
