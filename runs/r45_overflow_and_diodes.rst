@@ -80,8 +80,8 @@ Results
 -------
 
 ``make signoff`` at dc12f4b gave SIGNOFF OPEN with 28 checks passed, in 95 minutes. The one open item
-is the routing check's bond-pad item, the ``tool:`` row. The own checks other than power and the floor
-plan check passed beside it.
+is the routing check's bond-pad item, the ``tool:`` row. The own checks other than power, and the floor
+plan check, passed beside it.
 
 .. code-block:: text
 
