@@ -80,3 +80,4 @@ r45-route,805d111,route,-1.392,-5.416,-2.453,0,0,,"fresh clone, make build/phdp/
 r45-eco,805d111,closing,0.045,0.000,0.051,0,0,,"five ECO passes that count diodes as changed cells: nets over the antenna ratio after each route 52, 12, 1, 0, 0; the antenna stage found none and the closing pass changed nothing; 71 minutes from synthesis to views"
 r45-signoff,dc12f4b,signoff,0.045,0.000,0.051,0,0,855863,"make signoff in the release clone (build up to date, made at 805d111): SIGNOFF OPEN with 28 checks passed, open only routing (the 70 bond pads, tool: row); worst setup now in the dot ring; DRC 0, LVS clean, antenna 0; IR 0.51%; 52.50 mW with pads; own checks 7 of 7 and the floor plan check pass, power check passed (idle 11.8%, two-ink 41.7%; two_ink's bench run 9,967 s)"
 r45-release,dc12f4b,signoff,0.045,0.000,0.051,0,0,855863,"signoff run --release on r45 (own --out, 6 threads): SIGNOFF FAIL with 29 checks passed; failed routing (the bond-pad item), the one pending item"
+r45-power-workloads,dc12f4b,signoff,,,,,,,"make power-workloads NUM_CORES=2 in the release clone: sign-off's power and ir checks with each workload pass; whole-run power with pads idle 8.29 mW, two_ink 37.97, full_load 52.50; IR on VDD 0.083%, 0.391%, 0.505% (runs/r45_power_ir.txt)"
