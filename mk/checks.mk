@@ -12,7 +12,8 @@ CHECK_PYTHON := python3
 .PHONY: checks test-checks check-xprop check-xprop-rtl check-xprop-netlist test-check-xprop \
   check-gating test-check-gating check-bsdl test-check-bsdl \
   check-tm2 test-check-tm2 check-scan test-check-scan check-clock-slew test-check-clock-slew \
-  check-power test-check-power check-top-layer test-check-top-layer power-groups test-power-groups
+  check-power test-check-power check-top-layer test-check-top-layer check-square test-check-square \
+  power-groups test-power-groups
 
 # SIMULATION MODELS
 # The kit's flops get 100 ps from clock to Q, since with none a flop behind a longer clock path than
@@ -166,7 +167,7 @@ CHECK_CORNER_LIBS_fast := $(CHECK_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHEC
   $(foreach m,$(CHECK_MACROS),$(CHECK_LIB)/RM_IHPSG13_1P_$(m)_c2_bm_bist_fast_1p32V_m55C.lib)
 
 # Pins under the board load, as sign-off's configuration lists them.
-CHECK_BOARD_PINS := $(shell $(CHECK_PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/phdp.toml", "rb")); \
+CHECK_BOARD_PINS := $(shell $(CHECK_PYTHON) -c 'import tomllib; c = tomllib.load(open("signoff/phdp_common.toml", "rb")); \
   print(" ".join(n for e in c["timing"]["macro_pin"] for n in e["name"]))')
 
 # $(1) corner, $(2) mode, $(3) SDC, $(4) database, $(5) SPEF, $(6) libraries, $(7) output folder
@@ -302,6 +303,35 @@ test-check-top-layer:
 	rm -f $(TOP_LAYER_CASE)/core.odb $(TOP_LAYER_CASE)/bond_pad.odb
 	@echo "PASS test-check-top-layer: the check fails a TopMetal1 wire in the core and a missing database, and passes a TopMetal2 wire inside a bond pad"
 
+# NORTHEAST SQUARE
+# Nothing of ours in the square that the floor plan keeps for the analog monitor block but the seal ring and
+# the pad ring's corner cell and fillers, with the square taken from the DEF's obstructions as the fill takes it.
+CHECK_DEF ?= build/phdp/final.def
+SQUARE_CHECK := $(CHECK_KLAYOUT_PYTHON) scripts/checks/analog_square.py
+SQUARE_CASE := $(CHECKS_OUT)/tests/square
+
+check-square:
+	$(SQUARE_CHECK) $(CHECK_GDS) --def $(CHECK_DEF)
+
+# A copy of the GDS with a Metal3 fill cell and a Metal3 box in the square must fail with a line for each, and
+# the GDS must fail with a DEF whose Metal3 obstruction differs from the other layers' and with a missing DEF.
+test-check-square:
+	mkdir -p $(SQUARE_CASE)
+	$(CHECK_KLAYOUT_PYTHON) tests/cases/square_filled.py $(CHECK_GDS) $(SQUARE_CASE)/filled.gds
+	$(SQUARE_CHECK) $(SQUARE_CASE)/filled.gds --def $(CHECK_DEF) > $(SQUARE_CASE)/filled.log; status=$$?; \
+	  cat $(SQUARE_CASE)/filled.log; test $$status -ne 0 || \
+	  { echo "FAIL test-check-square: the check passed a fill cell and a Metal3 box in the square"; exit 1; }
+	grep -q '^FAIL square instance: FILL_METAL3_LARGE at ' $(SQUARE_CASE)/filled.log || \
+	  { echo "FAIL test-check-square: no line names the fill cell in the square"; exit 1; }
+	grep -q '^FAIL square shape: 30/0 at ' $(SQUARE_CASE)/filled.log || \
+	  { echo "FAIL test-check-square: no line names the Metal3 box in the square"; exit 1; }
+	if $(SQUARE_CHECK) $(CHECK_GDS) --def tests/cases/square_layers_disagree.def; then \
+	  echo "FAIL test-check-square: the check ran with obstructions that disagree on the square"; exit 1; fi
+	if $(SQUARE_CHECK) $(CHECK_GDS) --def $(SQUARE_CASE)/missing.def; then \
+	  echo "FAIL test-check-square: the check passed without a DEF"; exit 1; fi
+	rm -f $(SQUARE_CASE)/filled.gds
+	@echo "PASS test-check-square: the check fails a fill cell and a Metal3 box in the square, obstructions that disagree and a missing DEF"
+
 # POWER BY INSTANCE GROUP
 # The three runs' VCDs from check-power, taken as they are: the bench runs take up to an hour and a half, so
 # this target never starts them. It stops on a missing SPEF or VCD and on instances that do not add up to
@@ -331,7 +361,7 @@ test-power-groups:
 # ALL CHECKS
 # Every check runs, whatever the ones before it gave, and the last line counts them.
 CHECK_TARGETS := check-xprop check-gating check-bsdl check-tm2 check-scan check-clock-slew check-power \
-  check-top-layer
+  check-top-layer check-square
 TEST_CHECK_TARGETS := $(addprefix test-,$(CHECK_TARGETS))
 
 # $(1) targets, $(2) name of the summary
