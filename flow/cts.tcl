@@ -529,11 +529,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement -max_displacement {1500 1500}
-# One thread, as in the placement stage: on eight the mirroring of the same tree differed by one cell
-# between two builds (15,259 and 15,260).
-set_thread_count 1
 optimize_mirroring
-set_thread_count $thread_count
 check_placement -verbose
 
 # REPORTS

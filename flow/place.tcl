@@ -241,12 +241,7 @@ repair_fanout fanout_tree
 # DETAILED PLACEMENT
 # Cells that global placement leaves in the halo between back-to-back macros travel to the nearest channel.
 detailed_placement -max_displacement {1500 1500}
-# Mirroring runs on one thread: on eight its result follows the threads' timing (11,670 or 11,671 cells
-# mirrored on the same placement, one or four threads always 11,670), and that one cell moved every later
-# stage of a rebuild.
-set_thread_count 1
 optimize_mirroring
-set_thread_count $thread_count
 check_placement -verbose
 
 # REPORTS
