@@ -161,8 +161,13 @@ $(VIEW_DIR)/phdp_chip_%.sdc: constraints/phdp_%.sdc
 	cp $< $@
 
 # CHECKS
-check-floorplan: $(BUILD_DIR)/place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+# A later stage's database is checked with CHECK_STAGE, and its utilization on the placement in
+# CHECK_PLACEMENT_ODB.
+CHECK_STAGE ?= place
+CHECK_PLACEMENT_ODB ?=
+
+check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE).odb
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_PLACEMENT_ODB=$(CHECK_PLACEMENT_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a database with a macro turned away from its channel.
 test-check-floorplan: $(BUILD_DIR)/place.odb
@@ -245,23 +250,29 @@ FINAL_CHECK_VARS := CHECK_NETLIST=$(BUILD_DIR)/final.v BSDL_NETLIST=$(BUILD_DIR)
   CHECK_ODB=$(BUILD_DIR)/final.odb CHECK_SPEF=$(VIEW_DIR)/phdp_chip.spef CHECK_GDS=$(BUILD_DIR)/final.gds \
   POWER_NETLIST=$(BUILD_DIR)/final.v POWER_SPEF=$(VIEW_DIR)/phdp_chip.spef
 
+# $(1) configuration, $(2) build folder, $(3) own checks' settings
+define signoff_run
+@status=0; \
+$(MAKE) --no-print-directory check-power $(3) > $(2)/logs/check_power.log 2>&1 & power=$$!; \
+$(MAKE) --no-print-directory checks check-floorplan $(3) NUM_CORES=$(NUM_CORES) \
+  CHECK_TARGETS="$(filter-out check-power,$(CHECK_TARGETS))" > $(2)/logs/checks.log 2>&1 & checks=$$!; \
+signoff run $(1) -j $(NUM_CORES) --record 2>&1 | tee $(2)/logs/signoff.log; \
+test $${PIPESTATUS[0]} -eq 0 || status=1; \
+wait $$checks || status=1; \
+cat $(2)/logs/checks.log; \
+wait $$power && echo "check-power passed" || { status=1; echo "check-power failed"; }; \
+cat $(2)/logs/check_power.log; \
+exit $$status
+endef
+
 .PHONY: signoff
 # The own checks run beside sign-off, and the power check beside the others, since its bench runs take up
-# to two hours.
+# to an hour.
 signoff:
 	$(MAKE) $(BUILD_DIR)/final.gds views NUM_CORES=$(NUM_CORES)
 	rm -rf build/signoff/phdp
-	@status=0; \
-	$(MAKE) --no-print-directory check-power $(FINAL_CHECK_VARS) > $(BUILD_DIR)/logs/check_power.log 2>&1 & power=$$!; \
-	$(MAKE) --no-print-directory checks check-floorplan $(FINAL_CHECK_VARS) NUM_CORES=$(NUM_CORES) \
-	  CHECK_TARGETS="$(filter-out check-power,$(CHECK_TARGETS))" > $(BUILD_DIR)/logs/checks.log 2>&1 & checks=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record 2>&1 | tee $(BUILD_DIR)/logs/signoff.log; \
-	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	wait $$checks || status=1; \
-	cat $(BUILD_DIR)/logs/checks.log; \
-	wait $$power && echo "check-power passed" || { status=1; echo "check-power failed"; }; \
-	cat $(BUILD_DIR)/logs/check_power.log; \
-	exit $$status
+	$(call signoff_run,$(SIGNOFF_CONFIG),$(BUILD_DIR),$(FINAL_CHECK_VARS))
 
 include mk/checks.mk
 include mk/gds.mk
+include mk/eco1.mk

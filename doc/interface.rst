@@ -496,6 +496,16 @@ Resets
   on the fourth ``core_clk`` rising edge after it leaves reset and answers the request level it
   saw, whether or not a request was outstanding. A snapshot request that the reset cut off is
   answered this way, and the next capture shows the state after the reset.
-- The core's answer resets low, so while ``rst_n`` is low and until that snapshot is loaded a
-  capture can show the snapshot from before the reset without the stale bit when the last request
-  left the toggle low.
+- From release 1.2 the TAP also sees the core's reset, through a two-stage synchroniser on
+  ``tck`` that ``rst_n`` clears at once and that the core releases when it starts that first
+  snapshot. Every capture of STATUS or MBIST_STATUS from the fall of ``rst_n`` through the first
+  ``tck`` rising edge after the snapshot is loaded has the stale bit set, and its other bits come
+  from the last snapshot that the TAP took before the reset. From the fourth ``tck`` rising edge
+  after the load the stale bit again shows only whether a request is outstanding, and a capture
+  with none shows the snapshot taken after the reset.
+
+Release 1.1 erratum. In release 1.1 the core's answer resets low and the TAP does not see the core
+reset. While ``rst_n`` is low, and until the core has loaded its first snapshot after it, a capture
+shows the snapshot from before the reset without the stale bit whenever the last request left the
+toggle low. A tester on release 1.1 should not read STATUS or MBIST_STATUS while ``rst_n`` is low
+or within 1 us after it rises.

@@ -2,7 +2,9 @@
 # Each check prints one PASS or FAIL line an item and exits non-zero on a miss or when it cannot run.
 # Each test-check-NAME runs its check on a broken input under tests/cases and passes only if it fails.
 
-CHECKS_OUT := build/checks
+CHECKS_OUT ?= build/checks
+CHECK_RTL ?= rtl
+CHECK_CONSTRAINTS ?= constraints
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_LIB := $(CHECK_PLATFORM)/lib
 CHECK_SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -49,7 +51,7 @@ endef
 check-xprop: check-xprop-rtl check-xprop-netlist
 
 check-xprop-rtl: $(CHECK_CELL_MODEL)
-	$(call icarus_rtl,$(CHECKS_OUT)/xprop/rtl,rtl)
+	$(call icarus_rtl,$(CHECKS_OUT)/xprop/rtl,$(CHECK_RTL))
 	$(call xprop_run,rtl,$(CHECKS_OUT)/xprop/rtl/*.v)
 
 check-xprop-netlist: $(CHECK_CELL_MODEL)
@@ -93,7 +95,7 @@ endef
 
 check-bsdl: $(CHECK_CELL_MODEL)
 ifeq ($(BSDL_NETLIST),)
-	$(call icarus_rtl,$(CHECKS_OUT)/bsdl/rtl_copy,rtl)
+	$(call icarus_rtl,$(CHECKS_OUT)/bsdl/rtl_copy,$(CHECK_RTL))
 	$(call bsdl_run,rtl,$(CHECK_BSDL),$(CHECKS_OUT)/bsdl/rtl_copy/*.v)
 else
 	@test -f $(BSDL_NETLIST) || { echo "FAIL bsdl: $(BSDL_NETLIST) missing"; exit 1; }
@@ -182,7 +184,7 @@ check-clock-slew:
 	mkdir -p $(CHECKS_OUT)/clock_slew
 	@status=0; \
 	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
-	  $(call clock_slew_run,$(corner),$(mode),constraints/phdp_$(mode).sdc,$(CHECK_ODB),$(CHECK_SPEF),$(CHECK_CORNER_LIBS_$(corner)),$(CHECKS_OUT)/clock_slew) || status=1;)) \
+	  $(call clock_slew_run,$(corner),$(mode),$(CHECK_CONSTRAINTS)/phdp_$(mode).sdc,$(CHECK_ODB),$(CHECK_SPEF),$(CHECK_CORNER_LIBS_$(corner)),$(CHECKS_OUT)/clock_slew) || status=1;)) \
 	exit $$status
 
 # A small placed clock tree must pass with its SDC and fail with a copy that tightens the clock path.
@@ -240,7 +242,7 @@ $(POWER_OUT)/%.vcd: $(POWER_BINARY)
 	  { rm -f $@; echo "FAIL power $*: the bench run stopped (log $(POWER_OUT)/$*.log)"; exit 1; }
 
 POWER_EVALUATE := $(CHECK_PYTHON) scripts/checks/power_check.py --netlist $(POWER_NETLIST) \
-  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc constraints/phdp_func.sdc --libs $(POWER_LIBS) --runs $(POWER_OUT)
+  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc $(CHECK_CONSTRAINTS)/phdp_func.sdc --libs $(POWER_LIBS) --runs $(POWER_OUT)
 
 # The three runs take up to an hour and a half on the routed netlist, so they run side by side.
 POWER_VCDS := $(foreach run,idle two_ink full_load,$(POWER_OUT)/$(run).vcd)

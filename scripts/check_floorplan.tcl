@@ -34,13 +34,21 @@ set square [list [expr {round(0.8 * $die_width)}] [expr {$die_height - round(0.2
 
 # UTILIZATION
 # Free area is the row area outside every hard placement blockage: halos, the notch corner. Rows under
-# the macros are already cut.
+# the macros are already cut. The rule is the placement's, before the tree and repair add their cells, so a
+# later database is judged on the placement it was built from (CHECK_PLACEMENT_ODB).
+set placement_block $block
+if {[info exists ::env(CHECK_PLACEMENT_ODB)] && $::env(CHECK_PLACEMENT_ODB) ne ""} {
+  set placement_db [odb::dbDatabase_create]
+  odb::read_db $placement_db $::env(CHECK_PLACEMENT_ODB)
+  set placement_block [[$placement_db getChip] getBlock]
+  puts "UTILIZATION on $::env(CHECK_PLACEMENT_ODB)"
+}
 set blockages {}
-foreach blockage [$block getBlockages] {
+foreach blockage [$placement_block getBlockages] {
   if {![$blockage isSoft]} { lappend blockages [box_of [$blockage getBBox]] }
 }
 set free 0.0
-foreach row [$block getRows] {
+foreach row [$placement_block getRows] {
   set box [box_of [$row getBBox]]
   lassign $box x0 y0 x1 y1
   set cuts {}
@@ -59,7 +67,7 @@ foreach row [$block getRows] {
 }
 set cell_area 0.0
 set cell_count 0
-foreach inst [$block getInsts] {
+foreach inst [$placement_block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]

@@ -1,4 +1,4 @@
-include = ["signoff/phdp.limits.toml", "signoff/phdp_common.toml"]
+include = ["signoff/phdp.limits.toml", "signoff/phdp_common.toml", "build/eco1/eco1_frozen.toml"]
 name = "phdp_eco1"
 design = "build/eco1/src/design.json"
 
@@ -25,6 +25,8 @@ name = "bscan"
 sdc = ["build/eco1/src/constraints/phdp_bscan.sdc"]
 
 # FROZEN BASE
+# The ECO writes the cells it removes, with their reason, to build/eco1/eco1_frozen.toml as this table's
+# exceptions.
 [frozen]
 start = "build/phdp/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
