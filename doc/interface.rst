@@ -495,7 +495,10 @@ Resets
 - ``rst_n`` alone leaves the TAP state and instruction as they are. The core loads a new snapshot
   on the fourth ``core_clk`` rising edge after it leaves reset and answers the request level it
   saw, whether or not a request was outstanding. A snapshot request that the reset cut off is
-  answered this way, and the next capture shows the state after the reset.
+  answered this way, and the next capture shows the state after the reset. A request made while
+  ``rst_n`` is low with the toggle high finds the answer low, so the TAP holds it back until that
+  first snapshot has answered, and captures stay stale until the request has been answered in turn,
+  about 8 ``tck`` cycles later.
 - From release 1.2 the TAP also sees the core's reset, through a two-stage synchroniser on
   ``tck`` that ``rst_n`` clears at once and that the core releases when it starts that first
   snapshot. Every capture of STATUS or MBIST_STATUS from the fall of ``rst_n`` through the first
@@ -507,5 +510,8 @@ Resets
 Release 1.1 erratum. In release 1.1 the core's answer resets low and the TAP does not see the core
 reset. While ``rst_n`` is low, and until the core has loaded its first snapshot after it, a capture
 shows the snapshot from before the reset without the stale bit whenever the last request left the
-toggle low. A tester on release 1.1 should not read STATUS or MBIST_STATUS while ``rst_n`` is low
-or within 1 us after it rises.
+toggle low, and on the first two ``tck`` rising edges after ``rst_n`` falls whatever the toggle, while
+the answer's synchroniser still holds the old answer. With the toggle high and ``tck`` at rest
+through the reset, a stale capture can also carry the bits of the snapshot taken after the reset. A
+tester on release 1.1 should not read STATUS or MBIST_STATUS while ``rst_n`` is low or within 1 us
+after it rises.
