@@ -1,5 +1,6 @@
 import argparse
 import fnmatch
+import re
 import sys
 import time
 
@@ -8,6 +9,7 @@ import klayout.db as db
 parser = argparse.ArgumentParser(description="Activ, GatPoly and metal fill inside the seal ring")
 parser.add_argument("input")
 parser.add_argument("output")
+parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--top", required=True)
 args = parser.parse_args()
 
@@ -65,6 +67,42 @@ METAL_SPACE = 1.0
 METAL_TRANS_SPACE = 1.0
 TOP_METAL_SPACE = 3.5
 TOP_METAL_TRANS_SPACE = 4.9
+
+
+# NORTHEAST SQUARE
+# The floor plan keeps the die's northeast corner clear for the analog monitor block and puts an obstruction
+# over it on every routing layer, and the fill takes the square from those obstructions in the DEF. Fill
+# stays as far from the square's edge as from drawn shapes, so that the block may be drawn up to that edge.
+with open(args.def_file) as file:
+    def_text = file.read()
+units = re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text)
+die_area = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", def_text)
+blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", def_text, re.M | re.S)
+if units is None or die_area is None or blockages is None:
+    sys.exit(f"fill: {args.def_file} lacks its units, die area or BLOCKAGES, so the northeast square is unknown")
+units = int(units.group(1))
+die_box = [int(value) for value in die_area.groups()]
+
+corner_boxes = {}
+for statement in blockages.group(1).split(";"):
+    layer = re.match(r"\s*-\s+LAYER\s+(\S+)", statement)
+    if layer is None or layer.group(1) not in METALS:
+        continue
+    for rect in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+        x1, y1, x2, y2 = (int(value) for value in rect)
+        box = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+        if box[2] == die_box[2] and box[3] == die_box[3]:
+            corner_boxes.setdefault(layer.group(1), set()).add(box)
+
+missing = [name for name in METALS if name not in corner_boxes]
+if missing:
+    sys.exit(f"fill: {args.def_file} has no obstruction over the die's northeast corner on {' '.join(missing)}")
+square_boxes = set().union(*corner_boxes.values())
+if len(square_boxes) != 1:
+    sys.exit("fill: the obstructions over the die's northeast corner differ between the routing layers: "
+             + ", ".join(f"{name} {sorted(boxes)}" for name, boxes in corner_boxes.items()))
+square = db.Region(db.DBox(*[value / units for value in square_boxes.pop()]).to_itype(layout.dbu))
+report(f"northeast square {square.bbox().to_dtype(layout.dbu)} from {args.def_file}, left out of the fill")
 
 
 def shapes(spec, depth=None, skip=()):
@@ -179,6 +217,7 @@ for spec in (ACTIV, GATPOLY, CONT, PSD, NSD_BLOCK, SALBLOCK, NWELL, NBULAY, TRAN
 feol_block += transistor_marks.sized(um(FEOL_SPACE - FEOL_INSET))
 feol_block += pads.sized(um(PAD_FEOL_SPACE - FEOL_INSET))
 feol_block += shapes((ACTIV[0], NOFILL)) + shapes((GATPOLY[0], NOFILL))
+feol_block += square.sized(um(FEOL_SPACE - FEOL_INSET))
 feol_region = inside - feol_block
 report(f"Activ and GatPoly fill area {feol_region.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
 
@@ -190,32 +229,47 @@ report(f"Activ fill {fill_share([feol_large, feol_small], (ACTIV[0], FILL)):.2f}
 # METALS
 # Metal1 fill stays out of every cell, the layer the cells wire themselves in; the other metals run over
 # the cells at their spacing from what is drawn.
+# Metal1 to Metal5 are also held to 25% in every 800 x 800 um window (MFil.h), and the empty square takes
+# 47% of the window in the die's northeast corner, where M2Fil.h found Metal2 at 23.4% on r45 with the usual
+# patterns. In that window these layers take patterns 0.6 um apart, which the kit's 0.42 um between fill
+# shapes allows, in place of 1.4 um.
+DENSITY_WINDOW = 800.0
+corner = square.bbox().p2
+corner_window = db.Region(db.Box(corner.x - um(DENSITY_WINDOW), corner.y - um(DENSITY_WINDOW), corner.x, corner.y))
+
 for name, number in METALS.items():
     # Patterns
     if name.startswith("TopMetal"):
-        space, trans_space, inset = TOP_METAL_SPACE, TOP_METAL_TRANS_SPACE, 1.6
+        space, trans_space = TOP_METAL_SPACE, TOP_METAL_TRANS_SPACE
         large = fill_cell(f"FILL_{name.upper()}_LARGE", [((number, FILL), (1.6, 1.6, 9.6, 9.6))])
         small = fill_cell(f"FILL_{name.upper()}_SMALL", [((number, FILL), (1.6, 1.6, 6.6, 6.6))])
-        patterns = [(large, 11.2), (small, 8.2)]
+        areas = [(inside, 1.6, [(large, 11.2), (small, 8.2)])]
     else:
-        space, trans_space, inset = METAL_SPACE, METAL_TRANS_SPACE, 0.7
+        space, trans_space = METAL_SPACE, METAL_TRANS_SPACE
         large = fill_cell(f"FILL_{name.upper()}_LARGE", [((number, FILL), (0.7, 0.7, 4.1, 4.1))])
         small = fill_cell(f"FILL_{name.upper()}_SMALL", [((number, FILL), (0.7, 0.7, 1.9, 1.9))])
-        patterns = [(large, 4.8), (small, 2.6)]
+        dense_large = fill_cell(f"FILL_{name.upper()}_DENSE_LARGE", [((number, FILL), (0.3, 0.3, 4.5, 4.5))])
+        dense_small = fill_cell(f"FILL_{name.upper()}_DENSE_SMALL", [((number, FILL), (0.3, 0.3, 1.5, 1.5))])
+        areas = [(inside - corner_window, 0.7, [(large, 4.8), (small, 2.6)]),
+                 (inside & corner_window, 0.3, [(dense_large, 4.8), (dense_small, 1.8)])]
 
     # Keep-out
     skip = [MACRO_CELLS, seal_cell.name] + (["sg13g2_*"] if number == 8 else [])
     drawn = shapes((number, 0), skip=skip) + shapes((number, PIN), skip=skip) + macro_outlines((number, 0))
-    block = drawn.sized(um(space - inset))
-    block += transistor_marks.sized(um(trans_space - inset))
-    block += pads.sized(um(PAD_METAL_SPACE - inset))
-    block += shapes((number, NOFILL)) + shapes((number, SLIT)) + shapes(NO_METAL_FILL)
+    near = [(drawn, space), (transistor_marks, trans_space), (pads, PAD_METAL_SPACE), (square, space)]
     if number == 8:
-        block += outlines.sized(um(space - inset))
+        near.append((outlines, space))
+    marked = shapes((number, NOFILL)) + shapes((number, SLIT)) + shapes(NO_METAL_FILL)
 
     # Fill
-    fill_with(inside - block, patterns)
-    report(f"{name} fill {fill_share([large, small], (number, FILL)):.2f} % of the chip")
+    cells = []
+    for area, inset, patterns in areas:
+        block = marked.dup()
+        for region, distance in near:
+            block += region.sized(um(distance - inset))
+        fill_with(area - block, patterns)
+        cells += [cell for cell, size in patterns]
+    report(f"{name} fill {fill_share(cells, (number, FILL)):.2f} % of the chip")
 
 # OUTPUT
 layout.write(args.output)
