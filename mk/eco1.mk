@@ -65,12 +65,11 @@ $(ECO1_DIR)/eco1_route.odb: $(ECO1_BASE)/final.odb $(ECO1_DIR)/eco1_edits.tcl ec
 	  test $${PIPESTATUS[0]} -eq 0
 
 # REPAIR
-# Three of the base's ECO passes on the ECO's own extracted parasitics: two mend slew, load, setup and hold,
-# the last only resizes and mends hold, and each routes only what it touched. The base met every limit, so
-# what they find lies on the ECO's nets. One full pass left 118 more pins over the slew limit than the
-# base's closing pass had.
-$(ECO1_DIR)/eco1_route.spef $(ECO1_DIR)/eco1_repair.spef $(ECO1_DIR)/eco1_repair_2.spef: $(ECO1_DIR)/%.spef: \
-  $(ECO1_DIR)/%.odb flow/extract.tcl $(ECO1_KIT)
+# Two of the base's ECO passes on the ECO's own extracted parasitics: the first mends slew, load, setup and
+# hold, the second only resizes and mends hold, and each routes only what it touched. The base met every
+# limit, so what they find lies on the ECO's nets.
+$(ECO1_DIR)/eco1_route.spef $(ECO1_DIR)/eco1_repair.spef: $(ECO1_DIR)/%.spef: $(ECO1_DIR)/%.odb flow/extract.tcl \
+  $(ECO1_KIT)
 	EXTRACT_STAGE=$* EXTRACT_SPEF=$@ $(ECO1_OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO1_DIR)/logs/extract_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -80,12 +79,8 @@ $(ECO1_DIR)/eco1_repair.odb: $(ECO1_DIR)/eco1_route.odb $(ECO1_DIR)/eco1_route.s
 	ECO_SOURCE=eco1_route ECO_TARGET=eco1_repair $(ECO1_OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco1_repair.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-$(ECO1_DIR)/eco1_repair_2.odb: $(ECO1_DIR)/eco1_repair.odb $(ECO1_DIR)/eco1_repair.spef $(ECO1_REPAIR_INPUTS)
-	ECO_SOURCE=eco1_repair ECO_TARGET=eco1_repair_2 $(ECO1_OPENROAD) flow/eco.tcl 2>&1 | \
-	  tee $(ECO1_DIR)/logs/eco1_repair_2.log; test $${PIPESTATUS[0]} -eq 0
-
-$(ECO1_DIR)/eco1_closing.odb: $(ECO1_DIR)/eco1_repair_2.odb $(ECO1_DIR)/eco1_repair_2.spef $(ECO1_REPAIR_INPUTS)
-	ECO_FINISH=1 ECO_SOURCE=eco1_repair_2 ECO_TARGET=eco1_closing $(ECO1_OPENROAD) flow/eco.tcl 2>&1 | \
+$(ECO1_DIR)/eco1_closing.odb: $(ECO1_DIR)/eco1_repair.odb $(ECO1_DIR)/eco1_repair.spef $(ECO1_REPAIR_INPUTS)
+	ECO_FINISH=1 ECO_SOURCE=eco1_repair ECO_TARGET=eco1_closing $(ECO1_OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(ECO1_DIR)/logs/eco1_closing.log; test $${PIPESTATUS[0]} -eq 0
 
 # FINAL DATABASE, GDS AND VIEWS
