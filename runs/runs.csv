@@ -81,3 +81,7 @@ r45-eco,805d111,closing,0.045,0.000,0.051,0,0,,"five ECO passes that count diode
 r45-signoff,dc12f4b,signoff,0.045,0.000,0.051,0,0,855863,"make signoff in the release clone (build up to date, made at 805d111): SIGNOFF OPEN with 28 checks passed, open only routing (the 70 bond pads, tool: row); worst setup now in the dot ring; DRC 0, LVS clean, antenna 0; IR 0.51%; 52.50 mW with pads; own checks 7 of 7 and the floor plan check pass, power check passed (idle 11.8%, two-ink 41.7%; two_ink's bench run 9,967 s)"
 r45-release,dc12f4b,signoff,0.045,0.000,0.051,0,0,855863,"signoff run --release on r45 (own --out, 6 threads): SIGNOFF FAIL with 29 checks passed; failed routing (the bond-pad item), the one pending item"
 r45-power-workloads,dc12f4b,signoff,,,,,,,"make power-workloads NUM_CORES=2 in the release clone: sign-off's power and ir checks with each workload pass; whole-run power with pads idle 8.29 mW, two_ink 37.97, full_load 52.50; IR on VDD 0.083%, 0.391%, 0.505% (runs/r45_power_ir.txt)"
+r45-rebuild,c2b9bc9,route,-1.430,-5.417,-2.469,,,,"clean rebuild at 8 threads on an idle machine, stopped in the route stage's detailed route; floor plan equal to r45's, placement one flop mirrored the other way (11,671 mirrored against 11,670), tree figures equal; figures at the route stage's global route (runs/r45_rebuild_mirroring.rst)"
+r45-groute-repeat,805d111,route,-1.392,-5.416,-2.453,,,,"the route stage's global route on r45's tree database at 8 (twice), 4 and 15 threads: all equal to r45's, 4,949,596 um of wire"
+r45-mirror-probe,c2b9bc9,place,,,,,,,"optimize_mirroring alone on the placement stage's legalised database: 11,671 cells at 8 threads three times, 11,670 at 1 thread three times and at 4 threads once; the 1-thread DEF equals r45's placement"
+r45-mirror-one-thread,2fd911c,route,-0.869,-3.184,-2.466,,,,"build with mirroring on one thread in the placement stage (and the tree stage from 0288b1a): placement equal to r45's, tree mirrored 15,260 cells with six link FIFO flops the other way round; stopped in the ECO passes, scripts reverted in 4fc305a"

@@ -7,16 +7,11 @@ lanes, applies per-pass weave masks and moves the dots of failed nozzles to anot
 streams 2-bit drop codes to the head on 20 serial lanes with four fire strobes. It is one flat
 level, `phdp`, in IHP SG13G2 at an 85 MHz core clock, with 12 SRAM macros and 91 pads.
 
-![Routed chip of the release run r45](runs/layout.png)
+![Routed chip of the release 1.2 run r46](runs/layout.png)
 
-The design is not signed off. Release 1.1 is the run r45, built from a clean checkout, and its
-sign-off gives SIGNOFF OPEN with 28 checks passed. The one open item is the routing check's
-bond-pad item, a limit of the command with our own check standing in (`signoff/pending`). Setup and
-hold are met in every mode and at every corner (+0.045 ns setup and +0.051 ns hold at worst), every
-pin is within its slew, capacitance and fanout limits, and clocks, crossings, antennas, DRC and LVS
-pass, and global routing ends without overflow. Every own check passes, the power ratios among them:
-idle 11.8% and two-ink 41.7% of full load (limits 15% and 45%), and `make signoff` ends without
-a failure.
+The design is not signed off. Release 1.2 is ECO 1 on release 1.1's database: the STATUS capture
+after a core reset, mended as a functional ECO on the routed chip, and a GDS fill that leaves the
+northeast square to the analog group. «SUMMARY»
 
 The flow repairs on the parasitics that sign-off times. Sign-off extracts with the kit's one set of
 rules and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the flow
@@ -28,6 +23,10 @@ routes again each net that is still over the antenna ratio, and a closing pass r
 link_clk pad, brings the unit gates' trees towards the mean core_clk arrival and delays the scan chain
 ends that come early, and in the RTL the crossbar, seam store, packet decoder and FIFO read side are
 clocked only on cycles with work.
+
+## Release 1.2
+
+«RELEASE12»
 
 ## Release 1.1
 
@@ -145,6 +144,16 @@ with less beside it, against a limit of 180).
 `FINAL_STAGE=route` takes the routed database as the final one without the ECO stage, which is how the
 full passes r27 and r28 were made.
 
+`make signoff-eco1` builds the base where it is not built and then ECO 1 on its final database, all
+under `build/eco1/`: the patches in `eco/` go onto copies of the RTL, constraints and bench, the base's
+synthesis runs on the patched RTL, `eco/eco1_netlist.py` copies the changed registers' fan-in cones into
+the database, `eco/eco1.tcl` places the new cells with every start cell locked and routes only the
+changed nets, two of the base's ECO passes repair on the ECO's own parasitics, and the base's final,
+GDS and view steps write the ECO's files. `make eco1-bench-base` shows the new bench run failing on the
+base RTL and `make eco1-bench` passing on the patched one. Sign-off then runs with
+`signoff/phdp_eco1.toml` and every own check on the ECO's final files, the floor plan check taking its
+utilization from the base's placement. The base's files and scripts are not touched.
+
 `make checks` runs our own checks (four-state power-up, gated-flop share, scan shift, BSDL and
 memory BIST through the TAP, TopMetal2 spacing, signals above Metal5, clock slew, power ratios), and
 `make test-checks` shows each of them failing on a bad input. `make power-groups` splits the three
@@ -177,6 +186,7 @@ a work folder and is never committed.
 | `tests/` | unit benches, generated cases, equivalence proofs of surviving mutants |
 | `constraints/` | one SDC per mode |
 | `flow/`, `scripts/` | synthesis settings and own Tcl stages, floor plan check |
+| `eco/` | ECO 1: RTL and bench patches, cone copy and ECO stage |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
 
@@ -184,16 +194,24 @@ a work folder and is never committed.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- The power check's two-ink bench run took 166 minutes on r45 beside the release run's sign-off, and 139
-  on r44, against its time limit of 180 minutes. On a fuller machine it can stop, and the check then
-  fails.
+- The power check's two-ink bench run has a limit of 180 minutes. The whole check took 54 minutes on a
+  rebuild with nothing beside it, and 166 minutes on r45, beside the release run's sign-off on a
+  loaded machine, so a run beside others can still stop it. Release runs therefore run at most one
+  `make signoff` at `NUM_CORES=8`, or two side by side at `NUM_CORES=4`.
+- A rebuild from a clean checkout does not repeat r45 exactly. The placement stage's
+  `optimize_mirroring` gives a result at eight threads that follows the threads' timing, and one
+  mirrored cell then moves every later stage (`runs/r45_rebuild_mirroring.rst`). On one thread it
+  repeats, but it then mirrors six flops of r45's tree the other way, so the fix waits for the next
+  base. Between r45 and a rebuild, setup at slow moved by 0.044 ns (+0.045 and +0.089), the placed
+  cells by 46, IR drop on VDD by 0.007 points, power by 0.2%, and the idle and two-ink shares by 0.2
+  and 0.1 points. The verdicts were the same.
 - The crossbar's tree reaches all six banks and ends about 1 ns after the other units at slow; the
   tree stage brings the others to the mean, not to the crossbar, since raising them all cost about 1 ns of
   setup after the tree's repair (r38a). The lanes' paths into the crossbar carry the hold delay cells.
-- The STATUS snapshot: while rst_n is low, and until the core loads its first snapshot after the
-  reset, a Capture-DR can show the snapshot from before the reset without the stale bit when the last
-  request left the toggle low. The core's one answer bit cannot tell the TAP that it was reset. The
-  interface note states it, and no bench run captures in that window.
+- The STATUS snapshot after a core reset is mended by ECO 1 in release 1.2; release 1.1 keeps it as
+  the erratum in the interface note. In scan shift the core's `answer_due` flop shifts with its chain
+  and clears the TAP's new synchroniser at random, which does the TAP no harm but is a reset that no
+  pin controls there.
 - The job sequencer's unit gate still opens in 66% of two_ink's cycles. Its enable carries the same
   wait for a ring half as the seam store's could, but the equivalence proof of the pixel stage's
   surviving mutant matches that enable's line as it is.
@@ -214,7 +232,5 @@ Each miss stands in `signoff/pending` with its figure.
   C- end condition of ring memory 1 ends the last r0 after its first word. The unit bench `sram_coupled`
   catches it with a macro model in which clearing one cell sets a cell above it, but at the chip's pins
   the 2,048-word memories end the run and the kit's macros have no faults, so no chip bench run can.
-- The fill covers the northeast square, which the floor plan keeps clear of everything else; the
-  analog group's block must replace it there.
 - The error clamps of the lane are reached only by the lane's unit bench, since legal streams from
   zero errors stay within about 42 of zero.
