@@ -79,3 +79,66 @@ stage replays after the incremental global route has started.
 The 363 removed cells drove nothing once the new cones were in: 266 gates, 63 hold delay cells and 34
 placement buffers of the old cones. Sign-off's ``equiv`` and ``structure`` passed on the edited netlist
 before any placement (20 s and 7 s).
+
+Place and route
+---------------
+
+``eco/eco1.tcl`` replays the removals before the incremental global route starts (with a net destroyed
+under it, its update crashed with signal 11 in ``updateDirtyRoutes``) and the rest after. The new cells
+start at the mean of their nets' placed pins, the five new nets over the fanout of eight get the
+placement stage's buffer trees (39 buffers; synthesis leaves 106 loads on one select net), and the
+legaliser moves only the new cells (no start cell moved). The two new flops take the clock leaf of the
+nearest start flop on ``tck`` (``u_tap.u_answer_sync.stage_second``, 10.9 and 57.7 um away).
+
+The incremental global route found the TAP's channel full. Without ``-allow_congestion`` it added the
+nets through the overflowed cells and routed again, about a minute a round, for up to 30 rounds; with it
+three cells stayed over (Metal3 2, Metal5 1) and the detailed router cleared them (0 markers after the
+eighth round). The guides came out long, 509,738 um for nets whose half-perimeter is 91,018 um. A probe
+with the layer adjustments at zero for the ECO's route, where every other wire is already drawn, found
+no overflow and 260,733 um. It was not carried further.
+
+::
+
+    ECO1 wires of 578 nets cleared
+    [INFO GRT-0009] rerouting 573 nets.
+    Total          2586045         63515            2.46%             2 /  0 /  3
+    [INFO GRT-0018] Total wirelength: 509738 um
+
+Repair
+------
+
+The first repair pass, the base's ``flow/eco.tcl`` on the ECO's own extraction, took slow setup from
+-6.691 ns (the new cones' x1 gates on the long routes, across the ``core_clk`` to ``tck`` bound) to
++0.039 ns, with 127 cells resized, 87 long nets buffered at their drivers and 46 nets over the antenna
+ratio given diodes. Its detailed route took seventeen rounds to reach 0 markers.
+
+Sign-off's frozen and goal checks on that pass's database (r46 in the release clone):
+
+=================  =========  ======================================================
+Figure             Goal       r46 after the first repair pass
+=================  =========  ======================================================
+cells_added        600        440
+cells_moved        0          13 (start cells that the repair resized, 53 in all)
+nets_rerouted      1,200      1,916 (1,187 after the ECO's own route)
+cells_removed                 363, all listed under ``[frozen] except``
+=================  =========  ======================================================
+
+The closing pass, the base's finishing pass, started from -2.645 ns on the first pass's extraction (the
+first pass had repaired on estimates for its 87 new buffer nets), resized 22 drivers of nets over the
+limits and mended hold, and ended at -0.133 ns (slow setup, the flow's own two-corner session), with 47
+pins over the slew limit and 28 over capacitance in that session (the base's closing pass: 30 and 27,
+the pads' outside pins and bond pads) and 2 nets over the antenna ratio after its route.
+
+::
+
+    TIMING eco1_closing_start slow setup wns -2.645 tns -86.744 hold wns 0.043 tns 0.000
+    TIMING mended slow setup wns -0.133 tns -0.133 hold wns 0.124 tns 0.000
+    ECO eco1_closing: 2 nets over the antenna ratio after the route
+
+The base's ECO pass resizes any cell on a failing path, start cells among them, and the legaliser then
+moves the resized start cells that no longer fit. With the start cells set dont_touch, ``repair_design``
+stops with RSZ-3006 where a net that it buffers has a start cell's pin among its loads. Reverting the 53
+resized start cells to their masters after the repair leaves slow setup at -0.050 ns and 177 pins over
+the slew limit, so the ECO needs a repair of its own that buffers instead. The router moved 609 nets
+beside the 578 that the ECO cleared, so the goal on rerouted nets also needs a route that keeps to the
+ECO's nets. Neither was done in this run, so ECO 1 is not signed off.

@@ -11,7 +11,14 @@ level, `phdp`, in IHP SG13G2 at an 85 MHz core clock, with 12 SRAM macros and 91
 
 The design is not signed off. Release 1.2 is ECO 1 on release 1.1's database: the STATUS capture
 after a core reset, mended as a functional ECO on the routed chip, and a GDS fill that leaves the
-northeast square to the analog group. «SUMMARY»
+northeast square to the analog group. The base's sign-off, with the new fill, gives SIGNOFF OPEN with 28
+checks passed and only the routing check's bond-pad item open (a limit of the command, with our own check
+standing in), and every own check passes, the new northeast-square check among them. ECO 1 is built and
+routed, and its bench and netlist checks pass, but its repair moves 13 start cells and reroutes 1,916
+nets against the goals of 0 and 1,200, and its closing pass ends 0.133 ns short of setup at slow, so
+release 1.2 is not complete. Setup and hold on the base are met in every mode and at every corner
+(+0.045 ns setup and +0.051 ns hold at worst), and idle and two-ink power are 11.8% and 41.7% of full
+load (limits 15% and 45%).
 
 The flow repairs on the parasitics that sign-off times. Sign-off extracts with the kit's one set of
 rules and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the flow
@@ -26,7 +33,46 @@ clocked only on cycles with work.
 
 ## Release 1.2
 
-«RELEASE12»
+Release 1.2 is ECO 1 on release 1.1's database (r45) and two fixes to the hand-off. In a fresh clone of
+621ada9, `build` was linked to an empty folder and r45's build folder was copied into it and given new
+dates, after checking that no script, constraint, RTL or kit view of r45's stages had changed since
+805d111 (only the fill step, the own checks, make targets and documents had), and the fill's outputs
+were removed.
+
+The base. `make signoff NUM_CORES=4` rebuilt the GDS with the new fill and its view, and ran sign-off with
+`--record` and every own check on the final files. Sign-off gave SIGNOFF OPEN with 28 checks passed in
+66 minutes, open only routing (the bond-pad item on the pending list). DRC with density passed on the new
+GDS (Activ 37.13% of the die, against 37.86% with the square filled; the 800 um window at the northeast
+corner, 47% of which is the empty square, gets denser metal fill, and its lowest figure is Metal2 at
+29.2% against 25%). All nine own checks and the floor plan check passed, and `make signoff` ended without a failure. The
+power check gave idle 11.8% and two-ink 41.7% of full load again, and took 87 minutes (its two-ink
+bench run 4,425 s) beside the 4-thread sign-off and the ECO's stages. The new check-square finds
+nothing of ours in the square but the seal ring, the pad ring's corner cell and 15 of its fillers. On
+r45's release 1.1 GDS the same check fails with 412 fill arrays in the square, and `make
+test-check-square` shows it failing on a copy with one fill cell and one Metal3 box added. The database
+is r45's, so its timing, power and IR figures are r45's below.
+
+ECO 1. `make signoff-eco1 NUM_CORES=8` in the same clone (at 492ffc5, which differs from 621ada9 in the
+ECO's make rules and documents) built ECO 1 on that database and started its sign-off
+(`runs/r46_eco1_status_reset.rst`). «ECO»
+
+| ECO 1 figure | Goal | r46 |
+|---|---|---|
+| Registers whose cones were copied | | 144 (142 rewired, 2 new) |
+| Cells from the patched netlist, reused gates, dead cells removed | | 301, 79, 363 |
+| Cells added (after the first repair pass) | at most 600 | 440 |
+| Start cells moved (after the first repair pass) | 0 | 13 |
+| Nets rerouted (after the ECO's route, after the first repair pass) | at most 1,200 | 1,187, 1,916 |
+| Ports, pins, pin order, outline | unchanged | unchanged |
+| Slow setup in the flow, after the first repair pass and after the closing pass | met | +0.039, -0.133 ns |
+| New bench run on the base RTL, on the patched RTL | fails, passes | fails (20 checks), passes |
+| Equivalence and structure of the edited netlist, before placement | pass | pass |
+
+- Closed in 1.2: the fill over the northeast square; the rebuild figures are explained and stated
+  (Open items); the power check's time is stated with both figures.
+- Open: ECO 1 needs a repair that buffers rather than resizes the base's cells and a route that keeps
+  to its own nets before it can meet its goals; the bond-pad item; the items under Open items.
+
 
 ## Release 1.1
 
@@ -59,8 +105,10 @@ scan fills 53.7% of the free core (r45, `make check-floorplan`).
 
 ## Targets and results
 
-Figures marked r45 come from the release run's sign-off (`make signoff` at dc12f4b on the build made
-at 805d111, 8 threads) and our own checks in it, unless the row says otherwise.
+Figures marked r45 come from release 1.1's sign-off (`make signoff` at dc12f4b on the build made at
+805d111, 8 threads) and our own checks in it, unless the row says otherwise. Release 1.2's sign-off of
+the same database with the new fill (621ada9, 4 threads) gave the same timing, power, IR and size
+figures, and the rows marked 1.2 come from it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -78,7 +126,8 @@ at 805d111, 8 threads) and our own checks in it, unless the row says otherwise.
 | Clock-pin slew at typical | 150 ps | 117 ps at worst | sign-off r45 |
 | Slew, capacitance, fanout | Liberty and SDC limits | every pin within its limits | sign-off r45 |
 | LVS | clean | clean | sign-off r45 |
-| DRC | clean | clean (0 markers) | sign-off r45 |
+| DRC | clean | clean (0 markers), with the density deck | sign-off r45; sign-off 1.2 on the new fill |
+| Northeast square | clear for the analog block | nothing but the seal ring and the pad ring's corner cell and fillers, and no fill (r45's 1.1 GDS: 412 fill arrays in it) | `make check-square`, 1.2 |
 | Static IR drop | 2% at 1.25 times full load | 0.51% (6.06 mV) on VDD and 0.37% (4.39 mV) on VSS at the full-load workload (limit 1.6% there); two_ink 0.39% / 0.26%, idle 0.08% / 0.10% | sign-off r45, `runs/r45_power_ir.txt` |
 | Flops behind a clock gate | at least 92% | 96.48% (7,286 of 7,552) | `make check-gating` on the final netlist, r45 |
 | Idle power | at most 15% of full load | 11.8% (5.294 of 44.769 mW, cells and SRAMs, typical, with SPEF, over the bench's idle window) | own power check, r45 |
@@ -195,9 +244,10 @@ a work folder and is never committed.
 Each miss stands in `signoff/pending` with its figure.
 
 - The power check's two-ink bench run has a limit of 180 minutes. The whole check took 54 minutes on a
-  rebuild with nothing beside it, and 166 minutes on r45, beside the release run's sign-off on a
-  loaded machine, so a run beside others can still stop it. Release runs therefore run at most one
-  `make signoff` at `NUM_CORES=8`, or two side by side at `NUM_CORES=4`.
+  rebuild with nothing beside it, 166 minutes on r45 beside the release run's 8-thread sign-off on a
+  loaded machine, and 87 minutes in release 1.2's base run beside a 4-thread sign-off and the ECO's
+  8-thread stages, so what runs beside it sets its time. A release run keeps to the 15 cores: one
+  `make signoff` at `NUM_CORES=8`, or the base at 4 beside the ECO's stages.
 - A rebuild from a clean checkout does not repeat r45 exactly. The placement stage's
   `optimize_mirroring` gives a result at eight threads that follows the threads' timing, and one
   mirrored cell then moves every later stage (`runs/r45_rebuild_mirroring.rst`). On one thread it
