@@ -95,7 +95,8 @@ nets through the overflowed cells and routed again, about a minute a round, for 
 three cells stayed over (Metal3 2, Metal5 1) and the detailed router cleared them (0 markers after the
 eighth round). The guides came out long, 509,738 um for nets whose half-perimeter is 91,018 um. A probe
 with the layer adjustments at zero for the ECO's route, where every other wire is already drawn, found
-no overflow and 260,733 um. It was not carried further.
+no overflow and 260,733 um, but its detailed route left 2 markers after 20 rounds and rerouted 1,242
+nets (sign-off's frozen check on it: no start cell moved, 340 cells added).
 
 ::
 
@@ -142,3 +143,54 @@ resized start cells to their masters after the repair leaves slow setup at -0.05
 the slew limit, so the ECO needs a repair of its own that buffers instead. The router moved 609 nets
 beside the 578 that the ECO cleared, so the goal on rerouted nets also needs a route that keeps to the
 ECO's nets. Neither was done in this run, so ECO 1 is not signed off.
+
+Sign-off
+--------
+
+``make signoff-eco1 NUM_CORES=8`` in the release clone ran ``signoff/phdp_eco1.toml`` on the closing
+pass's final files. The checks of the ECO's own function and logic pass: design and bench (17 items,
+the ``jtag`` run with the status-reset checks among them), coverage, mutants (28 of 30 and 17 of 20
+caught), gatesim, equiv and rtl against the patched RTL, structure, crossings (15 of 15, the fresh
+level's reset-type synchroniser among them), constrained, sdc, exceptions and clocks, and so do LVS,
+grid, IR, power, macros and placement. Routing is open only on the bond-pad item. The mutant draw put
+none of its 50 mutants in the new logic, so the hand-made mutants above are what covers it. What fails
+lies on the base's nets, which the base's ECO passes touched across the chip:
+
+::
+
+    FAIL  frozen       5 of 6 items passed
+          fail placement: 34 changes: _24440_ (was 2109.12 2483.46 MY, is 2113.44 2483.46 R0), ...
+    FAIL  antenna      0 of 1 items passed
+          fail nets: 2 nets break an antenna rule: net9240 on Metal4 at wire9570/A (ratio 333.75, ...
+    FAIL  electrical   13 of 37 items passed
+          fail slew/func/slow_1p08V_125C: 9 pins over; worst wire9565/A 3.891 ns (at most 2.507), ...
+          fail capacitance/func/slow_1p08V_125C: 2 pins over; worst hold13274/X 512.4 fF (at most 300), ...
+    FAIL  slack        71 of 81 items passed
+          fail setup/func/slow_1p08V_125C: -0.033561 ns (at least 0), u_core.u_halftone.lane[3]...
+          fail hold/func/slow_1p08V_125C: -0.016686 ns (at least 0), ...u_nozzle_table.write_data[23]...
+          fail removal/func/fast_1p32V_m40C: -0.004325 ns (at least 0), u_core.u_core_reset.stages[2]...
+
+The verdict is SIGNOFF FAIL with 24 checks passed (DRC 0 markers, LVS clean), failed frozen, antenna,
+slack, electrical and goals, and routing open on the bond-pad item. The goals and frozen figures at the
+end: 459 cells added (at most 600), 34 start cells moved (0), 2,026 nets rerouted (at most 1,200), 363
+removed, all under ``[frozen] except``, and 77 resized. The eight own checks other than power pass on
+the ECO's files (four-state RTL and netlist, gated flops 96.45%, BSDL with 12-macro BIST on the ECO's
+netlist, TopMetal2 spacing, scan shift through nine chains, clock slew, signals above Metal5, the
+northeast square), and so does the floor plan check with its utilization from r45's placement. The
+power check was still running when this record was written. ``signoff run
+signoff/phdp_eco1.toml --release`` was not run, since the ordinary run already fails.
+
+The setup miss is on a lane-to-crossbar path and the hold miss at the nozzle table's data input, both
+paths of the base, and the moved cells include drivers far from the TAP (``_36917_`` at 2,240 by 722 um),
+which the closing pass resized as drivers of nets over its tightened slew limit. The base's ECO passes
+repair the whole chip, which suits a build but not an ECO.
+
+What the next attempt needs, from these figures:
+
+- A repair that works only on the ECO's nets and paths and sizes only the ECO's cells: the base's
+  cells set dont_touch stop ``repair_design`` (RSZ-3006), so the repair has to buffer the ECO's nets
+  itself, for example with the placement stage's trees and delay cells at the ECO's own pins.
+- A route that keeps to the ECO's nets. The probe at full capacity halved the guides' length but, routed
+  to the end, rerouted 1,242 nets and left 2 markers after 20 rounds, so it does not do that by itself.
+  Holding every other net's wiring as special wiring while the ECO's nets are routed is the next thing
+  to try.

@@ -85,3 +85,9 @@ r45-rebuild,c2b9bc9,route,-1.430,-5.417,-2.469,,,,"clean rebuild at 8 threads on
 r45-groute-repeat,805d111,route,-1.392,-5.416,-2.453,,,,"the route stage's global route on r45's tree database at 8 (twice), 4 and 15 threads: all equal to r45's, 4,949,596 um of wire"
 r45-mirror-probe,c2b9bc9,place,,,,,,,"optimize_mirroring alone on the placement stage's legalised database: 11,671 cells at 8 threads three times, 11,670 at 1 thread three times and at 4 threads once; the 1-thread DEF equals r45's placement"
 r45-mirror-one-thread,2fd911c,route,-0.869,-3.184,-2.466,,,,"build with mirroring on one thread in the placement stage (and the tree stage from 0288b1a): placement equal to r45's, tree mirrored 15,260 cells with six link FIFO flops the other way round; stopped in the ECO passes, scripts reverted in 4fc305a"
+r45-fill-signoff,621ada9,signoff,0.045,0.000,0.051,0,0,855863,"release 1.2's base: make signoff NUM_CORES=4 on r45's database (copied, given new dates, fill outputs removed) with the fill that leaves the northeast square out: SIGNOFF OPEN with 28 checks passed in 66 minutes, open only routing (the bond-pad tool: row); DRC with density clean (Activ 37.13%, Metal2 29.2% at worst in the northeast window); own checks 9 of 9 (check-square among them) and the floor plan check pass; power check 87 minutes (two-ink bench 4,425 s)"
+r46-eco1-route,492ffc5,route,,,,3,0,,"ECO 1 on r45's final database: cone copy of the 144 registers that read the stale flag (301 new cells, 79 gates reused, 363 removed), 39 fanout buffers, new cells placed with every start cell locked, incremental global route with -allow_congestion (3 cells over, 509,738 um of guides for 91,018 um of half-perimeter), detailed route 0 markers; 46 nets over the antenna ratio; nets rerouted 1,187"
+r46-eco1-repair,492ffc5,eco,0.039,0.000,0.060,,0,,"the base's full ECO pass on the ECO's extraction: slow setup -6.691 to +0.039 ns, 127 cells resized, 87 long nets buffered, diodes on 46 nets, detailed route 17 rounds to 0 markers; frozen placement fails (13 resized start cells moved), cells added 440, nets rerouted 1,916"
+r46-eco1-closing,492ffc5,closing,-0.133,-0.133,0.124,,0,,"the base's finishing pass: slow setup -2.645 to -0.133 ns in the flow's session, 22 drivers resized, 2 nets over the antenna ratio after its route"
+r46-adj0-probe,492ffc5,route,,,,0,2,,"probe: the ECO's incremental global route with every layer adjustment at 0: no overflow and 260,733 um of guides (509,738 at the route stage's adjustments); detailed route 2 markers after 20 rounds, 1,242 nets rerouted, no start cell moved"
+r46-signoff,492ffc5,signoff,-0.034,-0.034,-0.017,,0,859289,"make signoff-eco1 NUM_CORES=8: SIGNOFF FAIL with 24 checks passed, failed frozen (34 start cells moved), antenna (2 nets), slack (setup -0.034 ns, hold -0.017, removal -0.004, all on base paths), electrical (9 slew and 2 capacitance pins on base nets) and goals (cells moved 34, nets rerouted 2,026); DRC 0, LVS clean, IR 0.51%, 52.68 mW; bench, coverage, mutants, gatesim, equiv, rtl and crossings pass; own checks other than power 8 of 8 and the floor plan check pass"

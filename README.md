@@ -13,10 +13,10 @@ The design is not signed off. Release 1.2 is ECO 1 on release 1.1's database: th
 after a core reset, mended as a functional ECO on the routed chip, and a GDS fill that leaves the
 northeast square to the analog group. The base's sign-off, with the new fill, gives SIGNOFF OPEN with 28
 checks passed and only the routing check's bond-pad item open (a limit of the command, with our own check
-standing in), and every own check passes, the new northeast-square check among them. ECO 1 is built and
-routed, and its bench and netlist checks pass, but its repair moves 13 start cells and reroutes 1,916
-nets against the goals of 0 and 1,200, and its closing pass ends 0.133 ns short of setup at slow, so
-release 1.2 is not complete. Setup and hold on the base are met in every mode and at every corner
+standing in), and every own check passes, the new northeast-square check among them. ECO 1 is built, routed and
+run through sign-off, whose checks of its function, logic, DRC and LVS pass, but the base's repair
+passes that it borrowed moved 34 start cells, rerouted 2,026 nets against a goal of 1,200 and left
+three base paths, 11 pins and 2 antenna nets short, so sign-off fails and release 1.2 is not complete. Setup and hold on the base are met in every mode and at every corner
 (+0.045 ns setup and +0.051 ns hold at worst), and idle and two-ink power are 11.8% and 41.7% of full
 load (limits 15% and 45%).
 
@@ -52,27 +52,47 @@ r45's release 1.1 GDS the same check fails with 412 fill arrays in the square, a
 test-check-square` shows it failing on a copy with one fill cell and one Metal3 box added. The database
 is r45's, so its timing, power and IR figures are r45's below.
 
-ECO 1. `make signoff-eco1 NUM_CORES=8` in the same clone (at 492ffc5, which differs from 621ada9 in the
-ECO's make rules and documents) built ECO 1 on that database and started its sign-off
-(`runs/r46_eco1_status_reset.rst`). «ECO»
+ECO 1. `make signoff-eco1 NUM_CORES=8` in the same clone (at 492ffc5, which differs from 621ada9 only in
+the ECO's make rules and documents) built ECO 1 on that database and ran its sign-off and every own
+check on its final files (`runs/r46_eco1_status_reset.rst`). Sign-off gave SIGNOFF FAIL with 24 checks
+passed. The ECO's own function and logic pass: bench (the `jtag` run with the new status-reset checks
+among them), coverage, mutants, gatesim, equiv and rtl against the patched RTL, structure, and crossings
+with the fresh level's new synchroniser. So do DRC, LVS, grid, IR, power and the clock checks, and
+routing is open only on the bond-pad item. The eight own checks other than power pass on the ECO's
+files, and so does the floor plan check; the power check was still in its two-ink bench run when this
+was written. What fails lies on the base's nets, which the base's ECO passes, used here for the ECO's
+repair, touched across the chip: 34 start cells moved, 2 nets over the antenna ratio, 9 pins over the
+slew limit and 2 over capacitance at slow, and three base paths a little short (setup -0.034 ns on a
+lane-to-crossbar path, hold -0.017 ns at the nozzle table's data input, removal -0.004 ns). Every one of
+them is in `signoff/pending` under `phdp_eco1`. Sign-off's mutant draw put none of its 50 mutants in the
+new logic, and six hand-made mutants of it are all caught by the new run.
 
 | ECO 1 figure | Goal | r46 |
 |---|---|---|
 | Registers whose cones were copied | | 144 (142 rewired, 2 new) |
 | Cells from the patched netlist, reused gates, dead cells removed | | 301, 79, 363 |
-| Cells added (after the first repair pass) | at most 600 | 440 |
-| Start cells moved (after the first repair pass) | 0 | 13 |
-| Nets rerouted (after the ECO's route, after the first repair pass) | at most 1,200 | 1,187, 1,916 |
+| Cells added | at most 600 | 459 |
+| Start cells moved | 0 | 34 (13 after the first repair pass, 0 after the ECO's own route) |
+| Nets rerouted | at most 1,200 | 2,026 (1,187 after the ECO's own route) |
+| Cells removed, resized | | 363 (listed as exceptions), 77 |
 | Ports, pins, pin order, outline | unchanged | unchanged |
-| Slow setup in the flow, after the first repair pass and after the closing pass | met | +0.039, -0.133 ns |
+| Setup, every mode | met | -0.034 ns at slow (func, mbist, bscan), on a base lane-to-crossbar path |
+| Hold, every mode | met | -0.017 ns at slow (func, scan_shift, mbist, bscan), at the nozzle table's data input; removal -0.004 ns at fast |
+| Slew, capacitance | Liberty and SDC limits | 9 and 2 pins over at slow, on base nets |
+| Antenna | no violation | 2 nets on Metal4 |
+| DRC, LVS | clean | clean, clean |
+| Static IR drop, VDD | 1.6% at full load | 0.51% |
+| Sign-off's power with pads, full load | reported | 52.68 mW (base 52.50) |
+| Placed cells, wire | | 38,110, 4.38 m (base 37,887, 4.19 m) |
 | New bench run on the base RTL, on the patched RTL | fails, passes | fails (20 checks), passes |
 | Equivalence and structure of the edited netlist, before placement | pass | pass |
 
-- Closed in 1.2: the fill over the northeast square; the rebuild figures are explained and stated
-  (Open items); the power check's time is stated with both figures.
-- Open: ECO 1 needs a repair that buffers rather than resizes the base's cells and a route that keeps
-  to its own nets before it can meet its goals; the bond-pad item; the items under Open items.
-
+- Closed in 1.2: the fill over the northeast square; the cause of the rebuilds' differences, with the
+  figures that a rebuild can move (Open items); the power check's time, with both figures.
+- Open: ECO 1's sign-off (six `phdp_eco1` rows in `signoff/pending`), which needs a repair of its own
+  that leaves the base's cells as they are and a route that keeps to the ECO's nets; `signoff run
+  signoff/phdp_eco1.toml --release` was not run, since the ordinary run already fails; the bond-pad
+  item; the items under Open items.
 
 ## Release 1.1
 
@@ -258,6 +278,13 @@ Each miss stands in `signoff/pending` with its figure.
 - The crossbar's tree reaches all six banks and ends about 1 ns after the other units at slow; the
   tree stage brings the others to the mean, not to the crossbar, since raising them all cost about 1 ns of
   setup after the tree's repair (r38a). The lanes' paths into the crossbar carry the hold delay cells.
+- ECO 1 borrowed the base's ECO passes for its repair, and they resize and reroute across the chip:
+  34 of r45's cells moved and 2,026 nets were rerouted against the goals of 0 and 1,200, and three base
+  paths, 11 base pins and 2 nets missed at sign-off. With the base's cells set dont_touch,
+  `repair_design` stops with RSZ-3006 on the first net it buffers that has one of them among its loads,
+  and reverting the 53 cells that the first pass resized leaves -0.050 ns. The detailed router also
+  moved 609 neighbouring nets during the ECO's own route, and a global route at full capacity did not
+  change that (1,242).
 - The STATUS snapshot after a core reset is mended by ECO 1 in release 1.2; release 1.1 keeps it as
   the erratum in the interface note. In scan shift the core's `answer_due` flop shifts with its chain
   and clears the TAP's new synchroniser at random, which does the TAP no harm but is a reset that no
