@@ -224,7 +224,8 @@ base RTL and `make eco1-bench` passing on the patched one. Sign-off then runs wi
 utilization from the base's placement. The base's files and scripts are not touched.
 
 `make checks` runs our own checks (four-state power-up, gated-flop share, scan shift, BSDL and
-memory BIST through the TAP, TopMetal2 spacing, signals above Metal5, clock slew, power ratios), and
+memory BIST through the TAP, TopMetal2 spacing, signals above Metal5, clock slew, power ratios, the
+northeast square on the final GDS), and
 `make test-checks` shows each of them failing on a bad input. `make power-groups` splits the three
 power runs by instance group (clock trunk, trees behind the gates, SRAMs, flops, logic).
 `make power-workloads` runs sign-off's power and IR checks with each workload. `make -C tb all` runs
@@ -309,5 +310,8 @@ Each miss stands in `signoff/pending` with its figure.
   C- end condition of ring memory 1 ends the last r0 after its first word. The unit bench `sram_coupled`
   catches it with a macro model in which clearing one cell sets a cell above it, but at the chip's pins
   the 2,048-word memories end the run and the kit's macros have no faults, so no chip bench run can.
+- The fill step and check-square each read the northeast square from the DEF with their own copy of the
+  same few lines, and the ECO's sub-makes warn that its synthesis rule overrides the base's for
+  `build/eco1/synth.v`. Both were left so that the release's GDS and ECO stay as their scripts made them.
 - The error clamps of the lane are reached only by the lane's unit bench, since legal streams from
   zero errors stay within about 42 of zero.
