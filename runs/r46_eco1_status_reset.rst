@@ -177,7 +177,8 @@ removed, all under ``[frozen] except``, and 77 resized. The eight own checks oth
 the ECO's files (four-state RTL and netlist, gated flops 96.45%, BSDL with 12-macro BIST on the ECO's
 netlist, TopMetal2 spacing, scan shift through nine chains, clock slew, signals above Metal5, the
 northeast square), and so does the floor plan check with its utilization from r45's placement. The
-power check was still running when this record was written. ``signoff run
+power check passes too: idle 12.0% and two-ink 41.8% of full load (5.386 and 18.804 of 44.965 mW).
+``make signoff-eco1`` therefore ends with the sign-off's failure (exit 2). ``signoff run
 signoff/phdp_eco1.toml --release`` was not run, since the ordinary run already fails.
 
 The setup miss is on a lane-to-crossbar path and the hold miss at the nozzle table's data input, both

@@ -90,4 +90,4 @@ r46-eco1-route,492ffc5,route,,,,3,0,,"ECO 1 on r45's final database: cone copy o
 r46-eco1-repair,492ffc5,eco,0.039,0.000,0.060,,0,,"the base's full ECO pass on the ECO's extraction: slow setup -6.691 to +0.039 ns, 127 cells resized, 87 long nets buffered, diodes on 46 nets, detailed route 17 rounds to 0 markers; frozen placement fails (13 resized start cells moved), cells added 440, nets rerouted 1,916"
 r46-eco1-closing,492ffc5,closing,-0.133,-0.133,0.124,,0,,"the base's finishing pass: slow setup -2.645 to -0.133 ns in the flow's session, 22 drivers resized, 2 nets over the antenna ratio after its route"
 r46-adj0-probe,492ffc5,route,,,,0,2,,"probe: the ECO's incremental global route with every layer adjustment at 0: no overflow and 260,733 um of guides (509,738 at the route stage's adjustments); detailed route 2 markers after 20 rounds, 1,242 nets rerouted, no start cell moved"
-r46-signoff,492ffc5,signoff,-0.034,-0.034,-0.017,,0,859289,"make signoff-eco1 NUM_CORES=8: SIGNOFF FAIL with 24 checks passed, failed frozen (34 start cells moved), antenna (2 nets), slack (setup -0.034 ns, hold -0.017, removal -0.004, all on base paths), electrical (9 slew and 2 capacitance pins on base nets) and goals (cells moved 34, nets rerouted 2,026); DRC 0, LVS clean, IR 0.51%, 52.68 mW; bench, coverage, mutants, gatesim, equiv, rtl and crossings pass; own checks other than power 8 of 8 and the floor plan check pass"
+r46-signoff,492ffc5,signoff,-0.034,-0.034,-0.017,,0,859289,"make signoff-eco1 NUM_CORES=8: SIGNOFF FAIL with 24 checks passed, failed frozen (34 start cells moved), antenna (2 nets), slack (setup -0.034 ns, hold -0.017, removal -0.004, all on base paths), electrical (9 slew and 2 capacitance pins on base nets) and goals (cells moved 34, nets rerouted 2,026); DRC 0, LVS clean, IR 0.51%, 52.68 mW; bench, coverage, mutants, gatesim, equiv, rtl and crossings pass; own checks 9 of 9 (power: idle 12.0%, two-ink 41.8%) and the floor plan check pass"

@@ -59,13 +59,13 @@ passed. The ECO's own function and logic pass: bench (the `jtag` run with the ne
 among them), coverage, mutants, gatesim, equiv and rtl against the patched RTL, structure, and crossings
 with the fresh level's new synchroniser. So do DRC, LVS, grid, IR, power and the clock checks, and
 routing is open only on the bond-pad item. The eight own checks other than power pass on the ECO's
-files, and so does the floor plan check; the power check was still in its two-ink bench run when this
-was written. What fails lies on the base's nets, which the base's ECO passes, used here for the ECO's
-repair, touched across the chip: 34 start cells moved, 2 nets over the antenna ratio, 9 pins over the
-slew limit and 2 over capacitance at slow, and three base paths a little short (setup -0.034 ns on a
-lane-to-crossbar path, hold -0.017 ns at the nozzle table's data input, removal -0.004 ns). Every one of
-them is in `signoff/pending` under `phdp_eco1`. Sign-off's mutant draw put none of its 50 mutants in the
-new logic, and six hand-made mutants of it are all caught by the new run.
+files, and so does the floor plan check; the power check gives idle 12.0% and two-ink 41.8% of full load
+(5.386 and 18.804 of 44.965 mW). What fails lies on the base's nets, which the base's ECO passes, used
+here for the ECO's repair, touched across the chip: 34 start cells moved, 2 nets over the antenna ratio,
+9 pins over the slew limit and 2 over capacitance at slow, and three base paths a little short (setup
+-0.034 ns on a lane-to-crossbar path, hold -0.017 ns at the nozzle table's data input, removal -0.004
+ns). Every one of them is in `signoff/pending` under `phdp_eco1`. Sign-off's mutant draw put none of its
+50 mutants in the new logic, and six hand-made mutants of it are all caught by the new run.
 
 | ECO 1 figure | Goal | r46 |
 |---|---|---|
@@ -84,6 +84,8 @@ new logic, and six hand-made mutants of it are all caught by the new run.
 | Static IR drop, VDD | 1.6% at full load | 0.51% |
 | Sign-off's power with pads, full load | reported | 52.68 mW (base 52.50) |
 | Placed cells, wire | | 38,110, 4.38 m (base 37,887, 4.19 m) |
+| Idle and two-ink power | at most 15% and 45% of full load | 12.0% and 41.8% (own power check) |
+| Flops behind a clock gate | at least 92% | 96.45% (7,286 of 7,554) |
 | New bench run on the base RTL, on the patched RTL | fails, passes | fails (20 checks), passes |
 | Equivalence and structure of the edited netlist, before placement | pass | pass |
 
