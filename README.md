@@ -312,6 +312,12 @@ Each miss stands in `signoff/pending` with its figure.
   C- end condition of ring memory 1 ends the last r0 after its first word. The unit bench `sram_coupled`
   catches it with a macro model in which clearing one cell sets a cell above it, but at the chip's pins
   the 2,048-word memories end the run and the kit's macros have no faults, so no chip bench run can.
+- The kit's own full DRC deck (`make gds-drc`, run on release 1.2's base GDS) reports what sign-off's DRC
+  does not: 13,060 TopVia2 markers (TV2.a and TV2.b) on the bond pads and 12,032 Metal1 pin off-grid
+  markers on the SRAM macros' pins, beside the 1,057 pad markers (Pad.fR) that sign-off counts inside
+  black boxes. The fill adds nothing on those layers, and the layout without fill is r45's, so they were
+  there before 1.2, but no earlier run of that deck exists to show it. Its extra-rules part had not ended
+  after four hours.
 - The fill step and check-square each read the northeast square from the DEF with their own copy of the
   same few lines, and the ECO's sub-makes warn that its synthesis rule overrides the base's for
   `build/eco1/synth.v`. Both were left so that the release's GDS and ECO stay as their scripts made them.
