@@ -60,7 +60,8 @@ $(GDS_WORK)/sealed.gds: $(GDS_WORK)/stream.gds $(GDS_DIR)/final_die.args
 
 # FILL
 # The fill leaves out the northeast square, which it reads from the floor plan's obstructions in the DEF.
-$(GDS_DIR)/final.gds: $(GDS_WORK)/sealed.gds $(GDS_DIR)/final.def scripts/gds/fill.py scripts/gds/check_gds.py
+$(GDS_DIR)/final.gds: $(GDS_WORK)/sealed.gds $(GDS_DIR)/final.def scripts/gds/fill.py scripts/gds/northeast_square.py \
+  scripts/gds/check_gds.py
 	set -o pipefail; $(GDS_PYTHON) scripts/gds/fill.py $< $(GDS_WORK)/filled_unchecked.gds --def $(GDS_DIR)/final.def \
 	  --top $(GDS_TOP) 2>&1 | tee $(GDS_LOGS)/gds_fill.log
 	set -o pipefail; $(GDS_CHECK) --stage fill $(GDS_WORK)/filled_unchecked.gds 2>&1 | tee -a $(GDS_LOGS)/gds_fill.log

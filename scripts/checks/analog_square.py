@@ -1,10 +1,12 @@
 import argparse
 import fnmatch
 import os
-import re
 import sys
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "gds"))
+from northeast_square import ROUTING_LAYERS, square_from_def
 
 parser = argparse.ArgumentParser(description="Nothing of ours in the northeast square but the seal ring and pad ring")
 parser.add_argument("gds")
@@ -26,44 +28,13 @@ for path in (args.def_file, args.gds):
         sys.exit(1)
 
 # SQUARE FROM THE DEF
-# The floor plan puts an obstruction over the square on every routing layer, and the fill leaves out the
-# same box.
-ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-
-with open(args.def_file) as file:
-    def_text = file.read()
-units = re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text)
-die_area = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", def_text)
-blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", def_text, re.M | re.S)
-if units is None or die_area is None or blockages is None:
-    result(False, "bounds", f"{args.def_file} lacks its units, die area or BLOCKAGES, so the square is unknown")
+try:
+    square_box, die_box = square_from_def(args.def_file)
+except ValueError as error:
+    result(False, "bounds", str(error))
     sys.exit(1)
-units = int(units.group(1))
-die_box = [int(value) for value in die_area.groups()]
-
-corner_boxes = {}
-for statement in blockages.group(1).split(";"):
-    layer = re.match(r"\s*-\s+LAYER\s+(\S+)", statement)
-    if layer is None or layer.group(1) not in ROUTING_LAYERS:
-        continue
-    for rect in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
-        x1, y1, x2, y2 = (int(value) for value in rect)
-        box = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
-        if box[2] == die_box[2] and box[3] == die_box[3]:
-            corner_boxes.setdefault(layer.group(1), set()).add(box)
-
-missing = [name for name in ROUTING_LAYERS if name not in corner_boxes]
-if missing:
-    result(False, "bounds", f"{args.def_file} has no obstruction over the die's northeast corner on "
-           + " ".join(missing))
-    sys.exit(1)
-square_boxes = set().union(*corner_boxes.values())
-if len(square_boxes) != 1:
-    result(False, "bounds", "the obstructions over the die's northeast corner differ between the routing layers: "
-           + ", ".join(f"{name} {sorted(boxes)}" for name, boxes in corner_boxes.items()))
-    sys.exit(1)
-square_microns = db.DBox(*[value / units for value in square_boxes.pop()])
-die_microns = db.DBox(*[value / units for value in die_box])
+square_microns = db.DBox(*square_box)
+die_microns = db.DBox(*die_box)
 result(True, "bounds", f"{square_microns} um on {ROUTING_LAYERS[0]} to {ROUTING_LAYERS[-1]} in {args.def_file}")
 
 # LAYOUT

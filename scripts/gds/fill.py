@@ -1,10 +1,11 @@
 import argparse
 import fnmatch
-import re
 import sys
 import time
 
 import klayout.db as db
+
+from northeast_square import square_from_def
 
 parser = argparse.ArgumentParser(description="Activ, GatPoly and metal fill inside the seal ring")
 parser.add_argument("input")
@@ -73,35 +74,11 @@ TOP_METAL_TRANS_SPACE = 4.9
 # The floor plan keeps the die's northeast corner clear for the analog monitor block and puts an obstruction
 # over it on every routing layer, and the fill takes the square from those obstructions in the DEF. Fill
 # stays as far from the square's edge as from drawn shapes, so that the block may be drawn up to that edge.
-with open(args.def_file) as file:
-    def_text = file.read()
-units = re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text)
-die_area = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", def_text)
-blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", def_text, re.M | re.S)
-if units is None or die_area is None or blockages is None:
-    sys.exit(f"fill: {args.def_file} lacks its units, die area or BLOCKAGES, so the northeast square is unknown")
-units = int(units.group(1))
-die_box = [int(value) for value in die_area.groups()]
-
-corner_boxes = {}
-for statement in blockages.group(1).split(";"):
-    layer = re.match(r"\s*-\s+LAYER\s+(\S+)", statement)
-    if layer is None or layer.group(1) not in METALS:
-        continue
-    for rect in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
-        x1, y1, x2, y2 = (int(value) for value in rect)
-        box = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
-        if box[2] == die_box[2] and box[3] == die_box[3]:
-            corner_boxes.setdefault(layer.group(1), set()).add(box)
-
-missing = [name for name in METALS if name not in corner_boxes]
-if missing:
-    sys.exit(f"fill: {args.def_file} has no obstruction over the die's northeast corner on {' '.join(missing)}")
-square_boxes = set().union(*corner_boxes.values())
-if len(square_boxes) != 1:
-    sys.exit("fill: the obstructions over the die's northeast corner differ between the routing layers: "
-             + ", ".join(f"{name} {sorted(boxes)}" for name, boxes in corner_boxes.items()))
-square = db.Region(db.DBox(*[value / units for value in square_boxes.pop()]).to_itype(layout.dbu))
+try:
+    square_box, _ = square_from_def(args.def_file)
+except ValueError as error:
+    sys.exit(f"fill: {error}")
+square = db.Region(db.DBox(*square_box).to_itype(layout.dbu))
 report(f"northeast square {square.bbox().to_dtype(layout.dbu)} from {args.def_file}, left out of the fill")
 
 

@@ -318,8 +318,8 @@ Each miss stands in `signoff/pending` with its figure.
   black boxes. The fill adds nothing on those layers, and the layout without fill is r45's, so they were
   there before 1.2, but no earlier run of that deck exists to show it. Its extra-rules part had not ended
   after four hours.
-- The fill step and check-square each read the northeast square from the DEF with their own copy of the
-  same few lines, and the ECO's sub-makes warn that its synthesis rule overrides the base's for
-  `build/eco1/synth.v`. Both were left so that the release's GDS and ECO stay as their scripts made them.
+- The ECO's sub-makes warn that its synthesis rule overrides the base's for `build/eco1/synth.v`. The
+  override is the rule that must apply there, so only the warning is wrong; renaming the ECO's netlist
+  would end it, and was left so that r46 stays as its scripts made it.
 - The error clamps of the lane are reached only by the lane's unit bench, since legal streams from
   zero errors stay within about 42 of zero.
