@@ -118,9 +118,9 @@ for {set round 0} {$round < 6} {incr round} {
 if {$unplaced > 0} { error "$unplaced new cells have no placed neighbour" }
 
 # FANOUT TREES
-# Synthesis leaves the patched cones' select and decode nets unbuffered, up to 107 loads. Each new net over
-# the kit's fanout of eight gets the placement stage's tree before the route, so that repair does not
-# buffer and route it a second time.
+# A new net over the kit's fanout of eight gets the placement stage's tree before the route. Synthesis leaves
+# select and decode nets unbuffered (106 loads on one in the full cones of the registers that read the
+# stale flag), though the patch point's cone has none over four.
 source flow/fanout.tcl
 set tree_index 0
 foreach net [$block getNets] {
@@ -206,8 +206,9 @@ foreach name [dict keys $cleared] {
 }
 puts "ECO1 wires of [dict size $cleared] nets cleared"
 # The new nets lie in the TAP's channel beside the east macro column, where the base's route leaves little
-# room. Without -allow_congestion the update adds the nets through every overflowed cell and routes again
-# for up to 30 rounds; with it the overflow that is left goes to the detailed router, as in the route stage.
+# room. Without -allow_congestion an update that meets overflow adds the nets through every overflowed cell
+# and routes again for up to 30 rounds; with it the overflow that is left goes to the detailed router, as in
+# the route stage.
 global_route -end_incremental -allow_congestion -verbose
 
 detailed_route -output_drc $report_dir/eco1_route_drc.rpt -droute_end_iter 20 -save_guide_updates -verbose 1

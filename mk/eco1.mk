@@ -19,7 +19,7 @@ ECO1_VERILOG = $(abspath $(sort $(wildcard $(ECO1_SRC)/rtl/*.v)))
 
 # SYNTHESIS
 # The same synthesis as the base's, on the patched RTL.
-$(ECO1_DIR)/synth.v: $(ECO1_SRC)/rtl.stamp flow/config.mk flow/synth.tcl
+$(ECO1_DIR)/eco1_synth.v: $(ECO1_SRC)/rtl.stamp flow/config.mk flow/synth.tcl
 	mkdir -p $(ECO1_DIR)/logs
 	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO1_DIR)/orfs VERILOG_FILES="$(ECO1_VERILOG)" \
 	  SDC_FILE=$(CURDIR)/$(ECO1_SRC)/constraints/phdp_func.sdc synth
@@ -29,19 +29,22 @@ $(ECO1_DIR)/synth.v: $(ECO1_SRC)/rtl.stamp flow/config.mk flow/synth.tcl
 ECO1_LIBERTY := $(addprefix $(KIT_LIB)/,sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach m,2048x64 512x64 256x48,RM_IHPSG13_1P_$(m)_c2_bm_bist_slow_1p08V_125C.lib))
 
-$(ECO1_DIR)/synth.json: $(ECO1_DIR)/synth.v
+$(ECO1_DIR)/eco1_synth.json: $(ECO1_DIR)/eco1_synth.v
 	yosys -q -p "$(foreach lib,$(ECO1_LIBERTY),read_liberty -lib $(lib);) read_verilog $<; write_json $@"
 
 # CONE COPY
 # The registers that read the stale flag, whose next state the patch changes, and the new synchroniser.
-# Their fan-in cones come from the patched netlist; equiv and rtl prove that no other register changed.
+# The script stops if the patch changes any other register. The test ports are held low, as in the
+# functional mode, since the database's scan chains differ from the synthesised netlist only in test.
 ECO1_REGISTERS := u_tap.data_shift u_tap.status_hold u_tap.mbist_hold u_tap.u_fresh_sync
+ECO1_HELD_PORTS := scan_en test_mode
 
 # The removed cells go to eco1_frozen.toml, which the ECO's sign-off configuration includes.
-$(ECO1_DIR)/eco1_edits.tcl $(ECO1_DIR)/eco1_changes.txt $(ECO1_DIR)/eco1_frozen.toml &: $(ECO1_DIR)/synth.json \
+$(ECO1_DIR)/eco1_edits.tcl $(ECO1_DIR)/eco1_changes.txt $(ECO1_DIR)/eco1_frozen.toml &: $(ECO1_DIR)/eco1_synth.json \
   $(ECO1_BASE)/final.odb eco/eco1_netlist.py
-	set -o pipefail; ECO1_START=$(ECO1_BASE)/final.odb ECO1_NETLIST=$(ECO1_DIR)/synth.json \
-	  ECO1_REGISTERS="$(ECO1_REGISTERS)" ECO1_EDITS=$(ECO1_DIR)/eco1_edits.tcl ECO1_CHANGES=$(ECO1_DIR)/eco1_changes.txt \
+	set -o pipefail; ECO1_START=$(ECO1_BASE)/final.odb ECO1_NETLIST=$(ECO1_DIR)/eco1_synth.json \
+	  ECO1_CELL_LIBERTY=$(word 1,$(ECO1_LIBERTY)) ECO1_HELD_PORTS="$(ECO1_HELD_PORTS)" ECO1_REGISTERS="$(ECO1_REGISTERS)" \
+	  ECO1_EDITS=$(ECO1_DIR)/eco1_edits.tcl ECO1_CHANGES=$(ECO1_DIR)/eco1_changes.txt \
 	  ECO1_FROZEN=$(ECO1_DIR)/eco1_frozen.toml \
 	  ECO1_OUTPUT=$(ECO1_DIR)/eco1_netlist.odb openroad -python -exit eco/eco1_netlist.py 2>&1 | tee $(ECO1_DIR)/logs/eco1_netlist.log
 
@@ -65,32 +68,25 @@ $(ECO1_DIR)/eco1_route.odb: $(ECO1_BASE)/final.odb $(ECO1_DIR)/eco1_edits.tcl ec
 	  test $${PIPESTATUS[0]} -eq 0
 
 # REPAIR
-# Two of the base's ECO passes on the ECO's own extracted parasitics: the first mends slew, load, setup and
-# hold, the second only resizes and mends hold, and each routes only what it touched. The base met every
-# limit, so what they find lies on the ECO's nets.
-$(ECO1_DIR)/eco1_route.spef $(ECO1_DIR)/eco1_repair.spef: $(ECO1_DIR)/%.spef: $(ECO1_DIR)/%.odb flow/extract.tcl \
-  $(ECO1_KIT)
-	EXTRACT_STAGE=$* EXTRACT_SPEF=$@ $(ECO1_OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO1_DIR)/logs/extract_$*.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+# On the route's own extraction, the ECO's nets and the paths through its cells are held to the limits. Only
+# the ECO's cells are sized and only its nets buffered; the base met every limit, and its cells and wires
+# stay as they are.
+$(ECO1_DIR)/eco1_route.spef: $(ECO1_DIR)/eco1_route.odb flow/extract.tcl $(ECO1_KIT)
+	EXTRACT_STAGE=eco1_route EXTRACT_SPEF=$@ $(ECO1_OPENROAD) flow/extract.tcl 2>&1 | \
+	  tee $(ECO1_DIR)/logs/extract_eco1_route.log; test $${PIPESTATUS[0]} -eq 0
 
-ECO1_REPAIR_INPUTS := $(ECO_INPUTS) $(ECO1_DIR)/scan_chains.txt $(ECO1_STAGE_INPUTS)
-
-$(ECO1_DIR)/eco1_repair.odb: $(ECO1_DIR)/eco1_route.odb $(ECO1_DIR)/eco1_route.spef $(ECO1_REPAIR_INPUTS)
-	ECO_SOURCE=eco1_route ECO_TARGET=eco1_repair $(ECO1_OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco1_repair.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-
-$(ECO1_DIR)/eco1_closing.odb: $(ECO1_DIR)/eco1_repair.odb $(ECO1_DIR)/eco1_repair.spef $(ECO1_REPAIR_INPUTS)
-	ECO_FINISH=1 ECO_SOURCE=eco1_repair ECO_TARGET=eco1_closing $(ECO1_OPENROAD) flow/eco.tcl 2>&1 | \
-	  tee $(ECO1_DIR)/logs/eco1_closing.log; test $${PIPESTATUS[0]} -eq 0
+$(ECO1_DIR)/eco1_repair.odb: $(ECO1_DIR)/eco1_route.odb $(ECO1_DIR)/eco1_route.spef eco/eco1_repair.tcl $(ECO1_STAGE_INPUTS)
+	ECO1_CHANGES=$(ECO1_DIR)/eco1_changes.txt ECO1_SDC=$(ECO1_SRC)/constraints/phdp_func.sdc \
+	  $(ECO1_OPENROAD) eco/eco1_repair.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco1_repair.log; test $${PIPESTATUS[0]} -eq 0
 
 # FINAL DATABASE, GDS AND VIEWS
-# The base's own final, GDS and view steps, in the ECO's folder and from its closing pass.
-ECO1_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) GDS_DIR=$(ECO1_DIR) FINAL_STAGE=eco1_closing \
+# The base's own final, GDS and view steps, in the ECO's folder and from its repair stage.
+ECO1_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) GDS_DIR=$(ECO1_DIR) FINAL_STAGE=eco1_repair \
   ECO1_BASE=$(ECO1_BASE) NUM_CORES=$(NUM_CORES)
 
 .PHONY: eco1 eco1-bench-base eco1-bench signoff-eco1
 
-eco1: $(ECO1_DIR)/eco1_closing.odb $(ECO1_DIR)/scan_chains.txt
+eco1: $(ECO1_DIR)/eco1_repair.odb $(ECO1_DIR)/scan_chains.txt
 	$(ECO1_MAKE) $(ECO1_DIR)/final.gds views
 
 # BENCH COPY
@@ -130,7 +126,7 @@ eco1-bench: $(ECO1_SRC)/bench.stamp $(ECO1_SRC)/rtl.stamp
 # ECO's final files. The floor plan check takes its utilization from the base's placement, which the ECO
 # keeps.
 ECO1_VIEWS := $(ECO1_DIR)/views
-ECO1_CHECK_VARS := BUILD_DIR=$(ECO1_DIR) GDS_DIR=$(ECO1_DIR) FINAL_STAGE=eco1_closing ECO1_BASE=$(ECO1_BASE) \
+ECO1_CHECK_VARS := BUILD_DIR=$(ECO1_DIR) GDS_DIR=$(ECO1_DIR) FINAL_STAGE=eco1_repair ECO1_BASE=$(ECO1_BASE) \
   CHECKS_OUT=$(ECO1_DIR)/checks CHECK_RTL=$(ECO1_SRC)/rtl CHECK_CONSTRAINTS=$(ECO1_SRC)/constraints \
   CHECK_NETLIST=$(ECO1_DIR)/final.v BSDL_NETLIST=$(ECO1_DIR)/final.v CHECK_FINAL_NETLIST=$(ECO1_DIR)/final.v \
   CHECK_SCAN_CHAINS=$(ECO1_DIR)/scan_chains.txt CHECK_ODB=$(ECO1_DIR)/final.odb CHECK_SPEF=$(ECO1_VIEWS)/phdp_chip.spef \

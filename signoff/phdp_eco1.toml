@@ -3,7 +3,7 @@ name = "phdp_eco1"
 design = "build/eco1/src/design.json"
 
 [files]
-synth = "build/eco1/synth.v"
+synth = "build/eco1/eco1_synth.v"
 odb = "build/eco1/final.odb"
 gds = "build/eco1/final.gds"
 
@@ -26,19 +26,18 @@ sdc = ["build/eco1/src/constraints/phdp_bscan.sdc"]
 
 # FROZEN BASE
 # The ECO writes the cells it removes, with their reason, to build/eco1/eco1_frozen.toml as this table's
-# exceptions.
+# exceptions. This patch removes none, and the file then holds no entry.
 [frozen]
 start = "build/phdp/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # ECO SIZE
-# Set from the cone copy before the ECO's route: 301 cells from the patched netlist and 39 fanout buffers
-# for its unbuffered select nets, in place of 363 cells (63 of them hold delay cells and 34 placement
-# buffers), with 578 nets to route. The limits leave room for repair to put back as many hold and
-# placement buffers as the old cones had, and for the router to move as many neighbouring nets again.
+# Set from the patch before its route: 5 new cells (the two synchroniser stages, a NOR, a NAND and a tie cell)
+# and 10 nets to route, 4 of them new. The limits leave room for the repair to add up to 15 buffers or delay
+# cells, and for the detailed router to move up to 90 neighbouring nets.
 [[goal]]
 figure = "cells_added"
-max = 600
+max = 20
 
 [[goal]]
 figure = "cells_moved"
@@ -46,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1200
+max = 100
 
 # SNAPSHOT FRESH LEVEL
 [[crossing]]
