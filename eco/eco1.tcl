@@ -158,7 +158,7 @@ if {$moved > 0} { error "$moved start cells moved in legalisation" }
 
 # NEW REGISTER CLOCKS
 # A new register takes the clock leaf of the nearest start register on the same clock, so that the tree
-# gains only its own leaf wire.
+# gains only its own leaf wire. The netlist step leaves its clock pin unconnected until now.
 set stream [open $::env(ECO1_CHANGES) r]
 while {[gets $stream line] >= 0} {
   if {[lindex $line 0] ne "clock"} continue

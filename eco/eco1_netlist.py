@@ -566,8 +566,9 @@ for iterm in patch_pins:
     rewired.append(f"{inst.getName()}/{port}")
 
 # NEW REGISTERS
-# A new register takes its clock from a start register that has the same clock net in the patched netlist.
-# The ECO stage moves it to the nearest of them once the new register is placed.
+# A new register takes the clock leaf of the nearest start register that has the same clock net in the
+# patched netlist. The ECO stage connects it once the new register is placed, since a leaf connected here
+# would have its wire cleared and routed again even if the register then moved to another (r47).
 clock_peers = {}
 for name, register in new_registers:
     cell = cells[name]
@@ -585,7 +586,6 @@ for name, register in new_registers:
     if not peers:
         stop(f"no start register shares the clock of {name}")
     clock_peers[register.getName()] = [peer.getName() for peer in peers]
-    connect(register, "CLK", peers[0].findITerm("CLK").getNet())
     for port, bits in cell["connections"].items():
         if port != "CLK" and cell["port_directions"][port] == "input":
             connect(register, port, net_of(bits[0], patch_centre))

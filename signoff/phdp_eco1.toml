@@ -33,7 +33,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # ECO SIZE
 # Set from the patch before its route: 5 new cells (the two synchroniser stages, a NOR, a NAND and a tie cell)
-# and 10 nets to route, 4 of them new. The limits leave room for the repair to add up to 15 buffers or delay
+# and 10 nets to route, 5 of them new and one the new registers' clock leaf. The limits leave room for the repair to add up to 15 buffers or delay
 # cells, and for the detailed router to move up to 90 neighbouring nets.
 [[goal]]
 figure = "cells_added"
