@@ -91,3 +91,10 @@ r46-eco1-repair,492ffc5,eco,0.039,0.000,0.060,,0,,"the base's full ECO pass on t
 r46-eco1-closing,492ffc5,closing,-0.133,-0.133,0.124,,0,,"the base's finishing pass: slow setup -2.645 to -0.133 ns in the flow's session, 22 drivers resized, 2 nets over the antenna ratio after its route"
 r46-adj0-probe,492ffc5,route,,,,0,2,,"probe: the ECO's incremental global route with every layer adjustment at 0: no overflow and 260,733 um of guides (509,738 at the route stage's adjustments); detailed route 2 markers after 20 rounds, 1,242 nets rerouted, no start cell moved"
 r46-signoff,492ffc5,signoff,-0.034,-0.034,-0.017,,0,859289,"make signoff-eco1 NUM_CORES=8: SIGNOFF FAIL with 24 checks passed, failed frozen (34 start cells moved), antenna (2 nets), slack (setup -0.034 ns, hold -0.017, removal -0.004, all on base paths), electrical (9 slew and 2 capacitance pins on base nets) and goals (cells moved 34, nets rerouted 2,026); DRC 0, LVS clean, IR 0.51%, 52.68 mW; bench, coverage, mutants, gatesim, equiv, rtl and crossings pass; own checks 9 of 9 (power: idle 12.0%, two-ink 41.8%) and the floor plan check pass"
+r45-toplayer-retry,492ffc5,signoff,,,,,,,"signoff 1.6d run --only routing on release 1.2's base database (r45 with the new fill): the same 70 bond pads under top_layer, every other routing item passes; the tool: row stays"
+r47-eco1-route,061f156,route,0.045,0.000,0.059,0,0,,"ECO 1 by net substitution on r45's final database: patch point the stale flag (_17054_), 4 of its buffer pins moved to a copy of the new logic, 5 new cells, 0 removed; incremental global route of 10 nets (900 um, no overflow), detailed route 33, 28, 15, 0 markers, 0 antenna nets; timing in the flow's two-corner session on the route's extraction"
+r47-eco1-repair,061f156,eco,0.045,0.000,0.059,,0,,"eco/eco1_repair.tcl on the route's extraction: no ECO net over the antenna ratio, slew or capacitance limit, no path through a new cell short at either corner, so nothing changed"
+r47-repair-branch-probe,061f156,eco,0.045,0.000,-0.260,,0,,"probe: the repair stage with the slew limit at 0.3 ns and 0.5 ns of hold uncertainty on tck, to take every branch: one NAND sized up, one buffer on a start cell's net for the ECO's load, two delay cells, start cells locked in legalisation, route to 0 markers; hold figure is the probe's own"
+r47-signoff,061f156,signoff,0.045,0.000,0.051,,0,855985,"make signoff-eco1 NUM_CORES=8 in a fresh clone with r45's base copied in: SIGNOFF FAIL with 24 passed, failing only on r46's six pending rows with nothing under them (frozen placement, antenna, electrical, slack, two goals); cells added 5, moved 0, rerouted 17, removed 0, resized 0; DRC 0, LVS clean, IR 0.505%, 52.50 mW; own checks and floor plan pass; power check idle 11.8%, two-ink 41.7% (about 90 minutes beside the release run)"
+r47-release,4d5bef2,signoff,0.045,0.000,0.051,,0,855985,"signoff run signoff/phdp_eco1.toml --release on r47 (own --out, 6 threads): SIGNOFF FAIL with 30 passed, failed only routing (the bond-pad item, which --release does not take as open), as the base's release run; goals, frozen and record pass"
+r48-signoff,8daf27f,signoff,0.045,0.000,0.051,,0,855985,"make signoff-eco1 NUM_CORES=6 in a fresh clone with r45's base copied in, the new registers' clock pins left to the ECO stage: SIGNOFF OPEN with 29 passed, open only routing (the bond-pad item); cells added 5, moved 0, rerouted 16, removed 0, resized 0; DRC 0, LVS clean, IR 0.505%, 52.50 mW; own checks and floor plan pass, power check idle 11.8%, two-ink 41.7% (112 minutes beside other runs); make exit 0"

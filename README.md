@@ -7,18 +7,17 @@ lanes, applies per-pass weave masks and moves the dots of failed nozzles to anot
 streams 2-bit drop codes to the head on 20 serial lanes with four fire strobes. It is one flat
 level, `phdp`, in IHP SG13G2 at an 85 MHz core clock, with 12 SRAM macros and 91 pads.
 
-![Routed chip of the release 1.2 run r46](runs/layout.png)
+![Routed chip of the release 1.2 run r48](runs/layout.png)
 
 The design is not signed off. Release 1.2 is ECO 1 on release 1.1's database: the STATUS capture
 after a core reset, mended as a functional ECO on the routed chip, and a GDS fill that leaves the
 northeast square to the analog group. The base's sign-off, with the new fill, gives SIGNOFF OPEN with 28
 checks passed and only the routing check's bond-pad item open (a limit of the command, with our own check
-standing in), and every own check passes, the new northeast-square check among them. ECO 1 is built, routed and
-run through sign-off, whose checks of its function, logic, DRC and LVS pass, but the base's repair
-passes that it borrowed moved 34 start cells, rerouted 2,026 nets against a goal of 1,200 and left
-three base paths, 11 pins and 2 antenna nets short, so sign-off fails and release 1.2 is not complete. Setup and hold on the base are met in every mode and at every corner
-(+0.045 ns setup and +0.051 ns hold at worst), and idle and two-ink power are 11.8% and 41.7% of full
-load (limits 15% and 45%).
+standing in), and every own check passes, the new northeast-square check among them. ECO 1 adds 5 cells,
+moves no cell of the base and reroutes 16 nets, and its sign-off gives SIGNOFF OPEN with the same single
+item open, with every own check passing on its files. Setup and hold are met in every mode and at every
+corner, on the base and on ECO 1 alike (+0.045 ns setup and +0.051 ns hold at worst), and idle and two-ink
+power are 11.8% and 41.7% of full load on both (limits 15% and 45%).
 
 The flow repairs on the parasitics that sign-off times. Sign-off extracts with the kit's one set of
 rules and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the flow
@@ -52,49 +51,45 @@ r45's release 1.1 GDS the same check fails with 412 fill arrays in the square, a
 test-check-square` shows it failing on a copy with one fill cell and one Metal3 box added. The database
 is r45's, so its timing, power and IR figures are r45's below.
 
-ECO 1. `make signoff-eco1 NUM_CORES=8` in the same clone (at 492ffc5, which differs from 621ada9 only in
-the ECO's make rules and documents) built ECO 1 on that database and ran its sign-off and every own
-check on its final files (`runs/r46_eco1_status_reset.rst`). Sign-off gave SIGNOFF FAIL with 24 checks
-passed. The ECO's own function and logic pass: bench (the `jtag` run with the new status-reset checks
-among them), coverage, mutants, gatesim, equiv and rtl against the patched RTL, structure, and crossings
-with the fresh level's new synchroniser. So do DRC, LVS, grid, IR, power and the clock checks, and
-routing is open only on the bond-pad item. The eight own checks other than power pass on the ECO's
-files, and so does the floor plan check; the power check gives idle 12.0% and two-ink 41.8% of full load
-(5.386 and 18.804 of 44.965 mW). What fails lies on the base's nets, which the base's ECO passes, used
-here for the ECO's repair, touched across the chip: 34 start cells moved, 2 nets over the antenna ratio,
-9 pins over the slew limit and 2 over capacitance at slow, and three base paths a little short (setup
--0.034 ns on a lane-to-crossbar path, hold -0.017 ns at the nozzle table's data input, removal -0.004
-ns). Every one of them is in `signoff/pending` under `phdp_eco1`. Sign-off's mutant draw put none of its
-50 mutants in the new logic, and six hand-made mutants of it are all caught by the new run.
+ECO 1. The ECO finds the one net of r45 that the patch changes, the TAP's stale flag, by simulating the
+patched netlist and the database on shared random patterns, and moves that flag's loads to a copy of the
+new logic: two synchroniser stages, a NOR, a NAND and a tie cell (`runs/r47_eco1_net_substitution.rst`).
+In a fresh clone of 061f156, with r45's database from the base run above copied in and given new dates,
+`make signoff-eco1 NUM_CORES=8` built ECO 1, its GDS and views in 7 minutes and ran its sign-off and every
+own check on its final files (run r47). Every sign-off check passed except routing's bond-pad item and
+the rows that r46's misses had left on the pending list, under which nothing failed any more, and every
+own check passed. The rows went (4d5bef2), and the netlist step was changed to leave the new registers'
+clock pins to the ECO stage, since r47 had cleared one tck leaf for nothing (8daf27f). In a fresh clone
+of 8daf27f, set up the same way, `make signoff-eco1 NUM_CORES=6` rebuilt ECO 1 and gave SIGNOFF OPEN
+with 29 checks passed and only the bond-pad item open (run r48). The own checks and the floor plan check
+pass on its files, and the power check gives idle 11.8% and two-ink 41.7% of full load (5.296 and 18.678
+of 44.771 mW). Sign-off's mutant draw put none of its 50 mutants in the new logic, and six hand-made
+mutants of it are all caught by the new bench run (r46). r46, the first build of ECO 1, copied the full
+cones of the 144 registers that read the stale flag and borrowed the base's repair passes, which moved 34
+start cells and rerouted 2,026 nets.
 
-| ECO 1 figure | Goal | r46 |
+| ECO 1 figure | Goal | r48 |
 |---|---|---|
-| Registers whose cones were copied | | 144 (142 rewired, 2 new) |
-| Cells from the patched netlist, reused gates, dead cells removed | | 301, 79, 363 |
-| Cells added | at most 600 | 459 |
-| Start cells moved | 0 | 34 (13 after the first repair pass, 0 after the ECO's own route) |
-| Nets rerouted | at most 1,200 | 2,026 (1,187 after the ECO's own route) |
-| Cells removed, resized | | 363 (listed as exceptions), 77 |
-| Ports, pins, pin order, outline | unchanged | unchanged |
-| Setup, every mode | met | -0.034 ns at slow (func, mbist, bscan), on a base lane-to-crossbar path |
-| Hold, every mode | met | -0.017 ns at slow (func, scan_shift, mbist, bscan), at the nozzle table's data input; removal -0.004 ns at fast |
-| Slew, capacitance | Liberty and SDC limits | 9 and 2 pins over at slow, on base nets |
-| Antenna | no violation | 2 nets on Metal4 |
+| Cells added, removed, resized | at most 20 added | 5, 0, 0 |
+| Start cells moved | 0 | 0 |
+| Nets rerouted | at most 100 | 16 (5 new, 5 whose pins changed, 6 neighbours) |
+| Ports, pins, pin order, outline, placement | unchanged | unchanged |
+| Setup, every mode | met | +0.045 ns at slow (r45 +0.045) |
+| Hold, every mode | met | +0.051 ns at fast (r45 +0.051) |
+| Slew, capacitance, antenna | within limits | within limits, no violation |
 | DRC, LVS | clean | clean, clean |
-| Static IR drop, VDD | 1.6% at full load | 0.51% |
-| Sign-off's power with pads, full load | reported | 52.68 mW (base 52.50) |
-| Placed cells, wire | | 38,110, 4.38 m (base 37,887, 4.19 m) |
-| Idle and two-ink power | at most 15% and 45% of full load | 12.0% and 41.8% (own power check) |
+| Static IR drop, VDD | 1.6% at full load | 0.505% |
+| Sign-off's power with pads, full load | reported | 52.50 mW |
+| Placed cells, wire | | 37,892, 4.195 m (base 37,887, 4.195 m) |
+| Idle and two-ink power | at most 15% and 45% of full load | 11.8% and 41.7% (own power check) |
 | Flops behind a clock gate | at least 92% | 96.45% (7,286 of 7,554) |
 | New bench run on the base RTL, on the patched RTL | fails, passes | fails (20 checks), passes |
-| Equivalence and structure of the edited netlist, before placement | pass | pass |
 
 - Closed in 1.2: the fill over the northeast square; the cause of the rebuilds' differences, with the
-  figures that a rebuild can move (Open items); the power check's time, with both figures.
-- Open: ECO 1's sign-off (six `phdp_eco1` rows in `signoff/pending`), which needs a repair of its own
-  that leaves the base's cells as they are and a route that keeps to the ECO's nets; `signoff run
-  signoff/phdp_eco1.toml --release` was not run, since the ordinary run already fails; the bond-pad
-  item; the items under Open items.
+  figures that a rebuild can move (Open items); the power check's time, with both figures; ECO 1.
+- Open: the bond-pad item, and so `signoff run signoff/phdp_eco1.toml --release`, which on r47 gave
+  SIGNOFF FAIL with 30 checks passed and failed only routing on that item, as the base's release run
+  does; the items under Open items.
 
 ## Release 1.1
 
@@ -217,13 +212,14 @@ full passes r27 and r28 were made.
 
 `make signoff-eco1` builds the base where it is not built and then ECO 1 on its final database, all
 under `build/eco1/`: the patches in `eco/` go onto copies of the RTL, constraints and bench, the base's
-synthesis runs on the patched RTL, `eco/eco1_netlist.py` copies the changed registers' fan-in cones into
+synthesis runs on the patched RTL, `eco/eco1_netlist.py` finds the patch point and copies its cone into
 the database, `eco/eco1.tcl` places the new cells with every start cell locked and routes only the
-changed nets, two of the base's ECO passes repair on the ECO's own parasitics, and the base's final,
-GDS and view steps write the ECO's files. `make eco1-bench-base` shows the new bench run failing on the
-base RTL and `make eco1-bench` passing on the patched one. Sign-off then runs with
-`signoff/phdp_eco1.toml` and every own check on the ECO's final files, the floor plan check taking its
-utilization from the base's placement. The base's files and scripts are not touched.
+changed nets, `eco/eco1_repair.tcl` holds the ECO's nets and paths to the limits on their own parasitics
+(sizing only new cells), and the base's final, GDS and view steps write the ECO's files. `make
+eco1-bench-base` shows the new bench run failing on the base RTL and `make eco1-bench` passing on the
+patched one. Sign-off then runs with `signoff/phdp_eco1.toml` and every own check on the ECO's final files,
+the floor plan check taking its utilization from the base's placement. The base's files and scripts are
+not touched.
 
 `make checks` runs our own checks (four-state power-up, gated-flop share, scan shift, BSDL and
 memory BIST through the TAP, TopMetal2 spacing, signals above Metal5, clock slew, power ratios, the
@@ -241,7 +237,7 @@ are those pads on TopMetal2, the layer that the bond wire lands on. Our own chec
 check-top-layer`) stands in for that item: it finds no signal wire, via, special wire, terminal or pin
 above Metal5 outside the pad cells and bond pads on r45's database, and it fails a copy with one
 TopMetal1 segment added in the core. The routing check was tried again with signoff 1.6d on r43, r44
-(twice) and r45, and it still lists the 70 bond pads.
+(twice), r45 and release 1.2's base, and it still lists the 70 bond pads.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts, Yosys,
 Verilator, Icarus Verilog, SBY with Z3, KLayout and Python 3 with pytest, with the IHP SG13G2 kit. `build/` is
@@ -258,7 +254,7 @@ a work folder and is never committed.
 | `tests/` | unit benches, generated cases, equivalence proofs of surviving mutants |
 | `constraints/` | one SDC per mode |
 | `flow/`, `scripts/` | synthesis settings and own Tcl stages, floor plan check |
-| `eco/` | ECO 1: RTL and bench patches, cone copy and ECO stage |
+| `eco/` | ECO 1: RTL and bench patches, patch point and cone copy, ECO and repair stages |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
 
@@ -281,13 +277,6 @@ Each miss stands in `signoff/pending` with its figure.
 - The crossbar's tree reaches all six banks and ends about 1 ns after the other units at slow; the
   tree stage brings the others to the mean, not to the crossbar, since raising them all cost about 1 ns of
   setup after the tree's repair (r38a). The lanes' paths into the crossbar carry the hold delay cells.
-- ECO 1 borrowed the base's ECO passes for its repair, and they resize and reroute across the chip:
-  34 of r45's cells moved and 2,026 nets were rerouted against the goals of 0 and 1,200, and three base
-  paths, 11 base pins and 2 nets missed at sign-off. With the base's cells set dont_touch,
-  `repair_design` stops with RSZ-3006 on the first net it buffers that has one of them among its loads,
-  and reverting the 53 cells that the first pass resized leaves -0.050 ns. The detailed router also
-  moved 609 neighbouring nets during the ECO's own route, and a global route at full capacity did not
-  change that (1,242).
 - The STATUS snapshot after a core reset is mended by ECO 1 in release 1.2; release 1.1 keeps it as
   the erratum in the interface note. In scan shift the core's `answer_due` flop shifts with its chain
   and clears the TAP's new synchroniser at random, which does the TAP no harm but is a reset that no
@@ -318,8 +307,9 @@ Each miss stands in `signoff/pending` with its figure.
   black boxes. The fill adds nothing on those layers, and the layout without fill is r45's, so they were
   there before 1.2, but no earlier run of that deck exists to show it. Its extra-rules part had not ended
   after four hours.
-- The ECO's sub-makes warn that its synthesis rule overrides the base's for `build/eco1/synth.v`. The
-  override is the rule that must apply there, so only the warning is wrong; renaming the ECO's netlist
-  would end it, and was left so that r46 stays as its scripts made it.
+- ECO 1's patch point is found by simulation, which is no proof by itself; equiv, rtl and structure on
+  the final netlist are, and sign-off's rtl check rests one of its 25,863 points (`u_tap.mbist_hold[14]`)
+  on 20,000 random cycles. The detailed router still moves a few nets beside the ECO's, a clock tree's
+  root net among them in r47.
 - The error clamps of the lane are reached only by the lane's unit bench, since legal streams from
   zero errors stay within about 42 of zero.
