@@ -552,7 +552,6 @@ for name in new_register_names:
             mapped[bits[0]] = new_net()
             connect(register, port, mapped[bits[0]])
 
-start_cells = {inst.getId() for inst in block.getInsts()} - {inst.getId() for inst in created_insts}
 patch_centre = driver_location(patch_roots[0], (0, 0))
 patch_net = net_of(patch_bit, patch_centre)
 rewired = []
