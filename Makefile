@@ -196,6 +196,38 @@ PICTURE_STAGE ?= place
 picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(PICTURE_STAGE) $(OPENROAD) scripts/layout_picture.tcl
 
+# CLOCK REPORT
+# Clock cells by role, hold cells by path, capacitance behind each gate, arrivals by unit, SRAM clock leads,
+# clock-pin slew and slack of one database, in func and mbist, one corner a session as sign-off times them.
+# Without CLOCK_REPORT_SPEF the report estimates placement parasitics; a SPEF path holds CORNER for the corner.
+CLOCK_REPORT_ODB ?= $(BUILD_DIR)/cts.odb
+CLOCK_REPORT_SPEF ?=
+CLOCK_REPORT_OUT ?= $(BUILD_DIR)/clock_report
+.PHONY: clock-report test-clock-report
+
+define clock_report_run
+VIEW_CORNER=$(2) CLOCK_REPORT_MODE=$(1) CLOCK_REPORT_ODB=$(3) CLOCK_REPORT_SPEF=$(4) $(OPENROAD) scripts/clock_report.tcl \
+  > $(5)/$(1)_$(2).txt 2>&1
+endef
+
+clock-report:
+	mkdir -p $(CLOCK_REPORT_OUT)
+	$(foreach mode,func mbist,$(foreach corner,slow fast,\
+	  $(call clock_report_run,$(mode),$(corner),$(CLOCK_REPORT_ODB),$(CLOCK_REPORT_SPEF),$(CLOCK_REPORT_OUT)) || \
+	  { tail -n 5 $(CLOCK_REPORT_OUT)/$(mode)_$(corner).txt; exit 1; };))
+	grep -h -E '^(PLACED|HOLD CELLS [0-9]|TIMING|CLOCK PIN|CORE_CLK|FIRST)' $(CLOCK_REPORT_OUT)/*.txt
+
+# A missing database and a SPEF that is not there must stop the report.
+test-clock-report:
+	mkdir -p $(BUILD_DIR)/clock_report_tests
+	if $(call clock_report_run,func,slow,$(BUILD_DIR)/missing.odb,,$(BUILD_DIR)/clock_report_tests); then \
+	  echo "FAIL test-clock-report: the report ran on a missing database"; exit 1; fi
+	grep -q '^FAIL clock-report: .*missing.odb missing' $(BUILD_DIR)/clock_report_tests/func_slow.txt
+	if $(call clock_report_run,func,slow,$(CLOCK_REPORT_ODB),$(BUILD_DIR)/missing_CORNER.spef,$(BUILD_DIR)/clock_report_tests); then \
+	  echo "FAIL test-clock-report: the report ran with a missing SPEF"; exit 1; fi
+	grep -q '^FAIL clock-report: .*missing_slow.spef missing' $(BUILD_DIR)/clock_report_tests/func_slow.txt
+	@echo "PASS test-clock-report: the report stops on a missing database and on a missing SPEF"
+
 # VERIFICATION
 SIGNOFF_CONFIG := signoff/phdp.toml
 
@@ -275,4 +307,3 @@ signoff:
 
 include mk/checks.mk
 include mk/gds.mk
-include mk/eco1.mk

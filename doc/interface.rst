@@ -499,15 +499,17 @@ Resets
   ``rst_n`` is low with the toggle high finds the answer low, so the TAP holds it back until that
   first snapshot has answered, and captures stay stale until the request has been answered in turn,
   about 8 ``tck`` cycles later.
-- From release 1.2 the TAP also sees the core's reset, through a two-stage synchroniser on
-  ``tck`` that ``rst_n`` clears at once and that the core releases when it starts that first
-  snapshot. Every capture of STATUS or MBIST_STATUS from the fall of ``rst_n`` through the first
-  ``tck`` rising edge after the snapshot is loaded has the stale bit set, and its other bits come
-  from the last snapshot that the TAP took before the reset. From the fourth ``tck`` rising edge
+- The TAP also sees the core's reset, through a two-stage synchroniser on ``tck`` that ``rst_n``
+  clears at once and that the core releases when it starts that first snapshot. Every capture of
+  STATUS or MBIST_STATUS from the fall of ``rst_n`` through the first ``tck`` rising edge after the
+  snapshot is loaded has the stale bit set, and its other bits come from the last snapshot that the
+  TAP took before the reset. From the fourth ``tck`` rising edge
   after the load the stale bit again shows only whether a request is outstanding, and a capture
-  with none shows the snapshot taken after the reset.
+  with none shows the snapshot taken after the reset. With ``test_mode`` high the synchroniser is
+  never cleared, since the core's flop that drives it shifts with a scan chain there.
 
-Release 1.1 erratum. In release 1.1 the core's answer resets low and the TAP does not see the core
+Release 1.1 erratum. Release 1.2 added the synchroniser above as ECO 1, and release 2.0 has it in
+the RTL. In release 1.1 the core's answer resets low and the TAP does not see the core
 reset. While ``rst_n`` is low, and until the core has loaded its first snapshot after it, a capture
 shows the snapshot from before the reset without the stale bit whenever the last request left the
 toggle low, and on the first two ``tck`` rising edges after ``rst_n`` falls whatever the toggle, while

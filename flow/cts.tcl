@@ -529,7 +529,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement -max_displacement {1500 1500}
-optimize_mirroring
+optimize_mirroring_one_thread
 check_placement -verbose
 
 # REPORTS

@@ -241,7 +241,7 @@ repair_fanout fanout_tree
 # DETAILED PLACEMENT
 # Cells that global placement leaves in the halo between back-to-back macros travel to the nearest channel.
 detailed_placement -max_displacement {1500 1500}
-optimize_mirroring
+optimize_mirroring_one_thread
 check_placement -verbose
 
 # REPORTS

@@ -47,3 +47,12 @@ proc report_timing_figures {stage} {
       [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
   }
 }
+
+# On more than one thread the mirroring step's result follows the threads' timing, so that two builds at the
+# same thread count can differ by a mirrored cell (run record r45 rebuilds). It runs on one.
+proc optimize_mirroring_one_thread {} {
+  global thread_count
+  set_thread_count 1
+  optimize_mirroring
+  set_thread_count $thread_count
+}

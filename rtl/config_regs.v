@@ -26,6 +26,7 @@ module config_regs (
 
   input         snapshot_request,    // tck domain toggle
   output        snapshot_answer,
+  output        snapshot_fresh,      // low from rst_n until the first snapshot after it
   output [62:0] status_snapshot,     // STATUS bits 63:1
   output [14:0] mbist_snapshot       // MBIST_STATUS bits 15:1
 );
@@ -239,5 +240,9 @@ module config_regs (
   assign snapshot_answer = answer;
   assign status_snapshot = status_held;
   assign mbist_snapshot = {1'b0, mbist_held};
+
+  // The fresh level rises a cycle before the held snapshot changes; the TAP's two tck stages are far
+  // longer than that cycle, so a capture that sees it high takes the new snapshot.
+  assign snapshot_fresh = !answer_due;
 
 endmodule

@@ -14,6 +14,7 @@ module jtag_tap (
   output        mbist_request,
   output        snapshot_request,
   input         snapshot_answer,
+  input         snapshot_fresh,
   input  [62:0] status_snapshot,
   input  [14:0] mbist_snapshot
 );
@@ -62,6 +63,7 @@ module jtag_tap (
   wire        update_snapshot;
   wire        outstanding;
   wire        answer;
+  wire        fresh;
   wire        stale;
   reg         tdo_value;
   reg         tdo_drive;
@@ -170,8 +172,18 @@ module jtag_tap (
     .data_out (answer)
   );
 
+  // The core's fresh level clears both stages at once when rst_n falls and passes its rise on the
+  // second tck edge, so every capture from the reset until that edge is stale. The answer alone can't
+  // show it, because it resets low and a request level of 0 then reads as answered.
+  sync_2ff u_fresh_sync (
+    .clk      (tck),
+    .rst_n    (snapshot_fresh),
+    .data_in  (1'b1),
+    .data_out (fresh)
+  );
+
   assign outstanding = (request != answer);
-  assign stale = outstanding || request_again;
+  assign stale = outstanding || request_again || !fresh;
   assign snapshot_request = request;
 
   // The core holds both snapshots from its answer until it sees the next request, so they are

@@ -68,6 +68,8 @@ module phdp_chip (
   wire        mbist_request;
   wire        snapshot_request;
   wire        snapshot_answer;
+  wire        snapshot_fresh;
+  wire        snapshot_fresh_tap;
   wire [62:0] status_snapshot;
   wire [14:0] mbist_snapshot;
 
@@ -183,6 +185,7 @@ module phdp_chip (
     .mbist_request       (mbist_request),
     .snapshot_request    (snapshot_request),
     .snapshot_answer     (snapshot_answer),
+    .snapshot_fresh      (snapshot_fresh_tap),
     .status_snapshot     (status_snapshot),
     .mbist_snapshot      (mbist_snapshot)
   );
@@ -255,6 +258,10 @@ module phdp_chip (
   assign head_data_system = test_mode_pad ? {head_data_core[19:9], scan_out} : head_data_core;
   assign scan_enable = scan_en_core && test_mode_pad;
 
+  // The core's fresh level clears the TAP's synchroniser asynchronously. In test mode its flop shifts with
+  // a scan chain, so the level is held high there, as the pin takes over the other asynchronous resets.
+  assign snapshot_fresh_tap = snapshot_fresh || test_mode_pad;
+
   // CORE
   phdp_core u_core (
     .core_clk         (core_clk_core),
@@ -274,6 +281,7 @@ module phdp_chip (
     .mbist_request    (mbist_request),
     .snapshot_request (snapshot_request),
     .snapshot_answer  (snapshot_answer),
+    .snapshot_fresh   (snapshot_fresh),
     .status_snapshot  (status_snapshot),
     .mbist_snapshot   (mbist_snapshot)
   );

@@ -17,6 +17,7 @@ module phdp_core (
   input         mbist_request,       // tck domain level: MBIST is the current instruction
   input         snapshot_request,    // tck domain toggle
   output        snapshot_answer,     // core domain toggle, changes after the snapshot is loaded
+  output        snapshot_fresh,      // core domain level, low from rst_n until the first snapshot
   output [62:0] status_snapshot,     // STATUS bits 63:1
   output [14:0] mbist_snapshot       // MBIST_STATUS bits 15:1
 );
@@ -364,6 +365,7 @@ module phdp_core (
     .bist_status_fail       (mbist_fail),
     .snapshot_request       (snapshot_request),
     .snapshot_answer        (snapshot_answer),
+    .snapshot_fresh         (snapshot_fresh),
     .status_snapshot        (status_snapshot),
     .mbist_snapshot         (mbist_snapshot)
   );

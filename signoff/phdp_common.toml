@@ -209,3 +209,10 @@ from = ["link_valid", "link_data"]
 to = ["u_core.u_link_rx.capture_valid", "u_core.u_link_rx.credit_clock_enable", "u_core.u_link_rx.capture_data"]
 modes = ["bscan"]
 reason = "in boundary scan the tester drives the link pins on tck and the link receiver's capture is not used"
+
+# SNAPSHOT FRESH LEVEL
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_config_regs.answer_due"]
+to = ["u_tap.u_fresh_sync.stage_first", "u_tap.u_fresh_sync.stage_second"]
+reason = "the core's fresh level clears the TAP's two tck stages asynchronously when rst_n falls and is released through them into tck once the core takes its first snapshot after the reset; test_mode holds it high in test"

@@ -15,7 +15,7 @@ RANDOM_START ?= 1
 START_ARGS := $(if $(filter 1,$(RANDOM_START)),+verilator+rand+reset+2)
 
 TESTS := full_load two_ink idle failed_nozzles pass_boundary one_tile_n1 two_pages link_errors resets reset_crossings \
-  reset_crossings_falling reset_crossings_both jtag mbist
+  reset_crossings_falling reset_crossings_both jtag mbist status_reset
 
 BENCH := tb/phdp_tb.sv tb/link_sender.sv tb/head_monitor.sv tb/encoder_driver.sv tb/jtag_driver.sv
 RTL ?= $(sort $(wildcard $(ROOT)/rtl/*.v))

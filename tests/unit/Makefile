@@ -16,7 +16,7 @@ CTRL_RTL        := $(RTL)/sync_2ff.v $(RTL)/clock_gate.v
 CHIP_RTL        := $(RTL)/phdp_chip.v $(RTL)/jtag_tap.v $(RTL)/sync_2ff.v $(RTL)/bsr_input_cell.v $(RTL)/bsr_output_cell.v
 
 TESTS := lint sram sram_stuck sram_coupled mbist_ctrl tap
-BITES := sram_bites sram_coupled_bites mbist_ctrl_bites tap_bites_idcode tap_bites_order
+BITES := sram_bites sram_coupled_bites mbist_ctrl_bites tap_bites_idcode tap_bites_order tap_bites_fresh
 
 .PHONY: all clean kit $(TESTS) $(BITES)
 
@@ -105,6 +105,20 @@ tap_bites_order: kit
 	  -e 's/^\(    "48 *(BC_4, \)link_data(14)/\1link_data(15)/' $(BSDL) >$(BUILD)/bites/order.bsd
 	@EXPECT=failure $(RUN) tap_bites_order tap $(BUILD)/tap_bites_order.log \
 	  sh -c '$(call tap_bench,bites/order,$(BUILD)/bites/order.bsd)'
+
+# The fresh level reaches the TAP in test mode too, as in the release 1.2 RTL.
+tap_bites_fresh: kit
+	@mkdir -p $(BUILD)/bites/fresh
+	@sed 's/assign snapshot_fresh_tap = snapshot_fresh || test_mode_pad;/assign snapshot_fresh_tap = snapshot_fresh;/' \
+	  $(RTL)/phdp_chip.v >$(BUILD)/bites/fresh/phdp_chip.v
+	@grep -q 'assign snapshot_fresh_tap = snapshot_fresh;' $(BUILD)/bites/fresh/phdp_chip.v
+	@EXPECT=failure $(RUN) tap_bites_fresh tap $(BUILD)/tap_bites_fresh.log sh -c 'mkdir -p $(BUILD)/bites/fresh && \
+	  python3 bsdl_expect.py $(BSDL) $(BUILD)/bites/fresh/bsdl_expect.vh && \
+	  $(IVERILOG) -I $(BUILD)/bites/fresh -o $(BUILD)/bites/fresh/tap.vvp tap_tb.v \
+	  $(BUILD)/bites/fresh/phdp_chip.v $(filter-out %/phdp_chip.v,$(CHIP_RTL)) stub/phdp_core.v $(CELLS) && \
+	  vvp -n $(BUILD)/bites/fresh/tap.vvp'
+	@grep -q '^FAIL fresh level held off the TAP in test mode' $(BUILD)/tap_bites_fresh.log || \
+	  { echo "tap_bites_fresh: the test-mode check did not fail"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)

@@ -332,6 +332,27 @@ module tap_tb;
     scan_dr(64'd0, BSDL_MBIST_STATUS_LENGTH, shifted_out);
     check(shifted_out[15:0] === {~mbist_value, 1'b0}, "MBIST_STATUS after the answer");
 
+    // CORE RESET SEEN BY THE TAP
+    // A low fresh level from the core makes every capture stale. In test mode the level comes from a flop
+    // that shifts with its scan chain, so the TAP must not see it there.
+    load_instruction(BSDL_OPCODE_STATUS);
+    repeat (8) move(1'b0);
+    u_chip.u_core.fresh = 1'b0;
+    repeat (8) move(1'b0);
+    scan_dr(64'd0, BSDL_STATUS_LENGTH, shifted_out);
+    check(shifted_out === {~status_value, 1'b1}, "STATUS stale while the core's fresh level is low");
+    u_chip.u_core.fresh = 1'b1;
+    repeat (8) move(1'b0);
+    scan_dr(64'd0, BSDL_STATUS_LENGTH, shifted_out);
+    check(shifted_out === {~status_value, 1'b0}, "STATUS not stale once the fresh level is high");
+    test_mode = 1'b1;
+    u_chip.u_core.fresh = 1'b0;
+    repeat (8) move(1'b0);
+    scan_dr(64'd0, BSDL_STATUS_LENGTH, shifted_out);
+    check(shifted_out === {~status_value, 1'b0}, "fresh level held off the TAP in test mode");
+    u_chip.u_core.fresh = 1'b1;
+    test_mode = 1'b0;
+
     // TRST RESET
     load_instruction(BSDL_OPCODE_BYPASS);
     trst_n = 1'b0;

@@ -17,6 +17,7 @@ module phdp_core (
   input         mbist_request,
   input         snapshot_request,
   output        snapshot_answer,
+  output        snapshot_fresh,
   output [62:0] status_snapshot,
   output [14:0] mbist_snapshot
 );
@@ -30,6 +31,7 @@ module phdp_core (
   reg        answer_enable;
   reg [1:0]  request_sync;
   reg        answer;
+  reg        fresh;
   reg [62:0] status_held;
   reg [14:0] mbist_held;
 
@@ -43,6 +45,7 @@ module phdp_core (
     answer_enable = 1'b1;
     request_sync = 2'b00;
     answer = 1'b0;
+    fresh = 1'b1;
   end
 
   // SNAPSHOT ANSWER
@@ -56,6 +59,7 @@ module phdp_core (
   end
 
   assign snapshot_answer = answer;
+  assign snapshot_fresh = fresh;
   assign status_snapshot = status_held;
   assign mbist_snapshot = mbist_held;
 

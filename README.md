@@ -30,7 +30,32 @@ link_clk pad, brings the unit gates' trees towards the mean core_clk arrival and
 ends that come early, and in the RTL the crossbar, seam store, packet decoder and FIFO read side are
 clocked only on cycles with work.
 
+## Release 2.0, in progress
+
+Release 2.0 is a new base with ECO 1 in its RTL and the clock network's power, area and hold cells
+recovered. What has landed so far:
+
+- ECO 1's RTL change is in `rtl/`, and the interface note describes its STATUS capture after a core
+  reset as the base's behaviour. The locked testbench with ECO 1's `status_reset` run passes all 17
+  sign-off bench items on this RTL.
+- In test mode the TAP's fresh-level synchroniser is no longer cleared by the core's `answer_due` flop,
+  which shifts with its scan chain there: `test_mode` holds the level high at the chip top, as the pin
+  takes over the other asynchronous resets. The TAP unit bench checks it (`make -C tests/unit tap`),
+  and `tap_bites_fresh` shows that check failing on the release 1.2 RTL.
+- ECO 1's make targets, patches and sign-off configuration are gone from main, since the patch is in the
+  source. Release 1.2 stays buildable from its commit (below).
+- The placement and tree stages run the mirroring step on one thread, so that a rebuild at a fixed thread
+  count repeats (`runs/r45_rebuild_mirroring.rst`).
+- `make clock-report` counts the cells on the clock networks by role and the hold cells by path, and
+  reports the capacitance behind each gate, arrivals by unit, SRAM clock leads, clock-pin slew and slack
+  of one database, one corner a session. Release 1.2's baseline is in `runs/r49_clock_baseline.rst`.
+
 ## Release 1.2
+
+Release 1.2 is commit 6156058. In a clean checkout of that commit with an empty build folder, `make
+signoff-eco1` builds the base and then ECO 1 on it, and runs ECO 1's sign-off and own checks; a rebuild
+of that kind found the same patch point (the stale flag, 4 pins moved, 5 new cells). Those targets are
+not on main from 2.0 on.
 
 Release 1.2 is ECO 1 on release 1.1's database (r45) and two fixes to the hand-off. In a fresh clone of
 621ada9, `build` was linked to an empty folder and r45's build folder was copied into it and given new
@@ -210,17 +235,6 @@ with less beside it, against a limit of 180).
 `FINAL_STAGE=route` takes the routed database as the final one without the ECO stage, which is how the
 full passes r27 and r28 were made.
 
-`make signoff-eco1` builds the base where it is not built and then ECO 1 on its final database, all
-under `build/eco1/`: the patches in `eco/` go onto copies of the RTL, constraints and bench, the base's
-synthesis runs on the patched RTL, `eco/eco1_netlist.py` finds the patch point and copies its cone into
-the database, `eco/eco1.tcl` places the new cells with every start cell locked and routes only the
-changed nets, `eco/eco1_repair.tcl` holds the ECO's nets and paths to the limits on their own parasitics
-(sizing only new cells), and the base's final, GDS and view steps write the ECO's files. `make
-eco1-bench-base` shows the new bench run failing on the base RTL and `make eco1-bench` passing on the
-patched one. Sign-off then runs with `signoff/phdp_eco1.toml` and every own check on the ECO's final files,
-the floor plan check taking its utilization from the base's placement. The base's files and scripts are
-not touched.
-
 `make checks` runs our own checks (four-state power-up, gated-flop share, scan shift, BSDL and
 memory BIST through the TAP, TopMetal2 spacing, signals above Metal5, clock slew, power ratios, the
 northeast square on the final GDS), and
@@ -254,7 +268,6 @@ a work folder and is never committed.
 | `tests/` | unit benches, generated cases, equivalence proofs of surviving mutants |
 | `constraints/` | one SDC per mode |
 | `flow/`, `scripts/` | synthesis settings and own Tcl stages, floor plan check |
-| `eco/` | ECO 1: RTL and bench patches, patch point and cone copy, ECO and repair stages |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
 
@@ -270,17 +283,16 @@ Each miss stands in `signoff/pending` with its figure.
 - A rebuild from a clean checkout does not repeat r45 exactly. The placement stage's
   `optimize_mirroring` gives a result at eight threads that follows the threads' timing, and one
   mirrored cell then moves every later stage (`runs/r45_rebuild_mirroring.rst`). On one thread it
-  repeats, but it then mirrors six flops of r45's tree the other way, so the fix waits for the next
-  base. Between r45 and a rebuild, setup at slow moved by 0.044 ns (+0.045 and +0.089), the placed
+  repeats, but it then mirrors six flops of r45's tree the other way, so the fix waited for the next
+  base. It is in from 2.0 on; a release run's DEF compared with the development run's is still to
+  show that a whole build repeats. Between r45 and a rebuild, setup at slow moved by 0.044 ns (+0.045 and +0.089), the placed
   cells by 46, IR drop on VDD by 0.007 points, power by 0.2%, and the idle and two-ink shares by 0.2
   and 0.1 points. The verdicts were the same.
 - The crossbar's tree reaches all six banks and ends about 1 ns after the other units at slow; the
   tree stage brings the others to the mean, not to the crossbar, since raising them all cost about 1 ns of
   setup after the tree's repair (r38a). The lanes' paths into the crossbar carry the hold delay cells.
 - The STATUS snapshot after a core reset is mended by ECO 1 in release 1.2; release 1.1 keeps it as
-  the erratum in the interface note. In scan shift the core's `answer_due` flop shifts with its chain
-  and clears the TAP's new synchroniser at random, which does the TAP no harm but is a reset that no
-  pin controls there.
+  the erratum in the interface note.
 - The job sequencer's unit gate still opens in 66% of two_ink's cycles. Its enable carries the same
   wait for a ring half as the seam store's could, but the equivalence proof of the pixel stage's
   surviving mutant matches that enable's line as it is.
