@@ -23,6 +23,7 @@ module core_smoke_tb;
   wire  [3:0]  head_fire;
   wire  [8:0]  scan_out;
   wire         snapshot_answer;
+  wire         snapshot_fresh;
   wire  [62:0] status_snapshot;
   wire  [14:0] mbist_snapshot;
 
@@ -51,6 +52,7 @@ module core_smoke_tb;
     .mbist_request    (1'b0),
     .snapshot_request (snapshot_request),
     .snapshot_answer  (snapshot_answer),
+    .snapshot_fresh   (snapshot_fresh),
     .status_snapshot  (status_snapshot),
     .mbist_snapshot   (mbist_snapshot)
   );

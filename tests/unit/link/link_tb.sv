@@ -82,6 +82,7 @@ module link_tb;
   logic        bist_finished = 1'b0;
   logic        snapshot_request = 1'b0;
   wire         snapshot_answer;
+  wire         snapshot_fresh;
   wire [62:0]  status_snapshot;
   wire [14:0]  mbist_snapshot;
   wire [7:0]   fire_width;
@@ -185,6 +186,7 @@ module link_tb;
     .bist_status_fail       (12'ha53),
     .snapshot_request       (snapshot_request),
     .snapshot_answer        (snapshot_answer),
+    .snapshot_fresh         (snapshot_fresh),
     .status_snapshot        (status_snapshot),
     .mbist_snapshot         (mbist_snapshot)
   );
@@ -822,9 +824,11 @@ module link_tb;
     #7.0;
     rst_n = 1'b0;
     #200.0;
+    check(!snapshot_fresh, "fresh level high in reset");
     rst_n = 1'b1;
     #400.0;
     check(snapshot_answer == snapshot_request, "request cut off by reset not answered");
+    check(snapshot_fresh, "fresh level low after the first snapshot");
     check(fire_width == 8'd4, "reset did not restore FIRE_WIDTH");
     drain();
     read_status();
