@@ -59,8 +59,12 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb flow/place.tcl flow/scan.tcl $(STAG
 # CLOCK TREE
 cts: $(BUILD_DIR)/cts.odb
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/link_port.tcl flow/scan_port.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+# The tree stage repairs hold with both corners loaded, and then hold into head_clk in a session of the
+# fast corner alone (flow/cts_hold.tcl).
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/cts_hold.tcl flow/link_port.tcl flow/scan_port.tcl \
+  $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/cts.log; test $${PIPESTATUS[0]} -eq 0
+	VIEW_CORNER=fast $(OPENROAD) flow/cts_hold.tcl 2>&1 | tee $(BUILD_DIR)/logs/cts_hold.log; test $${PIPESTATUS[0]} -eq 0
 
 # ROUTING AND ECO
 route: $(BUILD_DIR)/route.odb

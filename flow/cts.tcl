@@ -541,4 +541,4 @@ report_clock_skew
 report_checks -corner slow -path_delay max -group_path_count 3 -digits 3
 report_checks -corner fast -path_delay min -group_path_count 3 -digits 3
 
-save_stage cts
+save_stage cts_tree
