@@ -98,3 +98,9 @@ r47-repair-branch-probe,061f156,eco,0.045,0.000,-0.260,,0,,"probe: the repair st
 r47-signoff,061f156,signoff,0.045,0.000,0.051,,0,855985,"make signoff-eco1 NUM_CORES=8 in a fresh clone with r45's base copied in: SIGNOFF FAIL with 24 passed, failing only on r46's six pending rows with nothing under them (frozen placement, antenna, electrical, slack, two goals); cells added 5, moved 0, rerouted 17, removed 0, resized 0; DRC 0, LVS clean, IR 0.505%, 52.50 mW; own checks and floor plan pass; power check idle 11.8%, two-ink 41.7% (about 90 minutes beside the release run)"
 r47-release,4d5bef2,signoff,0.045,0.000,0.051,,0,855985,"signoff run signoff/phdp_eco1.toml --release on r47 (own --out, 6 threads): SIGNOFF FAIL with 30 passed, failed only routing (the bond-pad item, which --release does not take as open), as the base's release run; goals, frozen and record pass"
 r48-signoff,8daf27f,signoff,0.045,0.000,0.051,,0,855985,"make signoff-eco1 NUM_CORES=6 in a fresh clone with r45's base copied in, the new registers' clock pins left to the ECO stage: SIGNOFF OPEN with 29 passed, open only routing (the bond-pad item); cells added 5, moved 0, rerouted 16, removed 0, resized 0; DRC 0, LVS clean, IR 0.505%, 52.50 mW; own checks and floor plan pass, power check idle 11.8%, two-ink 41.7% (112 minutes beside other runs); make exit 0"
+r49-clock-baseline,e067bcc,cts and final (r45),0.045,0.000,0.051,,,,"make clock-report on r45 tree (placement parasitics) and final (views SPEF) databases, one corner a session: 3,779 and 3,787 buffers and inverters on clock nets besides 242 gates (2,236 tree buffers of which 1,436 buf_16, 404 dummy loads, 696 long-wire buffers); hold cells 2,379 and 2,669; behind-gate capacitance 58.0+48.9 pF estimated, 85.2+48.9 pF extracted; about 240 hold cells before the head registers serve a two-corner latency mix-up; final slack equals sign-off"
+r50-t0,e067bcc,cts,0.332,0.000,-0.184,,,,"new base placement with 1.2 tree stage, 4 threads: 36,655 placed, 2,359 hold cells, 3,729 clock cells; mbist setup -2.210 at slow (MBIST run flag fanout tree); bank 3 SRAM lead -0.18 ns"
+r50-e1a,e067bcc,cts,0.233,0.000,-0.184,,,,"T0 with buf_8 tree root, no dummy loads, no buf_16 in wire repair: pins behind gates 48.2 to 35.5 pF, 404 dummy loads gone, but 2,661 hold cells (+302) and mbist setup -2.657; not kept"
+r50-e1b,e067bcc,cts,0.233,0.000,-0.184,,,,"E1a with sink cluster diameter 100 and buf_2: 28 tree buffers fewer, else as E1a; not kept"
+r50-e2b,e067bcc,cts,0.309,0.000,-0.183,,,,"T0 with hold into head_clk repaired in a fast-corner-only session: 2,184 hold cells (-175), other figures within 0.04 ns; kept as e80783f"
+r50-e3,e067bcc,cts,-0.598,-3.404,-0.184,,,,"T0 with the crossbar gate copied at each bank wrapper: insertion +0.85 ns, 173 unit delay buffers, 2,667 hold cells, func setup -0.598; not kept"

@@ -1,0 +1,67 @@
+r50: clock structure for 2.0, ideas at the tree stage
+=====================================================
+
+Each idea below was run as the tree stage on the same placement, the new base's (commit e067bcc: ECO 1
+in the RTL, mirroring on one thread), with 4 threads, and judged by ``make clock-report`` on its tree
+database with placement parasitics, one corner a session. T0 is that placement with release 1.2's tree
+stage. Release 1.2's own tree database (r45) is the first row. Capacitance is at the slow corner, in pF,
+wire plus pins. Arrivals are core_clk's at its clock pins at the slow corner.
+
+====  =======  =====  =====  =========  ===========  ===========  ==============  =======  =======  ======
+Run   placed   hold   clock  dummy      behind       trunk        arrival mean    setup    setup    SRAM
+      cells    cells  cells  loads      gates                     (min, max) ns   func     mbist    leads
+====  =======  =====  =====  =========  ===========  ===========  ==============  =======  =======  ======
+r45   36,559   2,379  3,779  404        58.0 + 48.9  5.4 + 1.6    6.40 (3.43,     +0.136   -0.566   0.29 to
+                                                                  11.06)                            0.96
+T0    36,655   2,359  3,729  404        58.4 + 48.2  5.9 + 1.6    6.20 (3.62,     +0.332   -2.210   -0.18 to
+                                                                  10.05)                            1.07
+E1a   36,561   2,661  3,333  0          58.3 + 35.5  6.1 + 1.4    6.48 (3.76,     +0.233   -2.657   0.10 to
+                                                                  10.31)                            1.22
+E1b   36,528   2,658  3,303  0          58.4 + 35.2  6.1 + 1.4    6.48 (3.76,     +0.233   -2.657   0.10 to
+                                                                  10.31)                            1.22
+E2b   36,480   2,184  3,729  404        59.2 + 48.2  5.9 + 1.6    6.24 (3.65,     +0.309   -2.245   -0.17 to
+                                                                  10.11)                            1.08
+E3    37,079   2,667  3,837  411        59.3 + 48.9  6.7 + 1.8    7.05 (3.62,     -0.598   -2.207   -0.12 to
+                                                                  11.32)                            1.91
+====  =======  =====  =====  =========  ===========  ===========  ==============  =======  =======  ======
+
+Hold at the fast corner alone is -0.18 ns in every row, on the head outputs, which the ECO stage mends.
+The worst clock-pin slew is 0.139 ns in every run on the new placement.
+
+What each idea was
+------------------
+
+- E1a: the tree builder with ``sg13g2_buf_8`` as its root buffer and ``-dont_use_dummy_load``, and the
+  clock wire repair without ``sg13g2_buf_16``. The 1,438 ``buf_16`` tree buffers became ``buf_8`` (the
+  tree's topology and its 2,238 buffers stayed), the 404 dummy loads went, and the pins behind the gates
+  fell from 48.2 to 35.5 pF. But the skew that the dummy loads had balanced came back as 302 more hold
+  cells, and mbist setup fell by 0.45 ns. Not kept as it is: the smaller buffers stay the aim, with the
+  balance done another way.
+- E1b: E1a with a sink cluster diameter of 100 um for 50 and ``sg13g2_buf_2`` allowed. Only 28 buffers
+  fewer. The tree builder builds an H-tree for each of its 260 clock nets (the gate drivers' nets and the
+  ungated ones), and the buffer count follows that topology: 0.29 buffers a sink in nets over eight sinks
+  and 0.47 in the 62 nets of eight or fewer, 2,220 buffers for 7,688 sinks in all. Not kept.
+- E2b: T0 with hold into head_clk cut from the two-corner repair and repaired in a session of the fast
+  corner alone (r49 shows why). The two-corner repair put in 2,131 hold buffers, and the fast-corner
+  session 50 more (75 endpoints), with every head_clk endpoint met there (+0.10 ns at the head gate's
+  enable, +0.27 ns at the head registers). 175 fewer hold cells than T0 and every other figure within
+  0.04 ns. Kept (e80783f).
+- E3: T0 with the crossbar's gate copied for each of the six bank wrappers, at the centre of each
+  wrapper's loads, on the same enable and clock. The trunk then had to reach six gates far from the root:
+  insertion rose by 0.85 ns on the mean, the unit balance put in 173 delay buffers against 105, and func
+  setup fell to -0.598 ns with 308 more hold cells. Not kept. A split by bank needs the trunk planned to
+  reach the banks at the other units' depth, not added to a tree built for gates near the root.
+
+What T0 shows about the new base
+--------------------------------
+
+- The SRAM clock taps are picked from the nets on one wrapper register's clock path. On the new placement
+  bank 3's path had no net early enough, and its SRAM came 0.18 ns after its wrapper registers (aim 0.7 ns
+  ahead), so the tree stage put 185 hold cells on the banks' A_DIN and 63 on A_ADDR. The leads need a
+  clock point that is early by construction, not a pick.
+- mbist setup at slow is -2.21 ns at the tree stage (r45 -0.566, met after the ECO passes). The path is
+  the MBIST run flag through its fanout tree into bank 3's collar, with 3.7 ns of slew on the flag,
+  which the repair in func mode does not size, since the flag is constant there.
+
+Not run: a route of any of these. The power targets are judged only by the own power check on a routed
+database.

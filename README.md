@@ -48,7 +48,20 @@ recovered. What has landed so far:
   count repeats (`runs/r45_rebuild_mirroring.rst`).
 - `make clock-report` counts the cells on the clock networks by role and the hold cells by path, and
   reports the capacitance behind each gate, arrivals by unit, SRAM clock leads, clock-pin slew and slack
-  of one database, one corner a session. Release 1.2's baseline is in `runs/r49_clock_baseline.rst`.
+  of one database, one corner a session. Release 1.2's baseline is in `runs/r49_clock_baseline.rst`:
+  3,787 buffers and inverters on the clock networks of its final database besides the 242 gates (2,236
+  tree buffers, 1,436 of them `buf_16`, 404 dummy loads, 696 long-wire buffers), 2,669 hold cells, and
+  85 pF of wire and 49 pF of pins behind the gates.
+- The tree stage repairs hold into head_clk in a session of the fast corner alone, since with both
+  corners loaded head_clk carries the slow corner's latency up to its divider and the repair put about
+  240 delay cells before the 24 head registers. On the new base's placement that leaves 2,184 hold cells
+  at the tree stage against 2,359 (`runs/r50_clock_structure.rst`, which also records the ideas tried
+  and not kept: smaller tree buffers without dummy loads, and the crossbar's gate copied at each bank).
+
+Not yet done for 2.0: the clock structure's redesign (tree buffers, SRAM clock leads, a trunk planned
+to reach the units at one depth), the recovery targets, a routed and signed-off 2.0 database, the own
+power check on it, the release run and its DEF comparison, and the full DRC deck's classes by cell. Every
+figure in the tables below is still release 1.2's or 1.1's.
 
 ## Release 1.2
 
