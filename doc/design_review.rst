@@ -140,3 +140,55 @@ it. Runs named ``test=...`` are runs of the chip-level testbench.
      - Every Update-DR with STATUS or MBIST_STATUS selected asks for a new snapshot, and the
        stale bit stays set until it is answered.
      - ``test=mbist`` polls by repeated DR scans
+
+Release 2.0 plan
+----------------
+
+The plan for release 2.0 (a new base with ECO 1 in the RTL and the clock network's power, area and hold
+cells recovered) had the same review. Its findings and what covers them so far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - Clock buffers counted by name gave tree buffers, dummy loads, gate drivers and unit delays
+       apart, and no figure said that 35,000 placed cells also needs about 450 fewer tree buffers.
+     - medium
+     - One script counts the cells on the clock networks by role, on release 1.2's tree and final
+       databases first.
+     - ``make clock-report``; baseline in run record r49, each idea's count in r50
+   * - DR-22
+     - Power figures were asked of a tree database, which has no routed netlist, SPEF or activity.
+     - medium
+     - Ideas are judged at the tree stage on a report of the tree database (clock cells by role,
+       capacitance behind each gate and on the trunk, arrivals, hold cells, setup); only the own power
+       check on a routed database decides power.
+     - ``make clock-report`` rows in r50; the routed check is still to run
+   * - DR-23
+     - At 40.3 mW of full load the idle ceiling is 6.05 mW against 5.30 mW now, and cells added ahead
+       of the gates use that room.
+     - medium
+     - Cells and capacitance ahead of the gates stay at or under release 1.2's unless a routed trial's
+       own idle figure shows the room.
+     - trunk capacitance in each r50 row; the routed trial's idle figure is still to run
+   * - DR-24
+     - Worst setup is +0.045 ns at slow, so a planned skew or a larger SRAM clock lead has no slack to
+       pay with.
+     - medium
+     - A skew or lead only where sign-off's slack of the shortened paths covers the shift and 0.05 ns;
+       otherwise the tree is split.
+     - setup at slow in func and mbist in each r50 row; sign-off's slack by mode is still to run
+   * - DR-25
+     - A build, its power check, a release ``make signoff`` and ``--release`` add to 7 to 8 hours, and
+       the full DRC deck or ``--release`` beside the power check pushed two-ink near its time limit.
+     - medium
+     - Several sessions; the deck on fixed cores apart from release runs; ``--release`` after the
+       power check; the release run from a clean checkout of the development run's commit with its
+       DEF compared; README figures in a following documents-only commit.
+     - still to run: the release run's rows and DEF comparison
