@@ -90,6 +90,9 @@ foreach pin $port_pins { $pin disconnect }
 # The kit's fanout limit of 8 holds on the tree too: leaves in clusters of 8. The root is a corner pad 4 mm
 # from the far sinks; with buffers every 100 um and buffers down to sg13g2_buf_2 the tree took 7 to 11 ns at
 # the slow corner, so it uses buffers every 250 um.
+# Its root buffer is sg13g2_buf_8 as well: the builder puts the root buffer at the top levels of each gate's
+# subtree, which made 1,436 sg13g2_buf_16 on r45, and with sg13g2_buf_8 the pins behind the gates fell from
+# 48 to 37 pF at the tree stage (r50).
 # The builder merges touching obstructions and treats each as its bounding box, so the macros, their halos,
 # the spine and the corridor made one box over every bank channel, and it put the channels' buffers on its
 # edge, most in the ring channel (run record r26). The hard placement blockages are lifted while it runs, so
@@ -104,7 +107,7 @@ foreach blockage [$block getBlockages] {
 }
 puts "LIFTED [llength $lifted] blockages"
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 250 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  -distance_between_buffers 250 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -repair_clock_nets -apply_ndr none
 foreach box $lifted { odb::dbBlockage_create $block {*}$box }
 
@@ -244,21 +247,29 @@ foreach inst [$block getInsts] {
 # link_credit's output delay, and with buffers every 300 um along the pad ring, and the balancing that
 # followed, it reached 6.8 ns (link_credit -4.15 ns at the slow corner after the tree).
 # Its buffer's input leaves the tree while the wires are buffered: the resizer stops on a net set
-# dont_touch instead of passing it (RSZ-3006).
+# dont_touch instead of passing it (RSZ-3006). The repair leaves out sg13g2_buf_16, as the tree builder
+# does.
 proc repair_long_clock_wires {} {
   set input [[[ord::get_db_block] findInst link_port_clock] findITerm A]
   set source [$input getNet]
   $input disconnect
   estimate_parasitics -placement
+  set_dont_use [get_lib_cells sg13g2_buf_16]
   repair_clock_nets -max_wire_length 300
+  unset_dont_use [get_lib_cells sg13g2_buf_16]
   $input connect $source
 }
 repair_long_clock_wires
 
 # SRAM CLOCK TAPS
 # Each SRAM hangs on the net of its wrapper's clock path whose arrival, plus the tap buffer's delay, comes
-# closest to 0.7 ns before the mean slow-corner arrival at the wrapper's registers. The path is that of the
-# register nearest the mean, and the first pick takes 0.35 ns for the buffer.
+# closest to the lead set below before the mean slow-corner arrival at the wrapper's registers. The path is
+# that of the register nearest the mean, and the first pick takes 0.35 ns for the buffer.
+# The inputs need 1.05 ns of hold at the slow corner besides the hold uncertainty and derate, which a lead
+# of 0.7 ns left to 274 delay cells on the banks' inputs on the 2.0 base's tree, and 1.1 ns to 51 (r50).
+# It costs setup on the SRAM inputs: in func they kept 2.1 ns at that tree stage, and in mbist the seam
+# store's A_MEN, which the BIST controller drives from afar, read -0.28 ns against -0.21 ns at 0.7 ns.
+set sram_lead 1.1
 set ::clock_tree_built 1
 read_sdc constraints/phdp_func.sdc
 read_sdc constraints/phdp_repair.sdc
@@ -354,7 +365,7 @@ foreach inst $sram_clocks {
     set miss [expr {abs($arrival - $mean)}]
     set path $candidate
   }
-  set tap [pick_tap $path $arrivals [expr {$mean - 0.7 - 0.35}]]
+  set tap [pick_tap $path $arrivals [expr {$mean - $sram_lead - 0.35}]]
   set pin [$inst findITerm A_CLK]
   lassign [$pin getAvgXY] found x y
   set box [$inst getBBox]
@@ -379,7 +390,7 @@ foreach {inst path mean} $sram_taps {
   set buffer [[[$inst findITerm A_CLK] getNet] getFirstOutput]
   set input [[$buffer getInst] findITerm A]
   set delay [expr {[dict get $arrivals $name/A_CLK] - [net_arrival [$input getNet] $arrivals]}]
-  set tap [pick_tap $path $arrivals [expr {$mean - 0.7 - $delay}]]
+  set tap [pick_tap $path $arrivals [expr {$mean - $sram_lead - $delay}]]
   $input disconnect
   $input connect $tap
 }
@@ -525,6 +536,10 @@ proc report_sram_clock_leads {} {
 report_sram_clock_leads
 
 # REPAIR
+# The MBIST run flag is free here, as in the ECO passes, so that the repair reaches the collars and macro
+# inputs that it drives: held by the mission mode's case analysis, mbist setup read -2.69 ns at slow after
+# this stage (r50).
+unset_case_analysis [get_pins {u_core.u_mbist.run*/Q}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
