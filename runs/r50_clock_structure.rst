@@ -23,6 +23,20 @@ E2b   36,480   2,184  3,729  404        59.2 + 48.2  5.9 + 1.6    6.24 (3.65,   
                                                                   10.11)                            1.08
 E3    37,079   2,667  3,837  411        59.3 + 48.9  6.7 + 1.8    7.05 (3.62,     -0.598   -2.207   -0.12 to
                                                                   11.32)                            1.91
+E5    36,798   2,496  3,735  404        59.0 + 36.6  6.1 + 1.4    6.50 (3.72,     +0.209   -2.684   0.11 to
+                                                                  10.35)                            1.23
+E6    37,183   2,402  3,987  427        49.9 + 49.6  6.1 + 1.6    6.41 (3.62,     +0.207   -2.450   0.39 to
+                                                                  8.15)                             0.86
+E7    36,480   2,184  3,729  404        59.2 + 48.2  5.9 + 1.6    6.24 (3.65,     +0.309   -2.245   -0.17 to
+                                                                  10.11)                            1.08
+E8    36,952   2,159  3,999  427        50.4 + 49.7  6.1 + 1.6    6.46 (3.62,     +0.207   -2.563   0.43 to
+                                                                  8.12)                             1.18
+E9    36,296   1,967  3,762  404        59.9 + 48.4  5.9 + 1.6    6.39 (3.64,     +0.309   -1.942   0.44 to
+                                                                  10.51)                            1.94
+E10   36,408   2,091  3,750  404        59.3 + 36.7  6.1 + 1.4    6.59 (3.74,     +0.209   -2.688   0.45 to
+                                                                  10.59)                            1.32
+E11   36,416   2,096  3,750  404        59.3 + 36.7  6.1 + 1.4    6.59 (3.74,     +0.209   +0.209   0.45 to
+                                                                  10.59)                            1.32
 ====  =======  =====  =====  =========  ===========  ===========  ==============  =======  =======  ======
 
 Hold at the fast corner alone is -0.18 ns in every row, on the head outputs, which the ECO stage mends.
@@ -52,6 +66,27 @@ What each idea was
   setup fell to -0.598 ns with 308 more hold cells. Not kept. A split by bank needs the trunk planned to
   reach the banks at the other units' depth, not added to a tree built for gates near the root.
 
+- E5: E2b with the root buffer and the clock wire repair of E1a, the dummy loads kept. The pins behind the
+  gates fell as in E1a and the hold cells rose by 312, most of them (179) on the banks' inputs, so the
+  smaller buffers, not the dummy loads, had moved the SRAM taps and the skew.
+- E6: E2b with a copy of each gate below a unit gate for every 300 um square that holds some of its
+  registers, at their centre (212 copies of 208 gates). The wire behind the gates fell from 59.2 to
+  49.9 pF and the latest arrival from 10.11 to 8.15 ns, and the crossbar's own hold cells from 140 to 9,
+  but the copies and their drivers added 262 cells to the clock networks, and the banks' inputs took 193
+  more hold cells, since a copy above a bank wrapper's registers took away the early nets that its SRAM
+  tap was picked from. Not kept yet.
+- E7: E2b with the tree builder's ``-balance_levels``. Its result is E2b's to the cell. Not kept.
+- E8: E6 with the SRAM lead of E9. 243 hold cells fewer than E6 but the banks' inputs still took 285.
+  Not kept.
+- E9: E2b with the SRAM lead aimed at 1.1 ns for 0.7 ns. The inputs need 1.05 ns of hold at slow on top
+  of the hold uncertainty and the derate, and bank 3's SRAM came after its registers at 0.7. 217 hold
+  cells fewer than E2b, 51 on the banks' inputs for 274, and mbist setup 0.30 ns better. Kept
+  (b7d0efb). The picked leads range from 0.44 to 1.94 ns, since a tap is one of the nets on a path.
+- E10: E9 with the root buffer and clock wire repair of E5. Pins behind the gates 48.4 to 36.7 pF, 124
+  hold cells more than E9, and mbist setup -2.69 ns.
+- E11: E10 with the MBIST run flag free in the tree stage's repair, as the ECO passes have it. mbist
+  setup +0.209 ns, the same as func, and every other figure as E10. Kept (b7d0efb), and routed as r51.
+
 What T0 shows about the new base
 --------------------------------
 
@@ -63,5 +98,5 @@ What T0 shows about the new base
   the MBIST run flag through its fanout tree into bank 3's collar, with 3.7 ns of slew on the flag,
   which the repair in func mode does not size, since the flag is constant there.
 
-Not run: a route of any of these. The power targets are judged only by the own power check on a routed
+Of these only E11 was routed (r51). The power targets are judged only by the own power check on a routed
 database.

@@ -104,3 +104,10 @@ r50-e1a,e067bcc,cts,0.233,0.000,-0.184,,,,"T0 with buf_8 tree root, no dummy loa
 r50-e1b,e067bcc,cts,0.233,0.000,-0.184,,,,"E1a with sink cluster diameter 100 and buf_2: 28 tree buffers fewer, else as E1a; not kept"
 r50-e2b,e067bcc,cts,0.309,0.000,-0.183,,,,"T0 with hold into head_clk repaired in a fast-corner-only session: 2,184 hold cells (-175), other figures within 0.04 ns; kept as e80783f"
 r50-e3,e067bcc,cts,-0.598,-3.404,-0.184,,,,"T0 with the crossbar gate copied at each bank wrapper: insertion +0.85 ns, 173 unit delay buffers, 2,667 hold cells, func setup -0.598; not kept"
+r50-e5,e80783f,cts,0.209,0.000,-0.183,,,,"E2b with buf_8 tree root and no buf_16 in wire repair, dummy loads kept: pins behind gates 48.2 to 36.6 pF, hold cells 2,496 (+312, 179 on bank inputs), mbist setup -2.684; not kept alone"
+r50-e6,e80783f,cts,0.207,0.000,-0.183,,,,"E2b with a copy of each lower gate per 300 um square of its registers (212 copies): wire behind gates 59.2 to 49.9 pF, latest arrival 10.11 to 8.15 ns, crossbar hold cells 140 to 9, but clock cells +262 and bank-input hold cells +193; not kept yet"
+r50-e7,e80783f,cts,0.309,0.000,-0.183,,,,E2b with -balance_levels: identical to E2b; not kept
+r50-e8,e80783f,cts,0.207,0.000,-0.183,,,,"E6 with SRAM lead 1.1 ns: 2,159 hold cells, 285 on bank inputs; not kept"
+r50-e9,e80783f,cts,0.309,0.000,-0.183,,,,"E2b with SRAM lead aim 1.1 ns: 1,967 hold cells (-217), bank inputs 51 for 274, mbist -1.942; kept as b7d0efb"
+r50-e10,e80783f,cts,0.209,0.000,-0.183,,,,"E9 with buf_8 root and no buf_16 wire repair: pins behind gates 36.7 pF, 2,091 hold cells, mbist -2.688"
+r50-e11,e80783f,cts,0.209,0.000,-0.183,,,,"E10 with the MBIST run flag free in the tree repair: mbist setup +0.209, else as E10; kept as b7d0efb and routed as r51"
