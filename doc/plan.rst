@@ -256,6 +256,35 @@ At idle only the trunk, the synchronisers, the TAP, the head clock divider and t
 registers toggle. In two-ink printing the lanes run a third of the time. Each SRAM is selected
 only in cycles that read or write it, which an assertion in each wrapper checks.
 
+Clock tree
+----------
+
+core_clk enters at the north pad and reaches the core's logic through a tree that the tree builder
+builds from the pad over the unit gates and the ungated registers. Behind each gate a gate driver
+(``sg13g2_buf_8``) sits beside it, and the builder builds the gated subtree from that driver, with
+leaves of at most eight sinks within 50 um (the kit's fanout limit) and buffers every 250 um. Every
+tree buffer is ``sg13g2_buf_8`` or ``sg13g2_buf_4``; ``sg13g2_buf_16``, which the builder had put at
+the top levels of each subtree, held 24 pF of input pins behind the gates in release 1.2. Clock wires
+longer than 300 um get a buffer, for the 150 ps clock-pin slew at the typical corner.
+
+- Unit gates. The builder times each gate's subtree alone, so a unit whose registers' mean arrival is
+  more than 0.3 ns before the mean over every core_clk register gets ``sg13g2_buf_2`` delays in front
+  of its gate driver.
+- SRAM clocks. Each SRAM's clock and BIST clock pins leave the tree while it is built and hang on a
+  buffer beside the pins, fed from the net of the wrapper's clock path that comes closest to 1.1 ns
+  ahead of the wrapper registers' mean arrival at the slow corner. The inputs need 1.05 ns of hold at
+  the slow corner, and the lead is the only thing that gives it without delay cells on 64 data bits.
+- Ports. link_clk's port registers get a tree of their own from the link_clk pad along the two link
+  edges, balanced to the mean link_clk arrival within 0.2 ns. The head registers hang on the head clock
+  buffer in groups of seven. Early scan chain ends get delays.
+- Hold. With both corners loaded, head_clk carries the slow corner's latency up to its divider at the
+  fast corner too, so hold into head_clk is repaired in a session of the fast corner alone.
+
+On the 2.0 base's placement the tree stage holds 3,750 buffers and inverters on the clock networks
+besides the 242 gates, with 59 pF of wire and 37 pF of pins behind the gates and 6 pF of wire on the
+ungated trunk, and a mean core_clk arrival of 6.6 ns at the slow corner (run record r50, E11). Release
+1.2 had 3,779 cells and 58 pF and 49 pF there.
+
 We measure the three power figures from the bench's ``full_load``, ``two_ink`` and ``idle`` runs
 on the routed netlist with extracted parasitics at the typical corner. The limits are idle at
 most 15% and two-ink at most 45% of full-load core power, cells and SRAMs together, and at least

@@ -37,6 +37,10 @@ E10   36,408   2,091  3,750  404        59.3 + 36.7  6.1 + 1.4    6.59 (3.74,   
                                                                   10.59)                            1.32
 E11   36,416   2,096  3,750  404        59.3 + 36.7  6.1 + 1.4    6.59 (3.74,     +0.209   +0.209   0.45 to
                                                                   10.59)                            1.32
+E12   36,670   1,946  3,961  365        50.8 + 37.4  6.1 + 1.4    6.68 (3.72,     +0.110   +0.110   0.45 to
+                                                                  9.02)                             2.01
+E13   36,396   2,077  3,750  404        59.4 + 36.7  6.1 + 1.4    6.56 (3.72,     +0.209   +0.209   0.45 to
+                                                                  10.67)                            1.32
 ====  =======  =====  =====  =========  ===========  ===========  ==============  =======  =======  ======
 
 Hold at the fast corner alone is -0.18 ns in every row, on the head outputs, which the ECO stage mends.
@@ -86,6 +90,17 @@ What each idea was
   hold cells more than E9, and mbist setup -2.69 ns.
 - E11: E10 with the MBIST run flag free in the tree stage's repair, as the ECO passes have it. mbist
   setup +0.209 ns, the same as func, and every other figure as E10. Kept (b7d0efb), and routed as r51.
+
+- E12: E11 with E6's copies, but none of a gate that clocks an SRAM wrapper's registers (178 copies).
+  Wire behind the gates 59.3 to 50.8 pF, 150 hold cells fewer, latest arrival 10.59 to 9.02 ns; but 211
+  more cells on the clock networks, 254 more placed cells and func setup 0.1 ns lower. Not kept yet: it
+  trades placed cells for wire, and only a routed power check can weigh the two.
+- E13: E11 with the scan runs (a flop whose output feeds only the next flop's data input) kept inside one
+  clock net, so that a chain crosses between gates only where its groups meet. The chain links between
+  gates fell from 786 to 222 and their hold cells from 379 to 57, but the hold cells on data inputs rose
+  by 211: the runs that had crossed between gates are functional paths (the mask unit's staged to active
+  drop registers, under two gates 0.7 ns apart at slow), and their hold cells had sat on the shared scan
+  link. 19 fewer in all. Not kept; the skew between the gates under one unit gate is the cause.
 
 What T0 shows about the new base
 --------------------------------

@@ -111,3 +111,5 @@ r50-e8,e80783f,cts,0.207,0.000,-0.183,,,,"E6 with SRAM lead 1.1 ns: 2,159 hold c
 r50-e9,e80783f,cts,0.309,0.000,-0.183,,,,"E2b with SRAM lead aim 1.1 ns: 1,967 hold cells (-217), bank inputs 51 for 274, mbist -1.942; kept as b7d0efb"
 r50-e10,e80783f,cts,0.209,0.000,-0.183,,,,"E9 with buf_8 root and no buf_16 wire repair: pins behind gates 36.7 pF, 2,091 hold cells, mbist -2.688"
 r50-e11,e80783f,cts,0.209,0.000,-0.183,,,,"E10 with the MBIST run flag free in the tree repair: mbist setup +0.209, else as E10; kept as b7d0efb and routed as r51"
+r50-e12,b7d0efb,cts,0.110,0.000,-0.183,,,,"E11 with lower-gate copies by 300 um square except gates of SRAM wrapper registers (178 copies): wire behind gates 59.3 to 50.8 pF, 1,946 hold cells (-150), clock cells 3,961 (+211), placed 36,670 (+254); not kept yet"
+r50-e13,b7d0efb,place and cts,0.209,0.000,-0.183,,,,"E11 with scan runs kept inside one clock net: cross-gate chain links 786 to 222, their hold cells 379 to 57, but data-input hold cells +211 (same functional paths), 19 fewer in all; not kept"
