@@ -41,6 +41,8 @@ E12   36,670   1,946  3,961  365        50.8 + 37.4  6.1 + 1.4    6.68 (3.72,   
                                                                   9.02)                             2.01
 E13   36,396   2,077  3,750  404        59.4 + 36.7  6.1 + 1.4    6.56 (3.72,     +0.209   +0.209   0.45 to
                                                                   10.67)                            1.32
+E14   36,470   2,079  3,821  404        59.4 + 37.0  6.1 + 1.4    6.60 (3.74,     +0.209   +0.209   0.45 to
+                                                                  10.59)                            1.32
 ====  =======  =====  =====  =========  ===========  ===========  ==============  =======  =======  ======
 
 Hold at the fast corner alone is -0.18 ns in every row, on the head outputs, which the ECO stage mends.
@@ -101,6 +103,11 @@ What each idea was
   by 211: the runs that had crossed between gates are functional paths (the mask unit's staged to active
   drop registers, under two gates 0.7 ns apart at slow), and their hold cells had sat on the shared scan
   link. 19 fewer in all. Not kept; the skew between the gates under one unit gate is the cause.
+
+- E14: E11 with a second balance below the unit gates: each lower gate whose registers' mean slow
+  arrival lay more than 0.25 ns before its unit's mean got a ``sg13g2_buf_2`` in front of its driver, one
+  a round. 71 buffers on 173 gates took 17 hold cells away. Not kept: the skew that costs hold cells lies
+  inside the subtrees, between their leaves, not between their means.
 
 What T0 shows about the new base
 --------------------------------

@@ -113,3 +113,4 @@ r50-e10,e80783f,cts,0.209,0.000,-0.183,,,,"E9 with buf_8 root and no buf_16 wire
 r50-e11,e80783f,cts,0.209,0.000,-0.183,,,,"E10 with the MBIST run flag free in the tree repair: mbist setup +0.209, else as E10; kept as b7d0efb and routed as r51"
 r50-e12,b7d0efb,cts,0.110,0.000,-0.183,,,,"E11 with lower-gate copies by 300 um square except gates of SRAM wrapper registers (178 copies): wire behind gates 59.3 to 50.8 pF, 1,946 hold cells (-150), clock cells 3,961 (+211), placed 36,670 (+254); not kept yet"
 r50-e13,b7d0efb,place and cts,0.209,0.000,-0.183,,,,"E11 with scan runs kept inside one clock net: cross-gate chain links 786 to 222, their hold cells 379 to 57, but data-input hold cells +211 (same functional paths), 19 fewer in all; not kept"
+r50-e14,b7d0efb,cts,0.209,0.000,-0.183,,,,"E11 with lower gates balanced to their unit mean within 0.25 ns: 71 buffers, hold cells 2,079 (-17); not kept"
