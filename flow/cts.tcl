@@ -535,12 +535,52 @@ proc report_sram_clock_leads {} {
 }
 report_sram_clock_leads
 
+# FAR CLOCK PINS
+# The repairs can leave a clock branch long: on r51 a long-wire buffer drove a buffer that repair_design had
+# put beside it and two lane registers 435 um away, whose clock pins read 218 ps of slew at the typical
+# corner after routing (limit 150 ps), where placement's estimate gave under 140 ps at slow. After
+# repair_design, clock pins farther than 350 um from their driver get buffers of their own at their
+# centre, seven to a buffer (8 pins on 6 buffers on the 2.0 base's tree, r50).
+proc hang_far_clock_pins {limit} {
+  set block [ord::get_db_block]
+  set span [expr {$limit * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set hung 0
+  set index 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $span} { lappend far [list $x $y $iterm] }
+    }
+    set far [lsort -integer -index 1 [lsort -integer -index 0 $far]]
+    for {set first 0} {$first < [llength $far]} {incr first 7} {
+      set group [lrange $far $first [expr {$first + 6}]]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 0]
+        incr sum_y [lindex $load 1]
+      }
+      hang_loads [lmap load $group {lindex $load 2}] $net far_clock_$index \
+        [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      incr index
+      incr hung [llength $group]
+    }
+  }
+  puts "FAR CLOCK PINS $hung pins on $index buffers"
+}
+
 # REPAIR
 # The MBIST run flag is free here, as in the ECO passes, so that the repair reaches the collars and macro
 # inputs that it drives: held by the mission mode's case analysis, mbist setup read -2.69 ns at slow after
 # this stage (r50).
 unset_case_analysis [get_pins {u_core.u_mbist.run*/Q}]
 repair_design -slew_margin 10 -cap_margin 10
+hang_far_clock_pins 350
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement -max_displacement {1500 1500}

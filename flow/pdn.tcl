@@ -127,4 +127,48 @@ define_pdn_grid -name notch -existing
 add_pdn_connect -grid notch -layers {TopMetal1 TopMetal2}
 pdngen
 
+# VIAS INSIDE THE PAD RING
+# That second pass also drops TopVia2 arrays on the core supply bond pads and the sg13g2_IOPadVdd cells, whose
+# pins hold TopMetal1 and TopMetal2 with cuts of their own. Our 1.96 um array over the bond pad's 5.335 um one
+# merges cuts and leaves gaps that break TV2.a and TV2.b in the kit's full deck (13,060 markers on release
+# 1.2's GDS), which sign-off's DRC, reading the pad cells as black boxes, does not see. The cells join their
+# own two metals, so those 18 arrays go. Only the pad's own net loses its vias: in a VDD pad cell the VSS
+# vias carry stubs of the ring, and without them the grid check found four VSS shapes unconnected.
+set pad_boxes [dict create VDD {} VSS {}]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match bondpad_* $master]} {
+    dict lappend pad_boxes VDD [$inst getBBox]
+    dict lappend pad_boxes VSS [$inst getBBox]
+  } elseif {$master eq "sg13g2_IOPadVdd"} {
+    dict lappend pad_boxes VDD [$inst getBBox]
+  }
+}
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      set via_layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      if {$via_layers ne {TopMetal1 TopMetal2}} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach pad [dict get $pad_boxes $net] {
+        if {$x > [$pad xMin] && $x < [$pad xMax] && $y > [$pad yMin] && $y < [$pad yMax]} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "PAD VIAS removed $removed"
+if {$removed == 0} { error "no supply via found inside a pad cell; the pass above has changed" }
+
+# GRID CONNECTIVITY
+foreach net {VDD VSS} { check_power_grid -net $net }
+
 save_stage pdn
