@@ -109,6 +109,12 @@ What each idea was
   a round. 71 buffers on 173 gates took 17 hold cells away. Not kept: the skew that costs hold cells lies
   inside the subtrees, between their leaves, not between their means.
 
+- E16 to E19 look for r51's three slow clock pins (r51 record). A pass that gives every clock pin over
+  250 um from its driver a buffer of its own, run before the last clock wire repair (E16), hung 277 pins
+  on 145 buffers and added 56 hold cells, and did not reach r51's branch, which a later step makes. At
+  350 um before or after that repair (E17, E18) it found none. After repair_design (E19) it hangs 8 pins
+  on 6 buffers, with every other figure as E11's. Kept (0ab8cf8).
+
 What T0 shows about the new base
 --------------------------------
 

@@ -114,3 +114,7 @@ r50-e11,e80783f,cts,0.209,0.000,-0.183,,,,"E10 with the MBIST run flag free in t
 r50-e12,b7d0efb,cts,0.110,0.000,-0.183,,,,"E11 with lower-gate copies by 300 um square except gates of SRAM wrapper registers (178 copies): wire behind gates 59.3 to 50.8 pF, 1,946 hold cells (-150), clock cells 3,961 (+211), placed 36,670 (+254); not kept yet"
 r50-e13,b7d0efb,place and cts,0.209,0.000,-0.183,,,,"E11 with scan runs kept inside one clock net: cross-gate chain links 786 to 222, their hold cells 379 to 57, but data-input hold cells +211 (same functional paths), 19 fewer in all; not kept"
 r50-e14,b7d0efb,cts,0.209,0.000,-0.183,,,,"E11 with lower gates balanced to their unit mean within 0.25 ns: 71 buffers, hold cells 2,079 (-17); not kept"
+r50-e16,b7d0efb,cts,0.209,0.000,-0.183,,,,"E11 with clock pins over 250 um from their driver hung on own buffers before the last wire repair: 277 pins on 145 buffers, hold cells +56; not kept"
+r50-e19,b7d0efb,cts,0.209,0.000,-0.183,,,,"E11 with clock pins over 350 um from their driver hung on own buffers after repair_design: 8 pins on 6 buffers, else as E11 (E17 and E18 at 350 um earlier in the stage found none); kept as 0ab8cf8"
+r51-final,b7d0efb,final,0.115,0.000,0.052,0,0,816369,"make final NUM_CORES=8, tree stage of E11: 54 min from the tree to final; hold cells 2,344, placed 38,034, clock cells 3,763, pins behind gates 36.7 pF"
+r51-signoff,b7d0efb,signoff,0.115,0.000,0.052,,0,816369,"make signoff NUM_CORES=6: SIGNOFF FAIL with 27 passed, failed clocks (3 clock pins at 217.84 ps, limit 150, typical), routing open on the bond-pad item; power 49.80 mW with pads (clock 14.97), IR 0.433%; own checks 8/8 and floor plan pass; power check full load 41.76 mW, idle 12.5%, two-ink 41.8% (about 100 min)"

@@ -57,11 +57,37 @@ recovered. What has landed so far:
   240 delay cells before the 24 head registers. On the new base's placement that leaves 2,184 hold cells
   at the tree stage against 2,359 (`runs/r50_clock_structure.rst`, which also records the ideas tried
   and not kept: smaller tree buffers without dummy loads, and the crossbar's gate copied at each bank).
+- The tree stage aims the SRAM clock lead at 1.1 ns (the inputs need 1.05 ns of hold at slow), builds
+  the tree with `sg13g2_buf_8` for `sg13g2_buf_16`, frees the MBIST run flag in its repair, and gives
+  clock pins far from their driver buffers of their own. The grid stage leaves out the TopVia2 arrays
+  that it had put over the supply pads' own cuts, the one class of the kit's full DRC deck that lay in
+  our geometry (integration notes).
 
-Not yet done for 2.0: the clock structure's redesign (tree buffers, SRAM clock leads, a trunk planned
-to reach the units at one depth), the recovery targets, a routed and signed-off 2.0 database, the own
-power check on it, the release run and its DEF comparison, and the full DRC deck's classes by cell. Every
-figure in the tables below is still release 1.2's or 1.1's.
+The first routed run of the new base, r51 at b7d0efb (`runs/r51_first_2_0_route.rst`), is a
+development run, not a release. Its sign-off gave SIGNOFF FAIL with 27 checks passed: three clock pins
+read 218 ps of slew at typical against 150 ps (listed in `signoff/pending`; the far-pin buffers since
+0ab8cf8 are meant for them and no routed run has shown it yet), and routing stays open on the bond-pad
+item. Every own check passed.
+
+| Target of 2.0 | Release 1.2 | r51 | Limit |
+|---|---|---|---|
+| Full-load core power (own check) | 44.77 mW | 41.76 mW | at most 40.3 mW, not met |
+| Idle share | 11.8% | 12.5% (5.22 mW) | at most 15% |
+| Two-ink share | 41.7% | 41.8% (17.45 mW) | at most 45% |
+| Hold delay cells, final | 2,669 | 2,344 | at most 700, not met |
+| Dummy clock loads | 404 | 404 | none, not met |
+| Placed cells | 37,887 | 38,034 | at most 35,000, not met |
+| Cells on the clock networks (gates apart) | 3,787 | 3,763 | |
+| Setup, hold at worst | +0.045, +0.051 ns | +0.115, +0.052 ns | met |
+| Clock-pin slew at typical | 117 ps | 218 ps on 3 pins | 150 ps, not met |
+| Sign-off power with pads, clock part | 52.50, 17.58 mW | 49.80, 14.97 mW | reported |
+| IR drop, VDD | 0.505% | 0.433% | 1.6% |
+
+Not yet done for 2.0: the clock structure's further redesign for the cell and hold targets (the ideas
+tried are in `runs/r50_clock_structure.rst`; the hold cells come from skew between the leaves of the
+gates' subtrees), a routed run with the far-pin buffers and the grid change, the release run from a clean
+checkout with its DEF compared and `--release` after it, and the full deck on a 2.0 GDS. The tables
+below are still release 1.2's and 1.1's.
 
 ## Release 1.2
 
@@ -327,11 +353,12 @@ Each miss stands in `signoff/pending` with its figure.
   catches it with a macro model in which clearing one cell sets a cell above it, but at the chip's pins
   the 2,048-word memories end the run and the kit's macros have no faults, so no chip bench run can.
 - The kit's own full DRC deck (`make gds-drc`, run on release 1.2's base GDS) reports what sign-off's DRC
-  does not: 13,060 TopVia2 markers (TV2.a and TV2.b) on the bond pads and 12,032 Metal1 pin off-grid
-  markers on the SRAM macros' pins, beside the 1,057 pad markers (Pad.fR) that sign-off counts inside
-  black boxes. The fill adds nothing on those layers, and the layout without fill is r45's, so they were
-  there before 1.2, but no earlier run of that deck exists to show it. Its extra-rules part had not ended
-  after four hours.
+  does not: 13,060 TopVia2 markers on the supply bond pads and VDD pad cells, 12,032 Metal1 pin off-grid
+  markers on the SRAM macros' pins and 1,057 Pad.fR markers. Checked against the kit's cells placed once
+  each (`make gds-drc-kit-cells gds-drc-by-cell`), the SRAM and Pad.fR classes are the kit cells' own and
+  are listed in the integration notes; the TopVia2 class was our grid's vias over the pads' cuts, which
+  the grid stage leaves out from 0ab8cf8, not yet checked on a new GDS. The extra rules
+  (`make gds-drc-extra`) had finished 68 of 272 rules with no marker after four hours on one thread.
 - ECO 1's patch point is found by simulation, which is no proof by itself; equiv, rtl and structure on
   the final netlist are, and sign-off's rtl check rests one of its 25,863 points (`u_tap.mbist_hold[14]`)
   on 20,000 random cycles. The detailed router still moves a few nets beside the ECO's, a clock tree's
