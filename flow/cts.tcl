@@ -193,6 +193,11 @@ proc split_clock_net {net name {every_input 0}} {
       lappend loads [list $x $y $iterm]
     }
   }
+  hang_in_groups $loads $net $name
+}
+
+# Loads as {x y iterm}, sorted by position and given a buffer for each seven at their centre.
+proc hang_in_groups {loads net name} {
   set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
   for {set first 0} {$first < [llength $loads]} {incr first 7} {
     set group [lrange $loads $first [expr {$first + 6}]]
@@ -556,22 +561,12 @@ proc hang_far_clock_pins {limit} {
       lassign [[$iterm getInst] getLocation] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $span} { lappend far [list $x $y $iterm] }
     }
-    set far [lsort -integer -index 1 [lsort -integer -index 0 $far]]
-    for {set first 0} {$first < [llength $far]} {incr first 7} {
-      set group [lrange $far $first [expr {$first + 6}]]
-      set sum_x 0
-      set sum_y 0
-      foreach load $group {
-        incr sum_x [lindex $load 0]
-        incr sum_y [lindex $load 1]
-      }
-      hang_loads [lmap load $group {lindex $load 2}] $net far_clock_$index \
-        [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      incr index
-      incr hung [llength $group]
-    }
+    if {[llength $far] == 0} continue
+    hang_in_groups $far $net far_clock_$index
+    incr index
+    incr hung [llength $far]
   }
-  puts "FAR CLOCK PINS $hung pins on $index buffers"
+  puts "FAR CLOCK PINS $hung pins on the nets of $index drivers"
 }
 
 # REPAIR
