@@ -273,7 +273,7 @@ longer than 300 um get a buffer, for the 150 ps clock-pin slew at the typical co
 - SRAM clocks. Each SRAM's clock and BIST clock pins leave the tree while it is built and hang on a
   buffer beside the pins, fed from the net of the wrapper's clock path that comes closest to 1.1 ns
   ahead of the wrapper registers' mean arrival at the slow corner. The inputs need 1.05 ns of hold at
-  the slow corner, and the lead is the only thing that gives it without delay cells on 64 data bits.
+  the slow corner, and that clock lead is the only thing that gives it without delay cells on 64 data bits.
 - Ports. link_clk's port registers get a tree of their own from the link_clk pad along the two link
   edges, balanced to the mean link_clk arrival within 0.2 ns. The head registers hang on the head clock
   buffer in groups of seven. Early scan chain ends get delays.

@@ -268,7 +268,7 @@ repair_long_clock_wires
 
 # SRAM CLOCK TAPS
 # Each SRAM hangs on the net of its wrapper's clock path whose arrival, plus the tap buffer's delay, comes
-# closest to the lead set below before the mean slow-corner arrival at the wrapper's registers. The path is
+# closest to sram_lead (set below) before the mean slow-corner arrival at the wrapper's registers. The path is
 # that of the register nearest the mean, and the first pick takes 0.35 ns for the buffer.
 # The inputs need 1.05 ns of hold at the slow corner besides the hold uncertainty and derate, which a lead
 # of 0.7 ns left to 274 delay cells on the banks' inputs on the 2.0 base's tree, and 1.1 ns to 51 (r50).
