@@ -83,7 +83,7 @@ it. Runs named ``test=...`` are runs of the chip-level testbench.
    * - DR-11
      - SRAM inputs miss hold by about 0.7 ns at the slow corner on over 2,000 pins.
      - medium
-     - Macro clock pins fed about 0.7 ns ahead of the wrapper registers.
+     - Macro clock pins fed 1.1 ns ahead of the wrapper registers.
      - hold in every mode and corner in sign-off; placed hold reports
    * - DR-12
      - A falling-edge head launch leaves about 0.7 ns for skew along 2.3 mm of pads.

@@ -98,15 +98,16 @@ Link
 
 The sender puts one 32-bit word on ``link_data`` in each ``link_clk`` cycle in which it raises
 ``link_valid``. Every word costs one credit, a packet header included. The sender starts with no
-credit and may send only while it holds one.
+credit and may send only while it holds one. ``link_clk`` may stop at either level at any time.
+The link side waits and loses nothing.
 
 Credits
 -------
 
 - While ``rst_n`` is low, and until both the link and core sides have left reset,
   ``link_credit`` stays low.
-- Once both sides are out of reset, ``link_credit`` is high for 32 cycles, which returns the whole
-  FIFO depth of 32 words.
+- ``link_credit`` first rises within 10 ``link_clk`` cycles after the later side leaves reset,
+  and stays high for 32 cycles, which returns the whole FIFO depth of 32 words.
 - After that it returns one credit for each packet header that the link side has decoded and one
   for each payload word that the core has taken from the FIFO. Two returns that fall due together
   go out in consecutive cycles.
@@ -117,8 +118,8 @@ Packets
 -------
 
 A packet is a header word followed by its payload. The header holds the type in bits 31:28 and the
-payload length in words in bits 19:0. Bits 27:20 are ignored. A packet of length 0 is a no-op of
-any type.
+payload length in words in bits 19:0. Bits that no field names are ignored. A packet of length 0
+is a no-op of any type.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +181,9 @@ Pass start payload:
      - first pass of a page
 
 A pass start with W of 0 or above 1024, or with no ink enabled, is discarded with the packet error
-bit.
+bit. A packet of a length that its type does not allow sets only the packet error bit, also during
+a pass. Any other pass start or table write during a pass sets only the rejected bit, whatever its
+fields or entries.
 
 Pixel order
 -----------
@@ -213,11 +216,13 @@ What happens where requests meet
      - held, with every word behind it, until the jobs of the last pass have left the mask unit
        and the serializer has read that pass's setup frame; then written
    * - register write
-     - takes effect when decoded, in link order with other packets
+     - takes effect when decoded, in link order with other packets, and is decoded within 400 ns
+       after its word's credit
    * - pass start right after the last pixel word of the previous pass
      - accepted; the new pass context travels with its own jobs, so it never changes the old one
    * - MBIST requested while printing
-     - waits, see Memory BIST
+     - waits, see Memory BIST. A table write held then may be written before the run, and is then
+       lost to it, or after it. Its lost bit tells which.
    * - STATUS read while printing
      - gives one consistent snapshot, see Status
 
@@ -298,17 +303,22 @@ mask gives to another pass.
 Pass and column sequence
 ------------------------
 
-- The serializer opens a pass when the first tile of that pass has been halftoned. It sends the
-  setup frame at once, then the frame of the pass's first column.
+- The serializer opens a pass when the first tile of that pass has been halftoned, and starts its
+  setup frame. Column 0's start bit follows the setup frame's last payload cycle directly, and each
+  later column's comes one ``head_clk`` cycle after ``head_fire[0]`` rises, once its tile is in the
+  ring.
 - Each rising edge of ``enc_pulse`` while a pass is open fires the column whose frame is complete:
   ``head_fire[0]`` rises within 6 ``core_clk`` cycles of the ``enc_pulse`` edge at its pad, and
   ``head_fire[k]`` rises ``k * FIRE_SPACING`` ``head_clk`` cycles after it. Each strobe stays high
-  for FIRE_WIDTH cycles. The next column's frame starts right after ``head_fire[0]`` rises.
+  for FIRE_WIDTH cycles. The controller keeps ``3 * FIRE_SPACING + FIRE_WIDTH`` below the encoder
+  period in ``head_clk`` cycles. A fire ends the strobes of the column before it.
 - An edge that finds no complete frame in an open pass, during a setup frame for example, fires
   nothing, sets the underrun bit and adds one to the underrun count. The column stays due and is
   fired by the next edge.
 - The pass closes when its last column, column ``16 * W - 1``, has fired. Edges while no pass is
-  open are ignored.
+  open are ignored. At the pins a pass is open from its setup frame's start bit until its last
+  ``head_fire[0]`` rise. An edge up to 14 ``core_clk`` cycles before that start bit, or up to 8
+  after that rise, may count as an underrun or not.
 
 Columns go out in page order from column 0. At the full six-ink rate the lanes finish a column
 every 384 ``core_clk`` cycles (221 kHz), so the encoder may run at up to that rate with no underrun
@@ -388,7 +398,7 @@ Status
 
 STATUS and MBIST_STATUS are snapshots taken in the core. Selecting either instruction at
 Update-IR, and every Update-DR while one of them is selected, asks the core for a new snapshot.
-The core answers within about 8 ``tck`` cycles at 10 MHz. Capture-DR takes the newest snapshot.
+The core answers within 8 ``tck`` cycles at 10 MHz. Capture-DR takes the newest snapshot.
 Its stale bit (bit 0) is 1 when the last request has not been answered yet, and the other bits
 then come from the previous snapshot. A tester polls by repeating DR scans.
 
@@ -421,8 +431,8 @@ then come from the previous snapshot. A tester polls by repeating DR scans.
      - dropped dot count, saturating
 
 Sticky bits and counts clear on reset and on a write to STATUS_CLEAR. A dropped dot is a dot of
-level 1 or more whose row has a failed nozzle in every one of its N passes, counted once, in the
-pass to which the mask gives it.
+level 1 or more whose row has a failed nozzle in every one of its N passes, counted once for each
+set plane, in that plane's pass with d_m = 0.
 
 .. list-table::
    :header-rows: 1
@@ -455,16 +465,20 @@ Loading MBIST at Update-IR requests one run of March C- on all 12 memories at on
 ``core_clk`` rate. The core takes the request on the rising edge of the synchronised ``MBIST is
 the current instruction`` level.
 
-- While the request waits, the core finishes the pass in progress, takes no new packet from the
-  FIFO, and starts when every job has been fired and the serializer has closed its pass. Words
-  sent meanwhile wait in the FIFO, and their credits come back only after the run.
+- While the request waits, the core takes packets until the pass in progress has had its last
+  pixel word, and then no new packet from the FIFO. It starts the run within 10 ``core_clk`` cycles
+  after that pass's last ``head_fire[0]`` rise. Payload words sent meanwhile wait in the FIFO, and
+  their credits come back after the run. Header credits come back as the headers are decoded.
 - A run takes ``10 * 2048`` cycles of the largest memory plus a few, about 241 us, and always runs
   to its end. Loading another instruction, or ``trst_n``, does not stop it. ``rst_n`` aborts it.
-- A request must be renewed by loading another instruction and then MBIST again. A request that
-  is still pending when ``rst_n`` rises, or that arrives within 4 ``core_clk`` cycles after it,
-  is dropped.
+- A request must be renewed by loading another instruction and then MBIST again. A request made
+  during a run starts another run after it. A request that is still pending when ``rst_n`` rises,
+  or that arrives within 4 ``core_clk`` cycles after it, is dropped.
 - At the end the nozzle table lost and mask lost bits are set, and MBIST_STATUS shows done and a
-  fail bit for each memory.
+  fail bit for each memory. Done and the fail bits keep the last run's result until the next run
+  starts, and clear then. Running is 1 from the start of a run to its end, so it stays 0 while a
+  request waits. The run leaves the error rows and the seam memory at 0, so a pass after it reads
+  row -1 as 0 whatever its first-pass bit.
 
 Resets
 ======
@@ -490,6 +504,7 @@ Resets
   which come only after both sides are out of reset. Encoder edges before the core leaves reset,
   and before a pass is open, are ignored.
 - ``head_clk`` stops low and every head output is 0 while the core domain is in reset.
+  ``head_clk`` first rises on the fourth ``core_clk`` rising edge after ``rst_n`` rises.
 - A TAP reset selects IDCODE and leaves the core running. A BIST run in progress goes on, and a
   STATUS request in flight is answered and then taken as stale until the next request.
 - ``rst_n`` alone leaves the TAP state and instruction as they are. The core loads a new snapshot

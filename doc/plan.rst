@@ -177,7 +177,7 @@ Clocks and resets
    * - head_clk
      - core_clk divided by two
      - 42.5 MHz
-     - not used
+     - 10 MHz, from the divider
 
 core_clk, link_clk and tck are asynchronous to each other. The crossings are the link FIFO
 (Gray pointers), the reset synchronisers, the credit and ready levels, the encoder input, and the
@@ -303,9 +303,13 @@ of setup uncertainty and 50 ps of hold uncertainty. The core period is 11.765 ns
      - Budget
      - Derivation
    * - bank read
-     - 1.9 ns for wire and setup
-     - 9.0 ns clock to output, 9.45 ns derated, 0.3 ns uncertainty; the capture register sits
-       at the macro's pins. Feeding the macro clock 0.7 ns early adds 0.7 ns.
+     - 3.1 ns for wire and setup
+     - 9.0 ns clock to output, 9.45 ns derated, 0.3 ns uncertainty, and the macro clock's 1.1 ns
+       lead; the capture register sits at the macro's pins
+   * - SRAM inputs, setup
+     - 9.4 ns from the wrapper register's clock
+     - the period less the macro clock's 1.1 ns lead, 0.3 ns uncertainty and up to 1.0 ns of
+       setup (A_MEN, A_WEN; the data and address pins need none)
    * - 512x64 and 256x48 reads
      - 4.7 and 5.8 ns
      - 6.4 and 5.3 ns clock to output; the data is captured before any logic
@@ -330,8 +334,9 @@ of setup uncertainty and 50 ps of hold uncertainty. The core period is 11.765 ns
        strobe register and two pads
 
 The SRAM inputs need about 1.05 ns of hold at the slow corner (A_DIN, A_BM) and 0.97 ns
-(A_ADDR), against about 0.38 ns from a wrapper register, so each macro's clock pin is fed about
-0.7 ns ahead of its wrapper registers.
+(A_ADDR), against about 0.38 ns from a wrapper register. Each macro's clock pin is fed 1.1 ns ahead
+of its wrapper registers, which leaves about 0.38 ns of hold on A_DIN and A_BM and 0.46 ns on
+A_ADDR after the 50 ps uncertainty, and takes the same 1.1 ns from the inputs' setup budget.
 
 Floorplan
 =========
