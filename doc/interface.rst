@@ -217,7 +217,8 @@ What happens where requests meet
        and the serializer has read that pass's setup frame; then written
    * - register write
      - takes effect when decoded, in link order with other packets, and is decoded within 400 ns
-       after its word's credit
+       after its word's credit. A new FIRE_WIDTH or FIRE_SPACING applies from the next fire on,
+       and a column already fired keeps its strobe timing.
    * - pass start right after the last pixel word of the previous pass
      - accepted; the new pass context travels with its own jobs, so it never changes the old one
    * - MBIST requested while printing

@@ -52,11 +52,18 @@ module fire_timer (
   end
 
   // STROBE WINDOWS
+  // Each column keeps the width and spacing in force at its fire, so a register write decoded while
+  // its strobes are under way moves none of them.
+  reg  [7:0] column_width;
+  reg  [7:0] column_spacing;
+
   wire [7:0] width_effective = (fire_width == 8'd0) ? 8'd1 : fire_width;
-  wire [9:0] rise_1 = {2'b00, fire_spacing};
-  wire [9:0] rise_2 = {1'b0, fire_spacing, 1'b0};
+  wire [7:0] width_used      = fire_taken ? width_effective : column_width;
+  wire [7:0] spacing_used    = fire_taken ? fire_spacing : column_spacing;
+  wire [9:0] rise_1 = {2'b00, spacing_used};
+  wire [9:0] rise_2 = {1'b0, spacing_used, 1'b0};
   wire [9:0] rise_3 = rise_1 + rise_2;
-  wire [9:0] fall_0 = {2'b00, width_effective};
+  wire [9:0] fall_0 = {2'b00, width_used};
   wire [9:0] fall_1 = rise_1 + fall_0;
   wire [9:0] fall_2 = rise_2 + fall_0;
   wire [9:0] fall_3 = rise_3 + fall_0;
@@ -75,7 +82,13 @@ module fire_timer (
       strobe_count <= 10'd0;
       strobes_active <= 1'b0;
       strobe_stage <= 4'd0;
+      column_width <= 8'd1;
+      column_spacing <= 8'd0;
     end else if (head_step) begin
+      if (fire_taken) begin
+        column_width <= width_effective;
+        column_spacing <= fire_spacing;
+      end
       if (active_next)
         strobe_count <= count_next;
       strobes_active <= active_next;
@@ -100,7 +113,7 @@ module fire_timer (
   // A detected edge with a frame waiting is taken in its own cycle or the next, and the strobe is at the
   // head register two core cycles after that; with the two synchroniser stages the pad sees it within six.
   always @(posedge core_clk) begin
-    if ($past(encoder_edge) && $past(pass_open) && $past(frame_ready))
+    if ($past(encoder_edge) && $past(pass_open) && $past(frame_ready) && $past(core_rst_n) && core_rst_n)
       assert ($past(fire_taken) || fire_taken);
     if ($past(fire_taken, 2) && $past(core_rst_n, 2) && $past(core_rst_n) && core_rst_n)
       assert (head_fire[0]);

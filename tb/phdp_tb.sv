@@ -1406,6 +1406,185 @@ module phdp_tb;
     if (data_out[0]) fail("STATUS request cut off by the reset not answered after it");
     else if (data_out[63:0] != '0) fail($sformatf("STATUS %016h after reset, expected 0", data_out[63:0]));
     finish_after_reset(1);
+
+    // Strobe timing writes under way, then rst_n as an encoder edge reaches the fire logic
+    strobe_timing_writes();
+  endtask
+
+  // STROBE TIMING WRITES
+  // FIRE_WIDTH and FIRE_SPACING are written while a column's strobes are under way, at head cycles
+  // spread over the strobe span. The bench fires each column itself, with the link idle, so that the
+  // write leaves at once. The monitor counts these strobes without timing them, and the record below
+  // times them.
+  localparam int      TIMING_PAIRS = 5;
+  localparam int      WRITES_PER_PAIR = 3;
+  localparam realtime REGISTER_DECODE = 1000.0;
+
+  localparam int OLD_WIDTHS [TIMING_PAIRS] = '{3, 4, 4, 2, 6};
+  localparam int OLD_SPACINGS [TIMING_PAIRS] = '{63, 8, 8, 10, 12};
+  localparam int NEW_WIDTHS [TIMING_PAIRS] = '{255, 4, 4, 2, 0};
+  localparam int NEW_SPACINGS [TIMING_PAIRS] = '{0, 0, 40, 60, 12};
+
+  // Strobe record, in head cycles sampled as the head samples them
+  bit         strobe_watch = 0;
+  int         strobe_cycle = 0;
+  int         strobe_rises [4];
+  int         strobe_rise_cycle [4];
+  int         strobe_fall_cycle [4];
+  logic [3:0] strobe_previous = '0;
+
+  always @(negedge head_clk) begin
+    if (strobe_watch) begin
+      for (int k = 0; k < 4; k++) begin
+        if (head_fire[k] && !strobe_previous[k]) begin
+          strobe_rises[k]++;
+          if (strobe_rises[k] == 1) strobe_rise_cycle[k] = strobe_cycle;
+        end
+        if (!head_fire[k] && strobe_previous[k] && strobe_rises[k] == 1 && strobe_fall_cycle[k] < 0)
+          strobe_fall_cycle[k] = strobe_cycle;
+      end
+      strobe_previous = head_fire;
+      strobe_cycle++;
+    end
+  end
+
+  task automatic clear_strobe_record();
+    strobe_cycle = 0;
+    strobe_previous = head_fire;
+    for (int k = 0; k < 4; k++) begin
+      strobe_rises[k] = 0;
+      strobe_rise_cycle[k] = -1;
+      strobe_fall_cycle[k] = -1;
+    end
+  endtask
+
+  task automatic send_fire_registers(input int width, input int spacing);
+    sender.push(32'h1000_0002);
+    sender.push({8'h00, 16'h0, 8'(width)});
+    sender.push({8'h01, 16'h0, 8'(spacing)});
+  endtask
+
+  function automatic int strobe_span(input int width, input int spacing);
+    return 3 * spacing + ((width == 0) ? 1 : width);
+  endfunction
+
+  task automatic wait_frame_ready(input string what, input realtime budget);
+    realtime deadline;
+    deadline = $realtime + budget;
+    while (monitor.columns_complete <= monitor.columns_fired && $realtime < deadline) #(100.0);
+    if (monitor.columns_complete <= monitor.columns_fired)
+      fail($sformatf("case %s: no column frame complete %s", case_name, what));
+  endtask
+
+  // Nothing may rise between one column's strobes and the next fire.
+  task automatic check_strobes_quiet(input string when);
+    for (int k = 0; k < 4; k++)
+      if (strobe_rises[k] != 0) fail($sformatf("head_fire[%0d] rose %0d times %s", k, strobe_rises[k], when));
+  endtask
+
+  // The old timing is decoded before the fire and the new one is sent write_cycle head cycles after
+  // head_fire[0] rises. Every strobe must rise once with the old timing.
+  task automatic strobe_timing_step(input int pair, input int write_cycle, input realtime budget);
+    int    width;
+    int    spacing;
+    int    window;
+    int    fire_cycle;
+    int    rise;
+    int    high;
+    string what;
+
+    width = OLD_WIDTHS[pair] == 0 ? 1 : OLD_WIDTHS[pair];
+    spacing = OLD_SPACINGS[pair];
+    window = strobe_span(OLD_WIDTHS[pair], spacing);
+    if (strobe_span(NEW_WIDTHS[pair], NEW_SPACINGS[pair]) > window)
+      window = strobe_span(NEW_WIDTHS[pair], NEW_SPACINGS[pair]);
+    send_fire_registers(OLD_WIDTHS[pair], spacing);
+    while (sender.pending() > 0) #(50.0);
+    #(REGISTER_DECODE);
+    wait_frame_ready("for a strobe timing write", budget);
+    check_strobes_quiet("after the strobes of a column, before the next encoder edge");
+
+    // Fire, then the write
+    clear_strobe_record();
+    fork
+      encoder.pulse(1);
+    join_none
+    for (int c = 0; c < 20 && strobe_rises[0] == 0; c++) @(negedge head_clk);
+    if (strobe_rises[0] == 0) begin
+      fail("no fire for a strobe timing write");
+      return;
+    end
+    fire_cycle = strobe_rise_cycle[0];
+    wait (strobe_cycle > fire_cycle + write_cycle);
+    send_fire_registers(NEW_WIDTHS[pair], NEW_SPACINGS[pair]);
+    wait (strobe_cycle > fire_cycle + window + 8);
+
+    // Strobes against the timing at the fire
+    what = $sformatf("FIRE_WIDTH/FIRE_SPACING %0d/%0d written as %0d/%0d %0d head cycles after head_fire[0] rose",
+                     OLD_WIDTHS[pair], spacing, NEW_WIDTHS[pair], NEW_SPACINGS[pair], write_cycle);
+    for (int k = 0; k < 4; k++) begin
+      rise = strobe_rise_cycle[k] - fire_cycle;
+      high = strobe_fall_cycle[k] - strobe_rise_cycle[k];
+      if (strobe_rises[k] != 1)
+        fail($sformatf("%s: head_fire[%0d] rose %0d times, expected once", what, k, strobe_rises[k]));
+      else if (strobe_fall_cycle[k] < 0)
+        fail($sformatf("%s: head_fire[%0d] rose at head cycle %0d and stayed high, expected %0d cycles from %0d",
+                       what, k, rise, width, k * spacing));
+      else if (rise != k * spacing || high != width)
+        fail($sformatf("%s: head_fire[%0d] high %0d cycles from head cycle %0d, expected %0d cycles from %0d", what,
+                       k, high, rise, width, k * spacing));
+    end
+    clear_strobe_record();
+  endtask
+
+  // The first pass of the case is sent alone, so that the link is idle while its columns fire. Its
+  // last column is left for the reset below.
+  task automatic strobe_timing_writes();
+    int steps;
+    load_case(reset_case);
+    steps = TIMING_PAIRS * WRITES_PER_PAIR;
+    if (pass_start_index.size() < 2 || pass_columns[0] < steps + 1) begin
+      fail($sformatf("case %s has no first pass of %0d columns for the strobe timing writes", reset_case, steps + 1));
+      return;
+    end
+    monitor.restart();
+    sender.words_sent = 0;
+    send_case_words(0, pass_start_index[1]);
+    monitor.fire_registers_unsure = 1;
+    clear_strobe_record();
+    strobe_watch = 1;
+    for (int pair = 0; pair < TIMING_PAIRS; pair++)
+      for (int position = 0; position < WRITES_PER_PAIR; position++)
+        strobe_timing_step(pair, position * strobe_span(OLD_WIDTHS[pair], OLD_SPACINGS[pair]) / WRITES_PER_PAIR,
+                           pair == 0 && position == 0 ? case_budget() : 20000.0);
+    wait_frame_ready("for the reset after an edge", 20000.0);
+    check_strobes_quiet("after the last strobe timing write");
+    strobe_watch = 0;
+    reset_after_edge();
+    monitor.fire_registers_unsure = 0;
+  endtask
+
+  // RST_N AFTER AN ENCODER EDGE
+  // The edge comes 0.4 core periods before a head_clk rising edge, so the core detects it in a cycle
+  // that does not end a head cycle and takes it one cycle late. rst_n falls 2.9 core periods after the
+  // edge, between its detection and its fire.
+  task automatic reset_after_edge();
+    int fires_before;
+    @(posedge head_clk);
+    #(1.6 * 2.0 * half_period);
+    fires_before = encoder.fires;
+    fork
+      encoder.pulse(1);
+    join_none
+    #(2.9 * 2.0 * half_period);
+    if (encoder.fires != fires_before) fail("the encoder edge fired its column before rst_n fell");
+    rst_n_source = 1'b0;
+    abandon_case();
+    #(minimum_reset());
+    rst_n_source = 1'b1;
+    sender.hold = 1;
+    check_initial_credits();
+    sender.hold = 0;
   endtask
 
   // STATUS ACROSS RST_N
