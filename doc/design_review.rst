@@ -99,8 +99,8 @@ it. Runs named ``test=...`` are runs of the chip-level testbench.
      - With N = 1 and one tile of one ink, the next pass reads a bank word before this pass's
        write to it.
      - medium
-     - The row-0 read waits for a pending write to the same word, or takes its data.
-     - ``test=one_tile_n1`` over three passes
+     - The row-0 read takes row -1 and the reserved seam word's copy from the lanes.
+     - ``test=one_tile_n1`` over three passes, and its ``n1_seam_word`` case
    * - DR-15
      - A table write sent inside a pass is held until the pass ends, but the pass's own pixels are
        queued behind it in the FIFO, so the chip hangs.

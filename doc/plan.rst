@@ -110,8 +110,9 @@ Bank i holds ink i's error row, 8 columns a word: column c is bits ``8 * (c % 8)
   and the next tile needs as its up-left term at row 0.
 - A row reads its seam word when it starts and writes it when it ends. Tile t + 1 of the same ink
   runs a whole tile of jobs later, so it always finds tile t's values.
-- With N = 1 and a page of one tile and one ink, the next pass reads a bank word at row 0 right
-  after this pass wrote it at row 255. The read waits for the write, or takes its data.
+- With N = 1, a job that follows the full-band job of the same ink and tile (in a page of one tile
+  and one ink, for example) needs row -1 right after that job wrote it at row 255. It takes the row
+  from the lanes, and copies its last column into the reserved seam word from there too.
 
 Two passes that share a paper row compute the same dots for it, since both start from the same
 stored row above and the kernel is the same everywhere.

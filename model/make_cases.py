@@ -213,6 +213,24 @@ def n1_inks(rng):
     return stream.words
 
 
+def n1_seam_word(rng):
+    stream = CaseStream()
+    stream.send(nozzle_table_write(0, nozzle_table(rng)))
+    stream.send(mask_write(0, single_plane_mask(rng, 0.125)))
+
+    # Passes 2 and 4 start with the last ink of a one-tile N = 1 pass just before them. They take
+    # that ink's tile 0 row -1 from the lanes, and their tile 1 needs the forwarded row's last
+    # column as its corner. Pass 4 has two inks and N = 2. The corner weighs 1 in 16, so most seeds
+    # leave one of the two passes' dots unchanged by a wrong corner. Seed 137 makes both depend on it.
+    passes = [((2, 5), 2, 0), ((5,), 1, 0), ((5,), 2, 0), ((2,), 1, 0), ((2, 5), 2, 1)]
+    page = make_page(rng, (2, 5), 2, 0, len(passes) * BAND_ROWS)
+    for index, (inks, width, log2_passes) in enumerate(passes):
+        top = index * BAND_ROWS
+        context = PassContext(index, 40 + top, width, inks, log2_passes, index == 0)
+        stream.print_pass(context, {ink: page[ink][top : top + BAND_ROWS] for ink in inks}, jobs_per_packet=2)
+    return stream.words
+
+
 def eight_passes(rng):
     stream = CaseStream()
     alternate = [(0, 3 + 32 * j) for j in (0, 2, 4, 6)]
@@ -276,6 +294,7 @@ CASES = [
     ("link_errors", link_errors, 107, True, True),
     ("n1_inks", n1_inks, 108, False, False),
     ("eight_passes", eight_passes, 109, False, False),
+    ("n1_seam_word", n1_seam_word, 137, False, False),
 ]
 
 

@@ -248,9 +248,12 @@ module bank_xbar #(
 
   assign top_left = group_first ? corner : last_seam_left;
 
-  assign copy_valid = top_reading & group_from_bank & (top_position == 4'd13);
+  // A job that takes row -1 from the lanes copies its corner from the store. The last lane writes
+  // column 15 of the previous job's row 255 there by the edge before the copy, even at the closest
+  // group spacing.
+  assign copy_valid = top_reading & group_first & (top_position == 4'd13);
   assign copy_ink = read_bank;
-  assign copy_data = above_word[63:56];
+  assign copy_data = group_from_bank ? above_word[63:56] : store[15];
 
   // ASSERTIONS
   always @(posedge bank_clk or negedge core_rst_n) begin

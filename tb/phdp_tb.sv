@@ -2326,6 +2326,7 @@ module phdp_tb;
         watchdog_ns = 3.0e6;
         test_case_plain("one_tile_n1");
         test_next_case("n1_inks");
+        test_next_case("n1_seam_word");
       end
       "pass_boundary": begin
         watchdog_ns = 3.0e6;
