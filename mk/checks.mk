@@ -360,10 +360,64 @@ test-power-groups:
 	grep -q '^FAIL power-groups: .*missing.spef missing' $(POWER_OUT)/groups_missing_spef.log
 	@echo "PASS test-power-groups: the report stops without a SPEF and on a missing one"
 
+# FIRE STROBE
+# The physical part of the encoder edge to fire strobe bound, on the final database at every corner: the
+# encoder pin's delay into its synchroniser and the strobes' delay from the core_clk pad to their pins must
+# fit one core_clk period, since the RTL takes the other five of the six. The typical corner reads the
+# nominal SPEF and slow and fast the scaled copies beside it, unless the SPEF name holds CORNER.
+FIRE_STROBE_OUT := $(CHECKS_OUT)/fire_strobe
+FIRE_STROBE_CASE := $(CHECKS_OUT)/tests/fire_strobe
+
+.PHONY: check-fire-strobe test-check-fire-strobe
+
+# $(1) corner, $(2) SPEF
+fire_strobe_spef = $(if $(findstring CORNER,$(2)),$(subst CORNER,$(1),$(2)),$(if $(filter typ,$(1)),$(2),$(basename $(2))_$(1).spef))
+
+# $(1) corner, $(2) SDC, $(3) database, $(4) SPEF, $(5) log
+define fire_strobe_run
+( CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_ODB=$(3) CHECK_SPEF=$(call fire_strobe_spef,$(1),$(4)) \
+  CHECK_LIBS="$(CHECK_CORNER_LIBS_$(1))" \
+  timeout 1800 openroad -no_init -exit -threads 2 scripts/checks/fire_strobe.tcl > $(5) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|note:) ' $(5); \
+  if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(5); then echo "FAIL fire strobe $(1): openroad exit $$status (log $(5))"; fi; \
+  if [ $$status -eq 0 ] && ! grep -q '^PASS ' $(5); then echo "FAIL fire strobe $(1): no verdict (log $(5))"; status=1; fi; \
+  exit $$status )
+endef
+
+check-fire-strobe:
+	mkdir -p $(FIRE_STROBE_OUT)
+	@status=0; \
+	$(foreach corner,$(CHECK_CORNERS),\
+	  $(call fire_strobe_run,$(corner),$(CHECK_CONSTRAINTS)/phdp_func.sdc,$(CHECK_ODB),$(CHECK_SPEF),$(FIRE_STROBE_OUT)/$(corner).log) || status=1;) \
+	exit $$status
+
+# The same database at the typical corner must fail with the strobe pins under a 60 pF cable, four times the
+# pads' largest tabled load, and with core_clk at 6 ns, and must pass with the SDC as it is.
+test-check-fire-strobe:
+	mkdir -p $(FIRE_STROBE_CASE)
+	cat $(CHECK_CONSTRAINTS)/phdp_func.sdc tests/cases/fire_strobe_heavy_load.sdc > $(FIRE_STROBE_CASE)/heavy_load.sdc
+	sed 's/^\(create_clock -name core_clk -period\) [0-9.]* /\1 6.0 /' $(CHECK_CONSTRAINTS)/phdp_func.sdc > $(FIRE_STROBE_CASE)/fast_clock.sdc
+	grep -q '^create_clock -name core_clk -period 6.0 ' $(FIRE_STROBE_CASE)/fast_clock.sdc
+	$(call fire_strobe_run,typ,$(CHECK_CONSTRAINTS)/phdp_func.sdc,$(CHECK_ODB),$(CHECK_SPEF),$(FIRE_STROBE_CASE)/as_signed.log) || \
+	  { echo "FAIL test-check-fire-strobe: the check failed the database under its own SDC"; exit 1; }
+	if $(call fire_strobe_run,typ,$(FIRE_STROBE_CASE)/heavy_load.sdc,$(CHECK_ODB),$(CHECK_SPEF),$(FIRE_STROBE_CASE)/heavy_load.log); \
+	  then echo "FAIL test-check-fire-strobe: the check passed the strobes under a 60 pF load"; exit 1; fi
+	grep -q '^FAIL fire strobe typ: input side ' $(FIRE_STROBE_CASE)/heavy_load.log || \
+	  { echo "FAIL test-check-fire-strobe: the 60 pF case did not fail on its sum"; exit 1; }
+	if $(call fire_strobe_run,typ,$(FIRE_STROBE_CASE)/fast_clock.sdc,$(CHECK_ODB),$(CHECK_SPEF),$(FIRE_STROBE_CASE)/fast_clock.log); \
+	  then echo "FAIL test-check-fire-strobe: the check passed with core_clk at 6 ns"; exit 1; fi
+	grep -q '^FAIL fire strobe typ: .* core_clk period of 6.0000 ns' $(FIRE_STROBE_CASE)/fast_clock.log || \
+	  { echo "FAIL test-check-fire-strobe: the 6 ns case did not fail against a 6 ns period"; exit 1; }
+	if $(call fire_strobe_run,typ,$(CHECK_CONSTRAINTS)/phdp_func.sdc,$(FIRE_STROBE_CASE)/missing.odb,$(CHECK_SPEF),$(FIRE_STROBE_CASE)/missing.log); \
+	  then echo "FAIL test-check-fire-strobe: the check passed a missing database"; exit 1; fi
+	grep -q '^FAIL fire strobe typ: $(FIRE_STROBE_CASE)/missing.odb missing' $(FIRE_STROBE_CASE)/missing.log || \
+	  { echo "FAIL test-check-fire-strobe: the missing database was not named"; exit 1; }
+	@echo "PASS test-check-fire-strobe: the check passes the database under its SDC and fails it under a 60 pF load, with core_clk at 6 ns and when missing"
+
 # ALL CHECKS
 # Every check runs, whatever the ones before it gave, and the last line counts them.
 CHECK_TARGETS := check-xprop check-gating check-bsdl check-tm2 check-scan check-clock-slew check-power \
-  check-top-layer check-square
+  check-top-layer check-square check-fire-strobe
 TEST_CHECK_TARGETS := $(addprefix test-,$(CHECK_TARGETS))
 
 # $(1) targets, $(2) name of the summary
