@@ -78,7 +78,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/routing.tcl $(S
 # the database it runs on. Each writes the nominal SPEF and, beside it, the slow and fast corners' (_slow,
 # _fast), which the ECO passes read.
 $(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef $(BUILD_DIR)/eco_3.spef $(BUILD_DIR)/eco_4.spef \
-  $(BUILD_DIR)/antenna.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
+  $(BUILD_DIR)/antenna.spef $(BUILD_DIR)/closing.spef $(BUILD_DIR)/head_fast.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
 	EXTRACT_STAGE=$* EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -118,8 +118,20 @@ $(BUILD_DIR)/closing.odb: $(BUILD_DIR)/antenna.odb $(BUILD_DIR)/antenna.spef $(E
 	ECO_FINISH=1 ECO_SOURCE=antenna ECO_TARGET=closing $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/closing.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# The head outputs' delay cells are sized again in sessions of one corner each, the fast one first, on the
+# closing pass's route (flow/head_hold.tcl).
+HEAD_INPUTS := flow/head_hold.tcl flow/routing.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+
+$(BUILD_DIR)/head_fast.odb: $(BUILD_DIR)/closing.odb $(BUILD_DIR)/closing.spef $(HEAD_INPUTS)
+	VIEW_CORNER=fast HEAD_STRIP=1 HEAD_SOURCE=closing HEAD_TARGET=head_fast $(OPENROAD) flow/head_hold.tcl 2>&1 | \
+	  tee $(BUILD_DIR)/logs/head_fast.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/head.odb: $(BUILD_DIR)/head_fast.odb $(BUILD_DIR)/head_fast.spef $(HEAD_INPUTS)
+	VIEW_CORNER=slow HEAD_SOURCE=head_fast HEAD_TARGET=head $(OPENROAD) flow/head_hold.tcl 2>&1 | \
+	  tee $(BUILD_DIR)/logs/head.log; test $${PIPESTATUS[0]} -eq 0
+
 # FINAL_STAGE=route takes the routed database as it is, without the ECO stage.
-FINAL_STAGE ?= closing
+FINAL_STAGE ?= head
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINAL_STAGE).odb flow/final.tcl $(STAGE_SCRIPTS)
 	FINAL_STAGE=$(FINAL_STAGE) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/final.log; test $${PIPESTATUS[0]} -eq 0
