@@ -118,3 +118,6 @@ r50-e16,b7d0efb,cts,0.209,0.000,-0.183,,,,"E11 with clock pins over 250 um from 
 r50-e19,b7d0efb,cts,0.209,0.000,-0.183,,,,"E11 with clock pins over 350 um from their driver hung on own buffers after repair_design: 8 pins on 6 buffers, else as E11 (E17 and E18 at 350 um earlier in the stage found none); kept as 0ab8cf8"
 r51-final,b7d0efb,final,0.115,0.000,0.052,0,0,816369,"make final NUM_CORES=8, tree stage of E11: 54 min from the tree to final; hold cells 2,344, placed 38,034, clock cells 3,763, pins behind gates 36.7 pF"
 r51-signoff,b7d0efb,signoff,0.115,0.000,0.052,,0,816369,"make signoff NUM_CORES=6: SIGNOFF FAIL with 27 passed, failed clocks (3 clock pins at 217.84 ps, limit 150, typical), routing open on the bond-pad item; power 49.80 mW with pads (clock 14.97), IR 0.433%; own checks 8/8 and floor plan pass; power check full load 41.76 mW, idle 12.5%, two-ink 41.8% (about 100 min)"
+r52-final,3e70d24,final,0.144,0.000,0.052,,,,"make final NUM_CORES=8 in the development folder, 2.0 base with far-pin buffers, RTL before the mends; signoff --only clocks,slack: clock slew items pass (121 ps at worst at typical by own reading), setup +0.144, hold +0.052; fire strobe check FAIL at slow 12.987 ns (6.10 cycles) on five dlygate4sd3_1 before each strobe pad"
+r52-head,fc95f54,head,,,,,0,,"head output stage on r52's closing database in its own folder: dlygate4sd3_1 to 0.3 ns gave 12.0 ns at slow (6.02 cycles, fail); dlygate4sd1_1 to 0.2 ns, 109 cells out and 107 in, gave 11.124 ns (5.95 cycles, pass)"
+r53-signoff,fc95f54,signoff,-0.122,,,,,,"make signoff NUM_CORES=8 in a clean clone: SIGNOFF FAIL so far on electrical (42 pins over slew on long_net_net13124 into the mask memory's BIST mask pins), slack (setup -0.122 ns at slow, 2 endpoints) and clocks (port skew in scan_shift and bscan); LVS, gatesim, mutants, bench, equiv, crossings, IR pass; DRC and routing unfinished at the record; own checks 9/9 and floor plan pass, fire strobe 10.485 ns at slow (5.89 cycles); power check unfinished"

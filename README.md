@@ -7,9 +7,20 @@ lanes, applies per-pass weave masks and moves the dots of failed nozzles to anot
 streams 2-bit drop codes to the head on 20 serial lanes with four fire strobes. It is one flat
 level, `phdp`, in IHP SG13G2 at an 85 MHz core clock, with 12 SRAM macros and 91 pads.
 
-![Routed chip of the release 1.2 run r48](runs/layout.png)
+![Routed chip of r53, the current layout](runs/r53_layout.png)
 
-The design is not signed off. Release 1.2 is ECO 1 on release 1.1's database: the STATUS capture
+The design is not signed off. The current layout, r53, is a new run of the 2.0 base from a clean checkout
+of fc95f54, with three RTL faults mended (strobe timing writes during a column, an assertion across
+`rst_n`, the reserved seam word after a forwarded row) and the fire strobe bound measured at the pins.
+Its sign-off gives SIGNOFF FAIL: the strobe now meets its bound at the pins (5.89 core cycles at
+slow), but the ECO passes left 42 pins over their slew limit on one net into the mask memory's BIST mask
+pins and setup 0.122 ns short on two ring registers at slow, which r51 did not have (r52's setup was
++0.144 ns, and its slew was not checked), and port skew in the two test modes is over at three
+registers. Those misses
+stand in `signoff/pending`. Its DRC, routing and record checks and our power check had not finished when this was written, so
+r53 has no figure for them.
+
+Release 1.2 is ECO 1 on release 1.1's database: the STATUS capture
 after a core reset, mended as a functional ECO on the routed chip, and a GDS fill that leaves the
 northeast square to the analog group. The base's sign-off, with the new fill, gives SIGNOFF OPEN with 28
 checks passed and only the routing check's bond-pad item open (a limit of the command, with our own check
@@ -25,15 +36,61 @@ writes its slow and fast SPEFs the same way. The ECO stage runs three full passe
 resize cells and mend hold, so that no net of the final route was sized without its wire. Each pass
 routes again every net whose cells it added, resized or moved, diodes included. An antenna stage then
 routes again each net that is still over the antenna ratio, and a closing pass repairs on that route
-(on r45 neither found anything to do). The tree stage builds the link port registers' tree from the
+(on r45 neither found anything to do). A last stage takes every head output's hold delay cells out and
+puts back, in a session of the fast corner and then one of the slow corner, as many small ones as bring
+each output's hold slack over 0.2 ns there, since with both corners loaded the passes read these outputs'
+hold about 3 ns short, on the path from the encoder edge to the strobe pins. The tree stage builds the link port registers' tree from the
 link_clk pad, brings the unit gates' trees towards the mean core_clk arrival and delays the scan chain
 ends that come early, and in the RTL the crossbar, seam store, packet decoder and FIFO read side are
 clocked only on cycles with work.
 
-## Release 2.0, in progress
+## r53: three RTL mends and the fire strobe at the pins
+
+r53 is `make signoff NUM_CORES=8` in a clean clone of fc95f54 with `build` linked to an empty folder: every
+stage from synthesis to the GDS, the views, sign-off with `--record` and every own check
+(`runs/r53_fault_mends.rst`).
+
+- Strobe timing writes. A FIRE_WIDTH or FIRE_SPACING write decoded while a column's strobes were under way
+  moved them, so `head_fire[0]` could rise again with no encoder edge and the other strobes twice or never.
+  The fire timer now keeps each column's width and spacing from its fire, and the interface note says that
+  a new strobe timing applies from the next fire. The `resets` run writes 5 old and new pairs at 3 points of
+  the strobe span and checks every strobe at the pins; it failed all 15 writes on the old RTL.
+- Edge-to-fire assertion across `rst_n`. Its guard now asks for `core_rst_n`, as the other one does, and
+  the `resets` run drops `rst_n` between a detected edge and its fire, which stopped the old RTL on the
+  assertion. The other assertions of the RTL carry the guard or check only registers that the reset clears.
+- Reserved seam word after a forwarded row. A job that takes row -1 from the lanes (N = 1 after the
+  full-band job of the same ink and tile) now copies its corner into word 256 from the lanes too. The new
+  case `n1_seam_word` in the `one_tile_n1` run failed on 28 columns of two passes with the old RTL.
+- Fire strobe at the pins. `make check-fire-strobe` adds the `enc_pulse` pad and wire to the synchroniser
+  (less its clock arrival) and the strobes' delay from the `core_clk` pad through the divider, the head
+  clock tree, the strobe flops and the pads into 5 pF, at every corner, against the one core period that
+  the RTL's five cycles leave. It failed at slow on the development build r52 (12.987 ns, 6.10 cycles), on
+  the five delay cells that the ECO passes had put before each strobe pad, and the head output stage
+  above mends that.
+
+| r53 figure | Limit | r53 |
+|---|---|---|
+| Fire strobe, pin to pin at slow, typical, fast | 6 core cycles | 5.89, 5.55, 5.37 (`make check-fire-strobe`) |
+| Its physical part at slow | one core period, 11.765 ns | 10.485 ns (input side -1.814, output side 12.299 at `head_fire[2]`) |
+| Setup at slow, worst | met | -0.122 ns on 2 of 17,173 endpoints (`u_dot_ring.write_head[0]` to `half_state[1][0]`), not met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 42 pins over at slow, worst `u_mask_memory.u_macro/A_BIST_BM[32]` 1.648 ns against 0.595, all on `long_net_net13124`, not met |
+| Port skew | 1.5 ns (core_clk, scan shift), 3 ns (tck) | core_clk in scan shift 2.596 ns at slow and 1.633 at typical (`u_bank_xbar.channel_address[3]`, a chain end), tck in boundary scan 3.495 ns at slow, not met |
+| Head output delay cells | | 100 (the ECO passes had put 110) |
+| Bench, coverage, mutants, gatesim | pass | pass (17 bench items, 24 gatesim items) |
+| Equivalence, crossings, IR, antenna, grid, macros | pass | pass |
+| DRC, LVS | clean | DRC not finished in this run; LVS clean |
+| Power check (idle, two-ink shares) | 15%, 45% | not finished in this run (r51: 12.5%, 41.8%) |
+
+The slew miss was already on the closing pass's database (1.35 ns at typical on the same pin), before the
+head output stage, and the closing pass's own count shows 73 slew misses against 29 on r52 at its
+tighter limits. The net is a long-wire buffer's, `long_net13124` (`sg13g2_buf_8`), driving 8 BIST mask
+pins. The flow's timing at the closing pass read +0.005 ns at slow where sign-off reads -0.122 ns. Both
+want an ECO on r53's routed database or another run, which this layout did not get.
+
+## Release 2.0 base
 
 Release 2.0 is a new base with ECO 1 in its RTL and the clock network's power, area and hold cells
-recovered. What has landed so far:
+recovered. The recovery is deferred, and the targets below stay unmet. What has landed so far:
 
 - ECO 1's RTL change is in `rtl/`, and the interface note describes its STATUS capture after a core
   reset as the base's behaviour. The locked testbench with ECO 1's `status_reset` run passes all 17
@@ -85,9 +142,9 @@ item. Every own check passed.
 
 Not yet done for 2.0: the clock structure's further redesign for the cell and hold targets (the ideas
 tried are in `runs/r50_clock_structure.rst`; the hold cells come from skew between the leaves of the
-gates' subtrees), a routed run with the far-pin buffers and the grid change, the release run from a clean
-checkout with its DEF compared and `--release` after it, and the full deck on a 2.0 GDS. The tables
-below are still release 1.2's and 1.1's.
+gates' subtrees), the release run from a clean checkout with its DEF compared and `--release` after it,
+and the full deck on a 2.0 GDS. The far-pin buffers cleared the clock slew miss in r52 and r53 (121 ps at
+worst at typical on r52). The tables below are still release 1.2's and 1.1's.
 
 ## Release 1.2
 
@@ -214,7 +271,7 @@ figures, and the rows marked 1.2 come from it.
 | Idle power | at most 15% of full load | 11.8% (5.294 of 44.769 mW, cells and SRAMs, typical, with SPEF, over the bench's idle window) | own power check, r45 |
 | Two-ink power | at most 45% of full load | 41.7% (18.676 of 44.769 mW) | own power check, r45 |
 | Full-load power | reported | 52.5 mW at typical over the whole full_load run, cells, SRAMs and pads (clock 17.6, pads 12.8, SRAMs 3.5 mW); 39.7 mW without the pads | sign-off's power check, r45 |
-| Fire strobe | within 6 core cycles of the encoder edge | 5.00 core cycles (58.8 ns) at worst, over every strobe of the bench's runs on the RTL | bench, 3567e2c |
+| Fire strobe | within 6 core cycles of the encoder edge | 5.89 core cycles at the pins at slow (5.55 typical, 5.37 fast): the RTL's 5.00 cycles, over every strobe of the bench's runs, and 10.49 of the sixth cycle's 11.76 ns for pads, wires and clock insertion | `make check-fire-strobe`, r53 |
 | Mutants caught | 85% of 30, 70% of 20 | 93% (28 of 30) and 85% (17 of 20) | sign-off r45 |
 | Coverage, lines and branches | 90% | 99.4% and 97.2% | sign-off r45 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes | `make check-tm2`, r45 |
@@ -260,7 +317,7 @@ whole takes about 11 minutes on 15 cores.
 
 The flow runs stage by stage, each from the database of the stage before: `make synth`,
 `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` and `gds` (seal ring and fill). `make
-final` runs the antenna stage and the closing pass after the five ECO passes.
+final` runs the antenna stage, the closing pass and the head output stage after the five ECO passes.
 `make views` writes the hand-off views under `build/phdp/views/`: GDS, LEF, netlist (also with
 supplies, for LVS), SPEF for each corner, a Liberty timing model for each corner and the SDC of each
 mode.
@@ -276,11 +333,11 @@ full passes r27 and r28 were made.
 
 `make checks` runs our own checks (four-state power-up, gated-flop share, scan shift, BSDL and
 memory BIST through the TAP, TopMetal2 spacing, signals above Metal5, clock slew, power ratios, the
-northeast square on the final GDS), and
+northeast square on the final GDS, the fire strobe's delay at the pins), and
 `make test-checks` shows each of them failing on a bad input. `make power-groups` splits the three
 power runs by instance group (clock trunk, trees behind the gates, SRAMs, flops, logic).
 `make power-workloads` runs sign-off's power and IR checks with each workload. `make -C tb all` runs
-every bench run, and all 14 pass, reset_crossings_falling among them. Sign-off takes twelve runs at
+every bench run, and all 15 pass, reset_crossings_falling among them. Sign-off takes twelve runs at
 most, so its list has reset_crossings_both, which runs the rising and the falling reset sweep in
 turn. `make -C tests/formal` runs the equivalence proofs of surviving mutants with their bad
 inputs. `make check-floorplan` holds the placed design to the floor plan and scan targets.
@@ -365,3 +422,17 @@ Each miss stands in `signoff/pending` with its figure.
   root net among them in r47.
 - The error clamps of the lane are reached only by the lane's unit bench, since legal streams from
   zero errors stay within about 42 of zero.
+- Some random start states stop the RTL in power-up on an assertion (on 11 of 24 seeds of the `idle` run,
+  in the mask unit, crossbar, job sequencer and SRAM port, at 9 and 256 ns), from the bench's first reset
+  that has no falling edge. Seed 1, which `make -C tb` uses, and the zero start of sign-off's bench pass,
+  and the netlists, which have no assertions, pass gatesim from random starts.
+- The bench's twelve sign-off runs take about 43 s against the 40 s that sign-off asks for (its note says
+  gatesim and mutants run slower). The new runs added about 1.9 s of it.
+- The reserved seam word's copy from the lanes has no spare cycle at the closest group spacing, which the
+  crossbar's comment gives, and `n1_seam_word` does not send a forwarded job after a pass with the
+  first-pass bit set.
+- The fire strobe check takes the synchroniser's early clock arrival and gives no credit for the clock
+  path that both sides share (at most 0.40 ns at slow). Under `make signoff`, `check-clock-slew` reads
+  the nominal SPEF at every corner; sign-off's clocks check times slew on its own extraction at each.
+- The ECO passes still put the pessimistic hold delay cells before the head outputs, and the head output
+  stage replaces them.
