@@ -435,4 +435,5 @@ Each miss stands in `signoff/pending` with its figure.
   path that both sides share (at most 0.40 ns at slow). Under `make signoff`, `check-clock-slew` reads
   the nominal SPEF at every corner; sign-off's clocks check times slew on its own extraction at each.
 - The ECO passes still put the pessimistic hold delay cells before the head outputs, and the head output
-  stage replaces them.
+  stage replaces them. The mend belongs in the passes (their head output loop, which the stage's insertion
+  loop repeats), and it waits for the next run, since r53 was built with the passes as they are.
