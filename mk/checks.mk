@@ -133,7 +133,7 @@ test-check-tm2:
 # Shifts a pattern with a marker through all nine chains at once on the stitched netlist and
 # compares what comes out after each chain's length from the flow's list.
 CHECK_FINAL_NETLIST ?= build/phdp/final.v
-CHECK_SCAN_CHAINS ?= build/phdp/scan_chains.txt
+CHECK_SCAN_CHAINS ?= build/phdp/mend_chains.txt
 
 # $(1) output folder, $(2) chain list, $(3) netlist
 define scan_run
