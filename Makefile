@@ -78,7 +78,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/routing.tcl $(S
 # the database it runs on. Each writes the nominal SPEF and, beside it, the slow and fast corners' (_slow,
 # _fast), which the ECO passes read.
 $(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef $(BUILD_DIR)/eco_3.spef $(BUILD_DIR)/eco_4.spef \
-  $(BUILD_DIR)/antenna.spef $(BUILD_DIR)/closing.spef $(BUILD_DIR)/head_fast.spef $(BUILD_DIR)/head.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
+  $(BUILD_DIR)/antenna.spef $(BUILD_DIR)/closing.spef $(BUILD_DIR)/head_fast.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
 	EXTRACT_STAGE=$* EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -130,9 +130,15 @@ $(BUILD_DIR)/head.odb: $(BUILD_DIR)/head_fast.odb $(BUILD_DIR)/head_fast.spef $(
 	VIEW_CORNER=slow HEAD_SOURCE=head_fast HEAD_TARGET=head $(OPENROAD) flow/head_hold.tcl 2>&1 | \
 	  tee $(BUILD_DIR)/logs/head.log; test $${PIPESTATUS[0]} -eq 0
 
+# The head stage's extraction takes another name, since its corner files would be head_fast.spef, the
+# nominal extraction of the head stage's fast session.
+$(BUILD_DIR)/head_extracted.spef: $(BUILD_DIR)/head.odb flow/extract.tcl
+	EXTRACT_STAGE=head EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_head.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
 # The last misses at sign-off are mended on the head stage's route in a session of the slow corner alone
 # (flow/mend.tcl), which also writes the chain list that the mended scan links give.
-$(BUILD_DIR)/mend.odb: $(BUILD_DIR)/head.odb $(BUILD_DIR)/head.spef flow/mend.tcl flow/link_port.tcl flow/routing.tcl \
+$(BUILD_DIR)/mend.odb: $(BUILD_DIR)/head.odb $(BUILD_DIR)/head_extracted.spef flow/mend.tcl flow/link_port.tcl flow/routing.tcl \
   $(STAGE_SCRIPTS) $(SDC_FILES)
 	VIEW_CORNER=slow MEND_SOURCE=head MEND_TARGET=mend $(OPENROAD) flow/mend.tcl 2>&1 | \
 	  tee $(BUILD_DIR)/logs/mend.log; test $${PIPESTATUS[0]} -eq 0

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 # The last misses of the routed database are mended here in a session of the slow corner alone, on the
-# head output stage's extraction, as sign-off times them.
+# head output stage's extraction (head_extracted), as sign-off times them.
 set source_stage $::env(MEND_SOURCE)
 set target_stage $::env(MEND_TARGET)
 if {[llength $corners] != 1} { error "the mend session needs one corner in VIEW_CORNER, not $corners" }
@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc constraints/phdp_func.sdc
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
-read_spef $build_dir/${source_stage}_$corners.spef
+read_spef $build_dir/${source_stage}_extracted_$corners.spef
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 source flow/link_port.tcl
