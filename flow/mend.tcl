@@ -182,7 +182,8 @@ proc scan_pin {inst} {
   return $iterm
 }
 
-proc chain_header {header length} { lreplace $header end end $length }
+# The header stays text, since list commands would brace the port names' brackets.
+proc chain_header {header length} { regsub {[0-9]+$} $header $length }
 
 set chain_file $build_dir/scan_chains.txt
 set chains [read_chains $chain_file]
@@ -257,7 +258,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 set stream [open $build_dir/${target_stage}_chains.txt w]
 foreach chain $chains {
   lassign $chain header names
-  if {[lindex $header end] != [llength $names]} { error "chain list: '$header' with [llength $names] registers" }
+  if {![regexp {^chain [0-9]+ \S+ \S+ \S+ ([0-9]+)$} $header - length] || $length != [llength $names]} {
+    error "chain list: '$header' with [llength $names] registers"
+  }
   puts $stream $header
   foreach name $names { puts $stream $name }
 }
