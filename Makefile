@@ -78,7 +78,8 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/routing.tcl $(S
 # the database it runs on. Each writes the nominal SPEF and, beside it, the slow and fast corners' (_slow,
 # _fast), which the ECO passes read.
 $(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef $(BUILD_DIR)/eco_3.spef $(BUILD_DIR)/eco_4.spef \
-  $(BUILD_DIR)/antenna.spef $(BUILD_DIR)/closing.spef $(BUILD_DIR)/head_fast.spef $(BUILD_DIR)/mend.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
+  $(BUILD_DIR)/antenna.spef $(BUILD_DIR)/closing.spef $(BUILD_DIR)/head_fast.spef $(BUILD_DIR)/mend.spef \
+  $(BUILD_DIR)/fast_hold.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
 	EXTRACT_STAGE=$* EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -152,8 +153,15 @@ $(BUILD_DIR)/fast_hold.odb: $(BUILD_DIR)/mend.odb $(BUILD_DIR)/mend.spef flow/fa
 	VIEW_CORNER=fast HOLD_SOURCE=mend HOLD_TARGET=fast_hold $(OPENROAD) flow/fast_hold.tcl 2>&1 | \
 	  tee $(BUILD_DIR)/logs/fast_hold.log; test $${PIPESTATUS[0]} -eq 0
 
+# Long wires that the mend stage's route left over the slew limit are buffered in a session of the slow
+# corner alone on the fast hold stage's route (flow/slew.tcl).
+$(BUILD_DIR)/slew.odb: $(BUILD_DIR)/fast_hold.odb $(BUILD_DIR)/fast_hold.spef flow/slew.tcl flow/routing.tcl \
+  $(STAGE_SCRIPTS) $(SDC_FILES)
+	VIEW_CORNER=slow SLEW_SOURCE=fast_hold SLEW_TARGET=slew $(OPENROAD) flow/slew.tcl 2>&1 | \
+	  tee $(BUILD_DIR)/logs/slew.log; test $${PIPESTATUS[0]} -eq 0
+
 # FINAL_STAGE=route takes the routed database as it is, without the ECO stage.
-FINAL_STAGE ?= fast_hold
+FINAL_STAGE ?= slew
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINAL_STAGE).odb flow/final.tcl $(STAGE_SCRIPTS)
 	FINAL_STAGE=$(FINAL_STAGE) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/final.log; test $${PIPESTATUS[0]} -eq 0

@@ -1,6 +1,6 @@
 source flow/setup.tcl
-# The final database comes from the fast hold stage, or from the stage that FINAL_STAGE names.
-load_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "fast_hold"}]
+# The final database comes from the slew stage, or from the stage that FINAL_STAGE names.
+load_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "slew"}]
 
 # SUPPLIES
 global_connect

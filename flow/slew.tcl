@@ -1,0 +1,136 @@
+source flow/setup.tcl
+set source_stage $::env(SLEW_SOURCE)
+set target_stage $::env(SLEW_TARGET)
+if {[llength $corners] != 1} { error "the slew session needs one corner in VIEW_CORNER, not $corners" }
+load_stage $source_stage
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc constraints/phdp_func.sdc
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}]
+read_spef $build_dir/${source_stage}_$corners.spef
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+
+proc worst_setup {} { expr {1e9 * [sta::worst_slack_scene [sta::find_scene $::corners] max]} }
+proc worst_hold {} { expr {1e9 * [sta::worst_slack_scene [sta::find_scene $::corners] min]} }
+puts [format "SLEW start: setup wns %.3f hold wns %.3f ns" [worst_setup] [worst_hold]]
+
+remove_fillers
+source flow/routing.tcl
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+
+# LONG WIRES OVER THE SLEW LIMIT
+# The mend stage's route moved wires near its new tie cells, and sign-off then read two pins over their
+# slew limit at slow that r53 had under it: place8402/A at 3.008 ns against 2.507, at the end of 1,300 um
+# of wire from an sg13g2_buf_8, and the mask memory's A_DIN[30] at 0.605 ns against 0.595, from a hold
+# delay cell 600 um away. Each net with a pin over its limit here, with the cells' limit taken 10% tighter
+# (2.25 ns), gets an sg13g2_buf_8 that drives all its loads: halfway along the wire where a buf_8 or
+# buf_16 already drives it, else at the driver. The pads' board-facing pins are sign-off's to judge.
+proc net_length {driver loads} {
+  lassign [$driver getAvgXY] found x y
+  set longest 0
+  foreach load $loads {
+    lassign [$load getAvgXY] found load_x load_y
+    set longest [expr {max($longest, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  return [expr {$longest / 1000.0}]
+}
+
+set_max_transition 2.25 [current_design]
+set violators $report_dir/${target_stage}_violators.rpt
+report_check_types -max_slew -violators -digits 3 > $violators
+set nets [dict create]
+set stream [open $violators r]
+while {[gets $stream line] >= 0} {
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line - name limit slew]} continue
+  if {[string match pad_*/pad $name] || [string match IO_BOND_* $name]} continue
+  set escaped [string map {[ \[ ] \]} $name]
+  if {[llength [get_ports -quiet $escaped]] > 0} continue
+  set pin [get_pins -quiet $escaped]
+  if {[llength $pin] != 1} { error "$violators: no pin $name" }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  puts [format "SLEW %s %.3f ns against %.3f" $name $slew $limit]
+  dict set nets [$net getName] 1
+}
+close $stream
+
+set buffered 0
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] == 0} { error "net $name has no driver or no load" }
+  # The tree's own repair owns clock nets.
+  if {[lsearch -exact [lmap load $loads {[$load getMTerm] getName}] CLK] >= 0} {
+    puts "SLEW $name: a clock net, left to the tree"
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  if {[[[$driver getInst] getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
+    set load_x 0
+    set load_y 0
+    foreach load $loads {
+      lassign [$load getAvgXY] found lx ly
+      incr load_x $lx
+      incr load_y $ly
+    }
+    set x [expr {($x + $load_x / [llength $loads]) / 2}]
+    set y [expr {($y + $load_y / [llength $loads]) / 2}]
+  }
+  set sta_loads [lmap load $loads {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -load_pins $sta_loads -buffer_name slew_buffer \
+    -net_name slew_buffer_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  puts [format "SLEW %s: %d loads, %.0f um, buffered" $name [llength $loads] [net_length $driver $loads]]
+  incr buffered
+}
+puts [format "SLEW %d nets buffered, setup wns %.3f hold wns %.3f ns" $buffered [worst_setup] [worst_hold]]
+
+# PLACEMENT
+# Only the new buffers move.
+set new_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {500 500}
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ROUTE
+set cleared [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict set cleared [$net getName] 1
+  }
+}
+puts "SLEW [llength $new_cells] new cells, wires of [dict size $cleared] nets cleared"
+global_route -end_incremental -verbose
+if {[dict size $cleared] > 0} {
+  detailed_route -output_drc $report_dir/${target_stage}_drc.rpt -droute_end_iter 20 -save_guide_updates -verbose 1
+}
+set antennas [check_antennas -report_file $report_dir/${target_stage}_antennas.rpt]
+puts "SLEW $antennas nets over the antenna ratio after the route"
+if {$antennas > 0} { error "the slew route left $antennas nets over the antenna ratio" }
+
+# FILL
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+save_stage $target_stage
