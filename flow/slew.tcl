@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/antenna_rounds.tcl
 set source_stage $::env(SLEW_SOURCE)
 set target_stage $::env(SLEW_TARGET)
 if {[llength $corners] != 1} { error "the slew session needs one corner in VIEW_CORNER, not $corners" }
@@ -29,6 +30,12 @@ foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 # delay cell 600 um away. Each net with a pin over its limit here, with the cells' limit taken 10% tighter
 # (2.25 ns), gets an sg13g2_buf_8 that drives all its loads: halfway along the wire where a buf_8 or
 # buf_16 already drives it, else at the driver. The pads' board-facing pins are sign-off's to judge.
+#
+# The SRAM pins are held 10% under the tightest max_transition of the SRAM views at this corner (0.5952 ns
+# at slow, so 0.536 ns). In r55 this stage held them to the limit itself, and its own route then raised the
+# mask memory's A_DIN[22], next to the new wire, from 0.583 to 0.605 ns at sign-off. Their A_BIST_EN pins
+# have the views' default limit, 1.0 ns, and are held to the same 0.536 ns, which buffers three of them
+# that were 17% or more under their own limit.
 proc net_length {driver loads} {
   lassign [$driver getAvgXY] found x y
   set longest 0
@@ -39,23 +46,50 @@ proc net_length {driver loads} {
   return [expr {$longest / 1000.0}]
 }
 
-set_max_transition 2.25 [current_design]
-set violators $report_dir/${target_stage}_violators.rpt
-report_check_types -max_slew -violators -digits 3 > $violators
-set nets [dict create]
-set stream [open $violators r]
-while {[gets $stream line] >= 0} {
-  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line - name limit slew]} continue
-  if {[string match pad_*/pad $name] || [string match IO_BOND_* $name]} continue
-  set escaped [string map {[ \[ ] \]} $name]
-  if {[llength [get_ports -quiet $escaped]] > 0} continue
-  set pin [get_pins -quiet $escaped]
-  if {[llength $pin] != 1} { error "$violators: no pin $name" }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  puts [format "SLEW %s %.3f ns against %.3f" $name $slew $limit]
-  dict set nets [$net getName] 1
+proc slew_violators {limit only_srams} {
+  global report_dir target_stage srams
+  set_max_transition $limit [current_design]
+  set violators $report_dir/${target_stage}_violators_$limit.rpt
+  report_check_types -max_slew -violators -digits 3 > $violators
+  set nets {}
+  set stream [open $violators r]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line - name limit slew]} continue
+    if {[string match pad_*/pad $name] || [string match IO_BOND_* $name]} continue
+    set escaped [string map {[ \[ ] \]} $name]
+    if {[llength [get_ports -quiet $escaped]] > 0} continue
+    set pin [get_pins -quiet $escaped]
+    if {[llength $pin] != 1} { error "$violators: no pin $name" }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$only_srams && [[[$db_pin getInst] getMaster] getName] ni $srams} continue
+    puts [format "SLEW %s %.3f ns against %.3f" $name $slew $limit]
+    lappend nets [[$db_pin getNet] getName]
+  }
+  close $stream
+  return $nets
 }
-close $stream
+
+proc sram_slew_limit {} {
+  global build_dir srams
+  set limit {}
+  foreach sram $srams {
+    set stream [open $build_dir/kit/${sram}_slow_1p08V_125C.lib r]
+    set text [read $stream]
+    close $stream
+    foreach {- value} [regexp -all -inline {\smax_transition\s*:\s*"?([0-9.]+)} $text] {
+      if {$limit eq "" || $value < $limit} { set limit $value }
+    }
+  }
+  if {$limit eq ""} { error "no max_transition in the SRAM views" }
+  return $limit
+}
+
+if {$corners ne "slow"} { error "the slew stage's SRAM limit is the slow views'; VIEW_CORNER is $corners" }
+set sram_limit [expr {0.9 * [sram_slew_limit]}]
+puts [format "SLEW cells held to 2.25 ns, SRAM pins to %.4f ns" $sram_limit]
+set nets [dict create]
+foreach name [concat [slew_violators 2.25 0] [slew_violators $sram_limit 1]] { dict set nets $name 1 }
+set_max_transition 2.25 [current_design]
 
 set buffered 0
 foreach name [dict keys $nets] {
@@ -126,9 +160,8 @@ global_route -end_incremental -verbose
 if {[dict size $cleared] > 0} {
   detailed_route -output_drc $report_dir/${target_stage}_drc.rpt -droute_end_iter 20 -save_guide_updates -verbose 1
 }
-set antennas [check_antennas -report_file $report_dir/${target_stage}_antennas.rpt]
-puts "SLEW $antennas nets over the antenna ratio after the route"
-if {$antennas > 0} { error "the slew route left $antennas nets over the antenna ratio" }
+# In r56 the route of the new buffers' nets left three nets over the antenna ratio.
+antenna_rounds SLEW $target_stage
 
 # FILL
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
