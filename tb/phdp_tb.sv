@@ -2296,72 +2296,102 @@ module phdp_tb;
     power_up();
     check_initial_credits();
 
+    // Each test runs in a fork of its own, which Verilator writes as a C++ function of its own. As one
+    // coroutine holding every test, it took 9.5 minutes to compile on a loaded machine, and 1.7 so.
     case (test_name)
       "full_load": begin
-        watchdog_ns = 3.0e6;
-        test_full_load();
+        fork begin
+          watchdog_ns = 3.0e6;
+          test_full_load();
+        end join
       end
       "idle": begin
-        watchdog_ns = 0.2e6;
-        test_idle();
+        fork begin
+          watchdog_ns = 0.2e6;
+          test_idle();
+        end join
       end
       "two_ink": begin
-        watchdog_ns = 3.0e6;
-        test_two_ink();
+        fork begin
+          watchdog_ns = 3.0e6;
+          test_two_ink();
+        end join
       end
       "two_pages": begin
-        watchdog_ns = 3.0e6;
-        test_case_with_stalls("two_pages");
+        fork begin
+          watchdog_ns = 3.0e6;
+          test_case_with_stalls("two_pages");
+        end join
       end
       "link_errors": begin
-        watchdog_ns = 3.0e6;
-        test_case_plain("link_errors");
+        fork begin
+          watchdog_ns = 3.0e6;
+          test_case_plain("link_errors");
+        end join
       end
       "failed_nozzles": begin
-        watchdog_ns = 4.0e6;
-        test_case_plain("failed_nozzles");
-        test_next_case("eight_passes");
+        fork begin
+          watchdog_ns = 4.0e6;
+          test_case_plain("failed_nozzles");
+          test_next_case("eight_passes");
+        end join
       end
       "one_tile_n1": begin
-        watchdog_ns = 3.0e6;
-        test_case_plain("one_tile_n1");
-        test_next_case("n1_inks");
-        test_next_case("n1_seam_word");
+        fork begin
+          watchdog_ns = 3.0e6;
+          test_case_plain("one_tile_n1");
+          test_next_case("n1_inks");
+          test_next_case("n1_seam_word");
+        end join
       end
       "pass_boundary": begin
-        watchdog_ns = 3.0e6;
-        test_case_with_underrun(test_name);
+        fork begin
+          watchdog_ns = 3.0e6;
+          test_case_with_underrun(test_name);
+        end join
       end
       "resets": begin
-        watchdog_ns = 6.0e6;
-        test_resets();
+        fork begin
+          watchdog_ns = 6.0e6;
+          test_resets();
+        end join
       end
       "reset_crossings", "reset_crossings_falling": begin
-        watchdog_ns = 1.0e6;
-        test_reset_crossings(test_name == "reset_crossings_falling");
+        fork begin
+          watchdog_ns = 1.0e6;
+          test_reset_crossings(test_name == "reset_crossings_falling");
+        end join
       end
       "reset_crossings_both": begin
-        watchdog_ns = 2.0e6;
-        test_reset_crossings(0);
-        test_reset_crossings(1);
+        fork begin
+          watchdog_ns = 2.0e6;
+          test_reset_crossings(0);
+          test_reset_crossings(1);
+        end join
       end
       "status_reset": begin
-        watchdog_ns = 2.0e6;
-        test_status_reset();
+        fork begin
+          watchdog_ns = 2.0e6;
+          test_status_reset();
+        end join
       end
       "jtag": begin
-        watchdog_ns = 4.0e6;
-        test_jtag();
-        // STATUS across rst_n, from a TAP reset that leaves the toggle low and answered. Sign-off takes
-        // twelve runs at most, so this one shares the TAP's run.
-        jtag.reset_by_trst(TRST_LOW_TIME);
-        jtag.idle(ANSWER_TCK_CYCLES);
-        status_requests = 0;
-        test_status_reset();
+        fork begin
+          watchdog_ns = 4.0e6;
+          test_jtag();
+          // STATUS across rst_n, from a TAP reset that leaves the toggle low and answered. Sign-off takes
+          // twelve runs at most, so this one shares the TAP's run.
+          jtag.reset_by_trst(TRST_LOW_TIME);
+          jtag.idle(ANSWER_TCK_CYCLES);
+          status_requests = 0;
+          test_status_reset();
+        end join
       end
       "mbist": begin
-        watchdog_ns = 3.0e6;
-        test_mbist();
+        fork begin
+          watchdog_ns = 3.0e6;
+          test_mbist();
+        end join
       end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
