@@ -7,18 +7,19 @@ lanes, applies per-pass weave masks and moves the dots of failed nozzles to anot
 streams 2-bit drop codes to the head on 20 serial lanes with four fire strobes. It is one flat
 level, `phdp`, in IHP SG13G2 at an 85 MHz core clock, with 12 SRAM macros and 91 pads.
 
-![Routed chip of r53, the current layout](runs/r53_layout.png)
+![Routed chip of r57, the current layout](runs/r57_layout.png)
 
-The design is not signed off. The current layout, r53, is a new run of the 2.0 base from a clean checkout
-of fc95f54, with three RTL faults mended (strobe timing writes during a column, an assertion across
-`rst_n`, the reserved seam word after a forwarded row) and the fire strobe bound measured at the pins.
-Its sign-off gives SIGNOFF FAIL: the strobe now meets its bound at the pins (5.89 core cycles at
-slow), but the ECO passes left 42 pins over their slew limit on one net into the mask memory's BIST mask
-pins and setup 0.122 ns short on two ring registers at slow, which r51 did not have (r52's setup was
-+0.144 ns, and its slew was not checked), and port skew in the two test modes is over at three
-registers. Those misses
-stand in `signoff/pending`. Its DRC, routing and record checks and our power check had not finished when this was written, so
-r53 has no figure for them.
+The current layout, r57, is a new run of the 2.0 base from a clean checkout of fc95f54, with three RTL
+faults mended (strobe timing writes during a column, an assertion across `rst_n`, the reserved seam word
+after a forwarded row) and the fire strobe bound measured at the pins, and with four stages after the
+head output stage that mend on its route what r53's sign-off found. Its sign-off, at e440285, gives
+SIGNOFF OPEN, which is not a pass: 28 checks passed and only the routing check's bond-pad item open (a
+limit of the command, with our own check standing in), as release 1.2 did. Setup and hold are met in
+every mode at every corner (+0.228 ns setup at slow, +0.048 ns hold at fast), the fire strobe follows its
+encoder edge within 5.89 core cycles at the pins at slow (10.479 ns of the sixth cycle's 11.765 for pads,
+wires and clock insertion), and every own check that finished passes; the power check's two-ink bench run
+on the routed netlist had not finished when this was written (r55, whose netlist lacks 25 of r57's
+buffers and delay cells, gave idle 12.1% and two-ink 41.8% of full load).
 
 Release 1.2 is ECO 1 on release 1.1's database: the STATUS capture
 after a core reset, mended as a functional ECO on the routed chip, and a GDS fill that leaves the
@@ -30,25 +31,35 @@ item open, with every own check passing on its files. Setup and hold are met in 
 corner, on the base and on ECO 1 alike (+0.045 ns setup and +0.051 ns hold at worst), and idle and two-ink
 power are 11.8% and 41.7% of full load on both (limits 15% and 45%).
 
-The flow repairs on the parasitics that sign-off times. Sign-off extracts with the kit's one set of
-rules and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the flow
-writes its slow and fast SPEFs the same way. The ECO stage runs three full passes and two that only
-resize cells and mend hold, so that no net of the final route was sized without its wire. Each pass
-routes again every net whose cells it added, resized or moved, diodes included. An antenna stage then
-routes again each net that is still over the antenna ratio, and a closing pass repairs on that route
-(on r45 neither found anything to do). A last stage takes every head output's hold delay cells out and
-puts back, in a session of the fast corner and then one of the slow corner, as many small ones as bring
-each output's hold slack over 0.2 ns there, since with both corners loaded the passes read these outputs'
-hold about 3 ns short, on the path from the encoder edge to the strobe pins. The tree stage builds the link port registers' tree from the
-link_clk pad, brings the unit gates' trees towards the mean core_clk arrival and delays the scan chain
-ends that come early, and in the RTL the crossbar, seam store, packet decoder and FIFO read side are
-clocked only on cycles with work.
+The flow repairs on the parasitics that sign-off times. Sign-off extracts with the kit's one set of rules
+and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the flow writes its
+slow and fast SPEFs the same way. The ECO stage runs three full passes and two that only resize cells and
+mend hold, so that no net of the final route was sized without its wire. Each pass routes again every net
+whose cells it added, resized or moved, diodes included. An antenna stage then routes again each net that
+is still over the antenna ratio, and a closing pass repairs on that route (on r45 neither found anything
+to do). A last stage takes every head output's hold delay cells out and puts back, in a session of the
+fast corner and then one of the slow corner, as many small ones as bring each output's hold slack over
+0.2 ns there, since with both corners loaded the passes read these outputs' hold about 3 ns short, on the
+path from the encoder edge to the strobe pins. A mend stage then works on that route in a session of the
+slow corner alone, as sign-off times it. It gives a tie cell of its own to each group of constant pins
+that a far tie cell drives over the slew limit, swaps a chain's first or last register for one nearer the
+mean core_clk arrival where the chain begins or ends more than 1.2 ns from it, moves a boundary register
+whose leaf lies far away to a nearby leaf of the same gate, and repairs setup with a 0.15 ns margin. A
+fast hold stage, in a session of the fast corner alone, puts a delay cell before each endpoint that the
+mend left under 0.03 ns of hold slack, and a slew stage, at the slow corner again, buffers each net with
+a pin over its slew limit, with the cells' limit taken 10% tighter and the SRAM pins held 10% under the
+SRAM views' tightest limit, and then runs antenna rounds on its route. A slow hold stage, the fast hold
+stage's script in a session of the slow corner, then puts a delay cell at each SRAM pin whose hold the
+slew stage's buffers took away. The tree stage builds the link port registers' tree from the link_clk
+pad, brings the unit gates' trees towards the mean core_clk arrival and delays the scan chain ends that
+come early, and in the RTL the crossbar, seam store, packet decoder and FIFO read side are clocked only
+on cycles with work.
 
-## r53: three RTL mends and the fire strobe at the pins
+## r57: three RTL mends, the fire strobe at the pins, and the last misses mended on the route
 
-r53 is `make signoff NUM_CORES=8` in a clean clone of fc95f54 with `build` linked to an empty folder: every
-stage from synthesis to the GDS, the views, sign-off with `--record` and every own check
-(`runs/r53_fault_mends.rst`).
+r57 is r53's layout, a clean build of fc95f54 from synthesis, with the mend, fast hold, slew and slow hold
+stages run on its routed database, and sign-off with `--record` and every own check run again at e440285
+(`runs/r53_fault_mends.rst`, `runs/r54_mend_stage.rst`).
 
 - Strobe timing writes. A FIRE_WIDTH or FIRE_SPACING write decoded while a column's strobes were under way
   moved them, so `head_fire[0]` could rise again with no encoder edge and the other strobes twice or never.
@@ -67,25 +78,32 @@ stage from synthesis to the GDS, the views, sign-off with `--record` and every o
   the RTL's five cycles leave. It failed at slow on the development build r52 (12.987 ns, 6.10 cycles), on
   the five delay cells that the ECO passes had put before each strobe pad, and the head output stage
   above mends that.
+- Last misses. r53's sign-off failed on slew at the mask memory's BIST mask pins (a far tie cell through a
+  long-wire buffer), setup 0.122 ns short at slow, and port skew at a chain's tail, a chain's head and one
+  boundary register. The mend stage clears them (r54), and the slew stage clears the two slew misses that
+  the mend's route brought on two long wires nearby (r55). The slew stage's own route then raised one
+  SRAM data pin over its limit (0.605 ns against 0.595), and the stage now holds the SRAM pins 10% under
+  it (r56). Its buffers then left two SRAM pins short of hold (-0.048 ns at slow), and the slow hold stage
+  puts a delay cell at each (r57).
 
-| r53 figure | Limit | r53 |
+| r57 figure | Limit | r57 |
 |---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, routing open on the bond-pad item alone (`signoff/pending`) |
 | Fire strobe, pin to pin at slow, typical, fast | 6 core cycles | 5.89, 5.55, 5.37 (`make check-fire-strobe`) |
-| Its physical part at slow | one core period, 11.765 ns | 10.485 ns (input side -1.814, output side 12.299 at `head_fire[2]`) |
-| Setup at slow, worst | met | -0.122 ns on 2 of 17,173 endpoints (`u_dot_ring.write_head[0]` to `half_state[1][0]`), not met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 42 pins over at slow, worst `u_mask_memory.u_macro/A_BIST_BM[32]` 1.648 ns against 0.595, all on `long_net_net13124`, not met |
-| Port skew | 1.5 ns (core_clk, scan shift), 3 ns (tck) | core_clk in scan shift 2.596 ns at slow and 1.633 at typical (`u_bank_xbar.channel_address[3]`, a chain end), tck in boundary scan 3.495 ns at slow, not met |
-| Head output delay cells | | 100 (the ECO passes had put 110) |
-| Bench, coverage, mutants, gatesim | pass | pass (17 bench items, 24 gatesim items) |
-| Equivalence, crossings, IR, antenna, grid, macros | pass | pass |
-| DRC, LVS | clean | DRC not finished in this run; LVS clean |
-| Power check (idle, two-ink shares) | 15%, 45% | not finished in this run (r51: 12.5%, 41.8%) |
+| Its physical part at slow | one core period, 11.765 ns | 10.479 ns (input side -1.819, output side 12.298 at `head_fire[2]`) |
+| Setup at slow, every mode | met | +0.228 ns (func, mbist, bscan); scan_shift +24.23 |
+| Hold, every mode | met | +0.048 ns at fast, +0.093 slow, +0.051 typical |
+| Slew, capacitance, fanout | Liberty and SDC limits | every pin within its limits (electrical 37 of 37) |
+| Clocks (port skew, clock-pin slew) | sign-off's limits | 38 of 38; clock-pin slew 120.7 ps at worst, against 150 |
+| Bench, coverage, mutants, gatesim | pass | 17 bench items (41.6 s of RTL simulation), lines 99.4% and branches 97.2%, mutants 93.3% and 85.0% (control), 24 gatesim items |
+| Equivalence, rtl, crossings, IR, antenna, grid, macros | pass | pass (crossings 15 of 15; IR 0.45%, 5.45 mV) |
+| DRC, LVS | clean | 0 markers counted; LVS 27 of 27 |
+| Full-load power | reported | 50.9 mW at typical, pads included (sign-off's power check) |
+| Placed cells, cell area | about 32,000 | 38,283 placed; 826,290 um2 |
+| Power check (idle, two-ink shares) | 15%, 45% | not finished in this run (r55: 12.1%, 41.8%) |
+| Own checks | pass | 9 of 9 (x-propagation, gating 96.46%, BSDL, TopMetal2, scan shift through the nine chains, clock slew, top layer, northeast square, fire strobe) and the floor plan check |
 
-The slew miss was already on the closing pass's database (1.35 ns at typical on the same pin), before the
-head output stage, and the closing pass's own count shows 73 slew misses against 29 on r52 at its
-tighter limits. The net is a long-wire buffer's, `long_net13124` (`sg13g2_buf_8`), driving 8 BIST mask
-pins. The flow's timing at the closing pass read +0.005 ns at slow where sign-off reads -0.122 ns. Both
-want an ECO on r53's routed database or another run, which this layout did not get.
+The run's figures are in `runs/signoff.csv`, and the run record is `runs/r54_mend_stage.rst`.
 
 ## Release 2.0 base
 
@@ -271,7 +289,7 @@ figures, and the rows marked 1.2 come from it.
 | Idle power | at most 15% of full load | 11.8% (5.294 of 44.769 mW, cells and SRAMs, typical, with SPEF, over the bench's idle window) | own power check, r45 |
 | Two-ink power | at most 45% of full load | 41.7% (18.676 of 44.769 mW) | own power check, r45 |
 | Full-load power | reported | 52.5 mW at typical over the whole full_load run, cells, SRAMs and pads (clock 17.6, pads 12.8, SRAMs 3.5 mW); 39.7 mW without the pads | sign-off's power check, r45 |
-| Fire strobe | within 6 core cycles of the encoder edge | 5.89 core cycles at the pins at slow (5.55 typical, 5.37 fast): the RTL's 5.00 cycles, over every strobe of the bench's runs, and 10.49 of the sixth cycle's 11.76 ns for pads, wires and clock insertion | `make check-fire-strobe`, r53 |
+| Fire strobe | within 6 core cycles of the encoder edge | 5.89 core cycles at the pins at slow (5.55 typical, 5.37 fast): the RTL's 5.00 cycles, over every strobe of the bench's runs, and 10.48 of the sixth cycle's 11.76 ns for pads, wires and clock insertion | `make check-fire-strobe`, r57 |
 | Mutants caught | 85% of 30, 70% of 20 | 93% (28 of 30) and 85% (17 of 20) | sign-off r45 |
 | Coverage, lines and branches | 90% | 99.4% and 97.2% | sign-off r45 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes | `make check-tm2`, r45 |
@@ -312,12 +330,17 @@ Figures from placed and tree databases rest on estimated parasitics.
 `make ci` is the test command. It runs the model's self-checks, the unit benches, the equivalence
 proofs of surviving mutants, the sign-off tool's lock, design, bench, coverage and mutant checks,
 synthesis through global placement with the floor plan and scan chain check, and the early sign-off
-run on the placed database. The sign-off tool's checks and the layout half run side by side, and the
-whole takes about 11 minutes on 15 cores.
+run on the placed database. The sign-off tool's checks and the layout half run side by side. `.ci/run`
+on a clean clone of e440285 took 17.8 minutes on 15 cores beside an 8-thread sign-off run (the sign-off
+tool's checks 11 minutes of it, the mutant check most of that). The bench's tests each run in a fork of
+their own, so that Verilator's C++ for the bench compiles in 100 s on 4 jobs; as one function it took
+9.5 minutes on a loaded machine.
 
 The flow runs stage by stage, each from the database of the stage before: `make synth`,
 `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` and `gds` (seal ring and fill). `make
-final` runs the antenna stage, the closing pass and the head output stage after the five ECO passes.
+final` runs the antenna stage, the closing pass, the head output stage, the mend stage, the fast hold
+stage, the slew stage and the slow hold stage after the five ECO passes. The mend stage writes the chain list that its moved scan links give
+(`build/phdp/mend_chains.txt`), which the scan shift check reads.
 `make views` writes the hand-off views under `build/phdp/views/`: GDS, LEF, netlist (also with
 supplies, for LVS), SPEF for each corner, a Liberty timing model for each corner and the SDC of each
 mode.
@@ -426,8 +449,8 @@ Each miss stands in `signoff/pending` with its figure.
   in the mask unit, crossbar, job sequencer and SRAM port, at 9 and 256 ns), from the bench's first reset
   that has no falling edge. Seed 1, which `make -C tb` uses, and the zero start of sign-off's bench pass,
   and the netlists, which have no assertions, pass gatesim from random starts.
-- The bench's twelve sign-off runs take about 43 s against the 40 s that sign-off asks for (its note says
-  gatesim and mutants run slower). The new runs added about 1.9 s of it.
+- The bench's twelve sign-off runs take about 42 s (41.6 s in r57's sign-off) against the 40 s that
+  sign-off asks for (its note says gatesim and mutants run slower). The new runs added about 1.9 s of it.
 - The reserved seam word's copy from the lanes has no spare cycle at the closest group spacing, which the
   crossbar's comment gives, and `n1_seam_word` does not send a forwarded job after a pass with the
   first-pass bit set.
@@ -436,4 +459,13 @@ Each miss stands in `signoff/pending` with its figure.
   the nominal SPEF at every corner; sign-off's clocks check times slew on its own extraction at each.
 - The ECO passes still put the pessimistic hold delay cells before the head outputs, and the head output
   stage replaces them. The mend belongs in the passes (their head output loop, which the stage's insertion
-  loop repeats), and it waits for the next run, since r53 was built with the passes as they are.
+  loop repeats), and it waits for the next full run, since r57 is built on r53's passes as they are.
+- The mend, fast hold and slew stages each repeat the ECO passes' tail of legalising new cells and
+  routing their nets, and the head output stage's too, rather than sharing it, since moving it out of
+  `flow/eco.tcl` would have rebuilt r53's route. The mend stage times the slow corner alone, so its
+  clock leaf moves need the fast hold stage after it, and its route can push nearby long wires over
+  their slew limit, which the slew stage then buffers; a rebuild may need another round of either. The
+  mend stage keeps its own copy of the antenna rounds that the slew and hold stages now take from
+  `flow/antenna_rounds.tcl`, since changing its script would have rebuilt r57 from the mend stage on.
+- The slew stage holds every SRAM input to the tightest SRAM limit less 10%, which also buffered three
+  `A_BIST_EN` pins that were 17% or more under their own limit of 1.0 ns.
