@@ -206,8 +206,9 @@ full load at typical with the pads, IR drop 0.45% (5.45 mV), lines 99.4% and bra
 mutants 93.3% and 85.0% (control) caught, clock-pin slew 120.7 ps at worst, 41.6 s of RTL simulation in
 the bench. The own checks passed: 9 of 9, the floor plan check, scan shift through the nine chains (749,
 748, 749, 748, 750, 748, 748, 748 and 1,290 flops) and the fire strobe at 10.479 ns at slow (input side
--1.819, output side 12.298 at ``head_fire[2]``; 5.89 cycles, 5.55 typical, 5.37 fast).
-The power check's two-ink run had not finished when this record was written.
+-1.819, output side 12.298 at ``head_fire[2]``; 5.89 cycles, 5.55 typical, 5.37 fast). The power check
+passed: idle 12.1% and two-ink 41.8% of full load (5.208 and 17.922 of 42.915 mW, cells and SRAMs, at
+typical with SPEF); its two-ink bench run on the routed netlist took 149 minutes beside the sign-off.
 
 When r56's sign-off was stopped, the power check's two-ink bench run that it had started went on
 running, since its timeout wrapper sits in a process group of its own. r57's power check started its

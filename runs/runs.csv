@@ -124,4 +124,4 @@ r53-signoff,fc95f54,signoff,-0.122,,,,,,"make signoff NUM_CORES=8 in a clean clo
 r54-signoff,e79ccc4,signoff,0.188,,0.052,,,,"make signoff NUM_CORES=8 in the clone of r53 from acc3528 (mend and fast hold stages on r53's head stage route; the chain list's braced header lines corrected by hand, as e79ccc4 writes them): SIGNOFF FAIL on electrical (place8402/A 3.008 ns against 2.507 at slow on a 1316 um long-wire net; mask memory A_DIN[30] 0.6046 against 0.5952); slack, clocks, lvs, gatesim, mutants, bench, equiv, crossings pass; DRC and record not finished; own checks pass, fire strobe 10.492 ns at slow (5.89 cycles)"
 r55-signoff,f39b48d,signoff,0.228,,0.005,,0,,"slew stage on r54's route (2 nets buffered); second sign-off run alone (the first stopped by the memory limit): SIGNOFF FAIL on electrical, mask memory A_DIN[22] 0.6053 ns against 0.5952 at slow, in every mode; every other check passes but routing (bond-pad item); own checks 9/9, floor plan, scan and power (idle 12.1%, two-ink 41.8%) pass; fire strobe 10.478 ns at slow (5.89 cycles, 5.55 typical, 5.37 fast)"
 r56-signoff,e83d2fe,signoff,,,-0.048,,,,"slew stage holding SRAM pins 10% under 0.5952 ns (24 nets buffered, antenna rounds): electrical passes (37/37); SIGNOFF FAIL on slack, hold -0.048 ns at slow (-0.030 typical, -0.035 fast) at the mask memory A_DIN[22] and -0.0015 ns at a ring memory pin, where the new buffers drive the wires that hold delay cells had driven; run stopped after clocks to make r57"
-r57-signoff,e440285,signoff,0.228,,0.048,,0,826290,"slow hold stage on r56's slew route (3 delay cells at SRAM pins), make signoff NUM_CORES=8: SIGNOFF OPEN, 28 checks passed, routing open on the bond-pad tool item alone; setup +0.228 ns at slow, hold +0.048 ns at fast, electrical 37/37, clocks 38/38, DRC 0, LVS clean; 38283 placed cells, 50.9 mW at full load; own checks 9/9 and floor plan pass; fire strobe 10.479 ns at slow (5.89 cycles, 5.55 typical, 5.37 fast)"
+r57-signoff,e440285,signoff,0.228,,0.048,,0,826290,"slow hold stage on r56's slew route (3 delay cells at SRAM pins), make signoff NUM_CORES=8: SIGNOFF OPEN, 28 checks passed, routing open on the bond-pad tool item alone; setup +0.228 ns at slow, hold +0.048 ns at fast, electrical 37/37, clocks 38/38, DRC 0, LVS clean; 38283 placed cells, 50.9 mW at full load; own checks 9/9, floor plan and power (idle 12.1%, two-ink 41.8%) pass; fire strobe 10.479 ns at slow (5.89 cycles, 5.55 typical, 5.37 fast)"
