@@ -466,5 +466,10 @@ Each miss stands in `signoff/pending` with its figure.
   their slew limit, which the slew stage then buffers; a rebuild may need another round of either. The
   mend stage keeps its own copy of the antenna rounds that the slew and hold stages now take from
   `flow/antenna_rounds.tcl`, since changing its script would have rebuilt r57 from the mend stage on.
+- `flow/slew.tcl` names the slow SRAM view's file and the cells' 2.25 ns limit itself, where both could
+  come from the corner table in `flow/setup.tcl` and one setting; it stays as r57 ran it. The slew and
+  slow hold stages mend, one after the other, what a hold delay cell driving a long wire into an SRAM pin
+  causes: the cause is the ECO passes' placement of those cells, and the mend belongs there, in the next
+  full run.
 - The slew stage holds every SRAM input to the tightest SRAM limit less 10%, which also buffered three
   `A_BIST_EN` pins that were 17% or more under their own limit of 1.0 ns.
