@@ -153,9 +153,9 @@ $(BUILD_DIR)/fast_hold.odb: $(BUILD_DIR)/mend.odb $(BUILD_DIR)/mend.spef flow/co
 	VIEW_CORNER=fast HOLD_SOURCE=mend HOLD_TARGET=fast_hold $(OPENROAD) flow/corner_hold.tcl 2>&1 | \
 	  tee $(BUILD_DIR)/logs/fast_hold.log; test $${PIPESTATUS[0]} -eq 0
 
-# Long wires that the mend stage's route left over the slew limit, and SRAM pins within 10% of theirs, are
-# buffered in a session of the slow corner alone on the fast hold stage's route, with antenna rounds after
-# its route (flow/slew.tcl).
+# Long wires that the mend stage's route left over the slew limit, SRAM pins within 10% of theirs, and
+# output pins whose load is over 90% of their max_capacitance are buffered in a session of the slow corner
+# alone on the fast hold stage's route, with antenna rounds after its route (flow/slew.tcl).
 $(BUILD_DIR)/slew.odb: $(BUILD_DIR)/fast_hold.odb $(BUILD_DIR)/fast_hold.spef flow/slew.tcl flow/antenna_rounds.tcl \
   flow/routing.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	VIEW_CORNER=slow SLEW_SOURCE=fast_hold SLEW_TARGET=slew $(OPENROAD) flow/slew.tcl 2>&1 | \

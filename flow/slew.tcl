@@ -46,26 +46,36 @@ proc net_length {driver loads} {
   return [expr {$longest / 1000.0}]
 }
 
+# The pins of a violators report, each as its name, limit, value and database pin. The pads' board-facing
+# pins, the bond pads and the ports are left out: their board load is sign-off's to judge.
+proc violator_pins {violators} {
+  set rows {}
+  set stream [open $violators r]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line - name limit value]} continue
+    if {[string match pad_*/pad $name] || [string match IO_BOND_* $name]} continue
+    set escaped [string map {[ \[ ] \]} $name]
+    if {[llength [get_ports -quiet $escaped]] > 0} continue
+    set pin [get_pins -quiet $escaped]
+    if {[llength $pin] != 1} { error "$violators: no pin $name" }
+    lappend rows [list $name $limit $value [sta::sta_to_db_pin $pin]]
+  }
+  close $stream
+  return $rows
+}
+
 proc slew_violators {limit only_srams} {
   global report_dir target_stage srams
   set_max_transition $limit [current_design]
   set violators $report_dir/${target_stage}_violators_$limit.rpt
   report_check_types -max_slew -violators -digits 3 > $violators
   set nets {}
-  set stream [open $violators r]
-  while {[gets $stream line] >= 0} {
-    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line - name limit slew]} continue
-    if {[string match pad_*/pad $name] || [string match IO_BOND_* $name]} continue
-    set escaped [string map {[ \[ ] \]} $name]
-    if {[llength [get_ports -quiet $escaped]] > 0} continue
-    set pin [get_pins -quiet $escaped]
-    if {[llength $pin] != 1} { error "$violators: no pin $name" }
-    set db_pin [sta::sta_to_db_pin $pin]
+  foreach row [violator_pins $violators] {
+    lassign $row name limit slew db_pin
     if {$only_srams && [[[$db_pin getInst] getMaster] getName] ni $srams} continue
     puts [format "SLEW %s %.3f ns against %.3f" $name $slew $limit]
     lappend nets [[$db_pin getNet] getName]
   }
-  close $stream
   return $nets
 }
 
@@ -90,6 +100,71 @@ puts [format "SLEW cells held to 2.25 ns, SRAM pins to %.4f ns" $sram_limit]
 set nets [dict create]
 foreach name [concat [slew_violators 2.25 0] [slew_violators $sram_limit 1]] { dict set nets $name 1 }
 set_max_transition 2.25 [current_design]
+
+# LOADS NEAR THE CAPACITANCE LIMIT
+# Sign-off's slow extraction reads some nets' load a few percent above this session's, so each output pin
+# whose load here is over 90% of its own max_capacitance gets the same buffer as a slew miss: 270 fF for
+# most cells, 57.6 fF for an SRAM's A_DOUT. The limits come from the corner's views (cells, pads and the
+# SRAMs' run-time copies) as OpenSTA reads them, the pin's own value or its bus's. The timer takes the
+# tighter of a design limit and a pin's own, so the report is made against the lowest of these 90% limits
+# and each pin is then judged against its own.
+proc capacitance_limits {} {
+  global corner_views corners platform build_dir srams
+  lassign [dict get $corner_views $corners] cells pads sram_corner
+  set files [list $platform/lib/$cells.lib $platform/lib/$pads.lib]
+  foreach sram $srams { lappend files $build_dir/kit/${sram}_$sram_corner.lib }
+  set limits [dict create]
+  foreach file $files {
+    set stream [open $file r]
+    set cell ""
+    set group ""
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line - cell]} {
+        set group ""
+      } elseif {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")\[]+)} $line - name]} {
+        set group $name
+      } elseif {[regexp {^\s*max_capacitance\s*:\s*"?([0-9.eE+-]+)} $line - value]} {
+        if {$cell eq "" || $group eq ""} { error "$file: max_capacitance outside a pin: $line" }
+        if {[dict exists $limits $cell/$group] && [dict get $limits $cell/$group] != $value} {
+          error "$file: two max_capacitance values for $cell/$group"
+        }
+        dict set limits $cell/$group $value
+      }
+    }
+    close $stream
+  }
+  if {[dict size $limits] == 0} { error "no max_capacitance in [join $files {, }]" }
+  return $limits
+}
+
+proc capacitance_violators {limits} {
+  global report_dir target_stage
+  set floor [expr {0.9 * [tcl::mathfunc::min {*}[dict values $limits]]}]
+  set_max_capacitance $floor [current_design]
+  set violators $report_dir/${target_stage}_capacitance.rpt
+  report_check_types -max_capacitance -violators -digits 4 > $violators
+  set rows [violator_pins $violators]
+  # Thousands of cell pins carry more than the lowest limit, so a report that lists none was not made
+  # against it.
+  if {[llength $rows] == 0} { error "$violators lists no cell pin over [format %.4f $floor] pF" }
+  set nets {}
+  foreach row $rows {
+    lassign $row name limit load db_pin
+    set key "[[[$db_pin getInst] getMaster] getName]/[regsub {\[.*} [[$db_pin getMTerm] getName] {}]"
+    if {![dict exists $limits $key]} { error "$violators: no max_capacitance for $key in the views" }
+    set own [dict get $limits $key]
+    if {$load <= 0.9 * $own} continue
+    puts [format "CAPACITANCE %s %.4f pF against %.4f (90%% of %.4f)" $name $load [expr {0.9 * $own}] $own]
+    lappend nets [[$db_pin getNet] getName]
+  }
+  # No design limit stays behind: the pins' own limits hold for the rest of the stage.
+  set_max_capacitance 1000 [current_design]
+  return $nets
+}
+
+set capacitance_nets [capacitance_violators [capacitance_limits]]
+puts "SLEW [llength $capacitance_nets] nets over 90% of their capacitance limit"
+foreach name $capacitance_nets { dict set nets $name 1 }
 
 set buffered 0
 foreach name [dict keys $nets] {
