@@ -86,8 +86,8 @@ foreach port [get_ports {head_data[*] head_fire[*]}] {
     set net [get_nets -of_objects $pad_pin]
     set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
     lassign [$driver getLocation] x y
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pad_pin -buffer_name head_hold \
-      -net_name head_hold_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins [concat $pad_pin [net_diodes $net]] \
+      -buffer_name head_hold -net_name head_hold_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     incr head_delays
   }
   puts [format "HEAD HOLD %-14s slow hold slack %.3f ns" [get_full_name $port] [slow_hold_slack $port]]

@@ -88,8 +88,8 @@ foreach port [get_ports {head_data[*] head_fire[*]}] {
     set net [get_nets -of_objects $pad_pin]
     set driver [sta::sta_to_db_inst [net_driver $net]]
     lassign [$driver getLocation] x y
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins $pad_pin -buffer_name head_hold \
-      -net_name head_hold_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins [concat $pad_pin [net_diodes $net]] \
+      -buffer_name head_hold -net_name head_hold_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     incr count
   }
   incr added $count

@@ -38,6 +38,17 @@ proc save_stage {name} {
   write_db $build_dir/$name.odb
 }
 
+# The antenna diodes on a net, as the timer's pins. Each diode sits at the gate that it guards, so a stage
+# that moves a net's far gates to a new buffer moves the diodes with them. Left on the driver's net, a diode
+# would keep the old wire on the driver beside the buffer's new one.
+proc net_diodes {net} {
+  set diodes {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[string match sg13g2_antenna* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend diodes $pin }
+  }
+  return $diodes
+}
+
 # Slacks come back from the timer in seconds.
 proc report_timing_figures {stage} {
   foreach corner {slow fast} {

@@ -196,7 +196,8 @@ foreach name [dict keys $nets] {
     set x [expr {($x + $load_x / [llength $loads]) / 2}]
     set y [expr {($y + $load_y / [llength $loads]) / 2}]
   }
-  set sta_loads [lmap load $loads {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
+  set sta_loads [concat [lmap load $loads {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}] \
+    [net_diodes [get_nets $name]]]
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -load_pins $sta_loads -buffer_name slew_buffer \
     -net_name slew_buffer_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   puts [format "SLEW %s: %d loads, %.0f um, buffered" $name [llength $loads] [net_length $driver $loads]]
