@@ -102,8 +102,9 @@ foreach name [concat [slew_violators 2.25 0] [slew_violators $sram_limit 1]] { d
 set_max_transition 2.25 [current_design]
 
 # LOADS NEAR THE CAPACITANCE LIMIT
-# Sign-off's slow extraction reads some nets' load a few percent above this session's, so each output pin
-# whose load here is over 90% of its own max_capacitance gets the same buffer as a slew miss: 270 fF for
+# After the third ECO pass no stage repairs loads with a margin, so a pin can reach this stage at its
+# max_capacitance or over it, and a few of a layout's pins lie within a few percent of theirs. Each output
+# pin whose load here is over 90% of its own max_capacitance gets the same buffer as a slew miss: 270 fF for
 # most cells, 57.6 fF for an SRAM's A_DOUT. The limits come from the corner's views (cells, pads and the
 # SRAMs' run-time copies) as OpenSTA reads them, the pin's own value or its bus's. The timer takes the
 # tighter of a design limit and a pin's own, so the report is made against the lowest of these 90% limits

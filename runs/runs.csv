@@ -125,3 +125,7 @@ r54-signoff,e79ccc4,signoff,0.188,,0.052,,,,"make signoff NUM_CORES=8 in the clo
 r55-signoff,f39b48d,signoff,0.228,,0.005,,0,,"slew stage on r54's route (2 nets buffered); second sign-off run alone (the first stopped by the memory limit): SIGNOFF FAIL on electrical, mask memory A_DIN[22] 0.6053 ns against 0.5952 at slow, in every mode; every other check passes but routing (bond-pad item); own checks 9/9, floor plan, scan and power (idle 12.1%, two-ink 41.8%) pass; fire strobe 10.478 ns at slow (5.89 cycles, 5.55 typical, 5.37 fast)"
 r56-signoff,e83d2fe,signoff,,,-0.048,,,,"slew stage holding SRAM pins 10% under 0.5952 ns (24 nets buffered, antenna rounds): electrical passes (37/37); SIGNOFF FAIL on slack, hold -0.048 ns at slow (-0.030 typical, -0.035 fast) at the mask memory A_DIN[22] and -0.0015 ns at a ring memory pin, where the new buffers drive the wires that hold delay cells had driven; run stopped after clocks to make r57"
 r57-signoff,e440285,signoff,0.228,,0.048,,0,826290,"slow hold stage on r56's slew route (3 delay cells at SRAM pins), make signoff NUM_CORES=8: SIGNOFF OPEN, 28 checks passed, routing open on the bond-pad tool item alone; setup +0.228 ns at slow, hold +0.048 ns at fast, electrical 37/37, clocks 38/38, DRC 0, LVS clean; 38283 placed cells, 50.9 mW at full load; own checks 9/9, floor plan and power (idle 12.1%, two-ink 41.8%) pass; fire strobe 10.479 ns at slow (5.89 cycles, 5.55 typical, 5.37 fast)"
+r58-electrical,6a723f0,signoff,,,,,,,"clean build of 6a723f0 from synthesis at 8 threads on the machine used before, sign-off electrical alone: 37/37; at slow place6774/X 268.8 fF and mask memory A_DOUT[10] 62.8 fF (two other machines' builds of the same commit: 303.8 and 65.08 fF, over), ring memory 2 A_DOUT[4] 64.0 fF at its limit"
+r58b-slew,750637f,final,,,,,,,"slew stage with the capacitance part on r58's fast hold route: 77 nets buffered (24 slew, 53 load, 10 SRAM outputs); on the final database 7 cell outputs over their limits (wire13689/X 364 fF, wire13040/X 339, wire13695/X 333) and mask A_DOUT[33] 64.3 fF: the buffers left the antenna diodes on the drivers' nets; sign-off not run"
+r59b-final,7f66253,final,,,,,,,"second clean build of 7f66253 beside r59, 8 threads, to the final database: netlist and placement DEFs equal to r59's; the tree stage's cts_tree.odb differed by 4 link FIFO flops' orientation (mirroring 15,585 against 15,587); cts.odb, the stage logs from the route on and the final DEF equal to r59's"
+r59-signoff,7f66253,signoff,0.318,,0.008,,0,827524,"clean build of 7f66253 from synthesis, make signoff NUM_CORES=8: SIGNOFF OPEN, 28 checks passed, routing open on the bond-pad tool item alone; electrical 37/37, slack 81/81 (setup +0.318 ns at slow, hold +0.008 ns at fast), clocks 38/38, DRC 0, LVS 27/27; slew stage 79 nets buffered (53 for load, A_DOUT[10] read 65.1 fF); at slow no core pin over its load limit, 14 over 90%, highest mask A_DOUT[7] 95.6%; 50.9 mW at full load; own checks 9/9 and floor plan pass; fire strobe 10.270 ns at slow (5.87 cycles, 5.54 typical, 5.36 fast); power check not finished at landing (two-ink run over 90 min)"

@@ -7,19 +7,19 @@ phdp,bench_idle_window_start_ns,5146.1
 phdp,bench_mpixel_per_s,340.02
 phdp,bench_two_ink_window_end_ns,1.22538e+06
 phdp,bench_two_ink_window_start_ns,1.08083e+06
-phdp,cell_area_um2,826290
+phdp,cell_area_um2,827524
 phdp,core_area_um2,5.85747e+06
 phdp,die_area_um2,9.79965e+06
-phdp,excepted_endpoints,3926
+phdp,excepted_endpoints,3905
 phdp,exceptions,70
-phdp,hold_slack_ns,0.048232
+phdp,hold_slack_ns,0.008478
 phdp,max_delays_ns,133.529
 phdp,period_ns,11.7647
-phdp,power_mw,50.8814
-phdp,setup_slack_ns,0.228121
+phdp,power_mw,50.9243
+phdp,setup_slack_ns,0.317741
 phdp,synth_cells,26636
-phdp,timed_endpoints,72196
-phdp,wire_length_um,4.4302e+06
+phdp,timed_endpoints,72175
+phdp,wire_length_um,4.41426e+06
 phdp_eco1,bench_cycles,110862
 phdp_eco1,bench_full_load_window_end_ns,322048
 phdp_eco1,bench_full_load_window_start_ns,177492

@@ -7,18 +7,26 @@ lanes, applies per-pass weave masks and moves the dots of failed nozzles to anot
 streams 2-bit drop codes to the head on 20 serial lanes with four fire strobes. It is one flat
 level, `phdp`, in IHP SG13G2 at an 85 MHz core clock, with 12 SRAM macros and 91 pads.
 
-![Routed chip of r57, the current layout](runs/r57_layout.png)
+![Routed chip of r59, the current layout](runs/r59_layout.png)
 
-The current layout, r57, is a new run of the 2.0 base from a clean checkout of fc95f54, with three RTL
+The current layout, r59, is a clean build of 7f66253 from synthesis at eight threads. Its flow is r57's
+with the slew stage also buffering each net whose driver's load is over 90% of that pin's own
+max_capacitance, and with every buffer that takes a net's far gates taking the net's antenna diodes too.
+Its sign-off, at 7f66253, gives SIGNOFF OPEN, which is not a pass: 28 checks passed and only the routing
+check's bond-pad item open (a limit of the command, with our own check standing in), as r57's did, and
+the electrical check passes 37 of 37. Setup and hold are met in every mode at every corner (+0.318 ns
+setup at slow, +0.008 ns hold at fast), the fire strobe follows its encoder edge within 5.87 core cycles
+at the pins at slow, and the own checks pass (9 of 9 and the floor plan check). The power check had not
+finished when r59 was recorded: its two-ink bench run was still going after 90 minutes beside sign-off,
+so r59 has no idle or two-ink share (r57's were 12.1% and 41.8% of full load).
+
+r57, the layout before it, is a new run of the 2.0 base from a clean checkout of fc95f54, with three RTL
 faults mended (strobe timing writes during a column, an assertion across `rst_n`, the reserved seam word
 after a forwarded row) and the fire strobe bound measured at the pins, and with four stages after the
-head output stage that mend on its route what r53's sign-off found. Its sign-off, at e440285, gives
+head output stage that mend on its route what r53's sign-off found. Its sign-off, at e440285, gave
 SIGNOFF OPEN, which is not a pass: 28 checks passed and only the routing check's bond-pad item open (a
-limit of the command, with our own check standing in), as release 1.2 did. Setup and hold are met in
-every mode at every corner (+0.228 ns setup at slow, +0.048 ns hold at fast), the fire strobe follows its
-encoder edge within 5.89 core cycles at the pins at slow (10.479 ns of the sixth cycle's 11.765 for pads,
-wires and clock insertion), and every own check passes, among them the power check on the routed netlist
-with SPEF (idle 12.1% and two-ink 41.8% of full load, limits 15% and 45%).
+limit of the command, with our own check standing in), as release 1.2 did. A clean build of the same
+flow does not keep its loads under their limits on every machine (see r59 below).
 
 Release 1.2 is ECO 1 on release 1.1's database: the STATUS capture
 after a core reset, mended as a functional ECO on the routed chip, and a GDS fill that leaves the
@@ -47,12 +55,54 @@ whose leaf lies far away to a nearby leaf of the same gate, and repairs setup wi
 fast hold stage, in a session of the fast corner alone, puts a delay cell before each endpoint that the
 mend left under 0.03 ns of hold slack, and a slew stage, at the slow corner again, buffers each net with
 a pin over its slew limit, with the cells' limit taken 10% tighter and the SRAM pins held 10% under the
-SRAM views' tightest limit, and then runs antenna rounds on its route. A slow hold stage, the fast hold
-stage's script in a session of the slow corner, then puts a delay cell at each SRAM pin whose hold the
-slew stage's buffers took away. The tree stage builds the link port registers' tree from the link_clk
+SRAM views' tightest limit, and each net whose driver's load is over 90% of that pin's own
+max_capacitance, and then runs antenna rounds on its route. A buffer that takes a net's far gates takes
+the net's antenna diodes with them. A slow hold stage, the fast hold
+stage's script in a session of the slow corner, then puts a delay cell before each endpoint that the
+slew stage's route left short of hold. The tree stage builds the link port registers' tree from the link_clk
 pad, brings the unit gates' trees towards the mean core_clk arrival and delays the scan chain ends that
 come early, and in the RTL the crossbar, seam store, packet decoder and FIFO read side are clocked only
 on cycles with work.
+
+## r59: the slew stage buffers loads near their capacitance limit
+
+Clean builds of 6a723f0 (r57's flow) on two other machines failed sign-off's electrical check at slow in
+every mode, on `place6774/X` at 303.8 fF against 300 fF and on the mask memory's `A_DOUT[10]` at 65.08 fF
+against 64 fF. After the third ECO pass no stage repairs loads with a margin, so a pin can end at its
+limit or over it, and which pins do follows the layout, which differs between machines (open items).
+The slew stage now also buffers each net whose driver's load is over 90% of that pin's own
+max_capacitance, read from the corner's views: 270 fF for most cells, 57.6 fF for an SRAM's `A_DOUT`.
+Its first form left the antenna diodes on the driver's net, at the far end of the old wire, so the driver
+kept a wire as long as before and the new wires detoured others; a clean build of that form (750637f)
+failed 17 of the 37 electrical items (`wire13051/X` 783.1 fF). A buffer that takes a net's far gates now
+takes the net's diodes with them, in the slew stage and in the head output hold stages
+(`runs/r58_capacitance_margin.rst`).
+
+In r59 the slew stage read the mask memory's `A_DOUT[10]` at 65.1 fF, over its limit, as the other
+machines' builds had, and buffered 79 nets, 53 of them for their load (9 SRAM outputs). The slow hold
+stage then put 4 delay cells at pins short of hold on the slew stage's route (-0.331 ns at worst in its
+own timing, +0.045 ns after). On the final database, at slow, no cell output or SRAM pin is over its
+limit and 14 are over 90% of it, the highest the mask memory's `A_DOUT[7]` at 61.2 fF (95.6% of 64 fF)
+and `wire13568/X` at 284.3 fF (94.8% of 300 fF), in our reading with the flow's slow SPEF.
+
+| r59 figure | Limit | r59 |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, routing open on the bond-pad item alone (`signoff/pending`) |
+| Setup at slow, every mode | met | +0.318 ns (func, mbist, bscan); scan_shift +24.44 |
+| Hold, every mode | met | +0.008 ns at fast, +0.046 slow, +0.032 typical |
+| Slew, capacitance, fanout | Liberty and SDC limits | every pin within its limits (electrical 37 of 37); at slow no core pin over 95.6% of its load limit (our reading) |
+| Clocks (port skew, clock-pin slew) | sign-off's limits | 38 of 38 |
+| Fire strobe, pin to pin at slow, typical, fast | 6 core cycles | 5.87, 5.54, 5.36 (`make check-fire-strobe`) |
+| Its physical part at slow | one core period, 11.765 ns | 10.270 ns (input side -2.071, output side 12.340 at `head_fire[2]`) |
+| Bench, coverage, mutants, gatesim | pass | 17 bench items, coverage 3 of 3, mutants 2 of 2, 24 gatesim items |
+| Equivalence, rtl, crossings, IR, antenna, grid, macros | pass | pass (crossings 15 of 15; IR 0.45%, 5.46 mV on VDD) |
+| DRC, LVS | clean | 0 markers counted (1,057 inside the kit's pad cells, where a bond pad meets its cell, not counted); LVS 27 of 27 |
+| Full-load power, cell area | reported | 50.9 mW at typical, pads included (sign-off's power check); 827,524 um2 |
+| Own checks | pass | 9 of 9 (x-propagation, gating 96.46%, BSDL, TopMetal2, scan shift through the nine chains, clock slew, top layer, northeast square, fire strobe) and the floor plan check |
+| Power check (idle, two-ink shares) | 15%, 45% | not finished: the two-ink bench run was still going after 90 minutes |
+
+The run's sign-off figures are in `runs/signoff.csv`, and the run record is
+`runs/r58_capacitance_margin.rst`.
 
 ## r57: three RTL mends, the fire strobe at the pins, and the last misses mended on the route
 
@@ -102,7 +152,8 @@ stages run on its routed database, and sign-off with `--record` and every own ch
 | Power check (idle, two-ink shares) | 15%, 45% | 12.1% and 41.8% (5.208 and 17.922 of 42.915 mW, cells and SRAMs, typical, routed netlist with SPEF) |
 | Own checks | pass | 9 of 9 (x-propagation, gating 96.46%, BSDL, TopMetal2, scan shift through the nine chains, clock slew, top layer, northeast square, fire strobe) and the floor plan check |
 
-The run's figures are in `runs/signoff.csv`, and the run record is `runs/r54_mend_stage.rst`.
+The run's figures are in `runs/runs.csv` (row r57-signoff), and the run record is
+`runs/r54_mend_stage.rst`.
 
 ## Release 2.0 base
 
@@ -288,7 +339,7 @@ figures, and the rows marked 1.2 come from it.
 | Idle power | at most 15% of full load | 11.8% (5.294 of 44.769 mW, cells and SRAMs, typical, with SPEF, over the bench's idle window) | own power check, r45 |
 | Two-ink power | at most 45% of full load | 41.7% (18.676 of 44.769 mW) | own power check, r45 |
 | Full-load power | reported | 52.5 mW at typical over the whole full_load run, cells, SRAMs and pads (clock 17.6, pads 12.8, SRAMs 3.5 mW); 39.7 mW without the pads | sign-off's power check, r45 |
-| Fire strobe | within 6 core cycles of the encoder edge | 5.89 core cycles at the pins at slow (5.55 typical, 5.37 fast): the RTL's 5.00 cycles, over every strobe of the bench's runs, and 10.48 of the sixth cycle's 11.76 ns for pads, wires and clock insertion | `make check-fire-strobe`, r57 |
+| Fire strobe | within 6 core cycles of the encoder edge | 5.87 core cycles at the pins at slow (5.54 typical, 5.36 fast): the RTL's 5.00 cycles, over every strobe of the bench's runs, and 10.27 of the sixth cycle's 11.76 ns for pads, wires and clock insertion | `make check-fire-strobe`, r59 |
 | Mutants caught | 85% of 30, 70% of 20 | 93% (28 of 30) and 85% (17 of 20) | sign-off r45 |
 | Coverage, lines and branches | 90% | 99.4% and 97.2% | sign-off r45 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes | `make check-tm2`, r45 |
@@ -393,17 +444,20 @@ a work folder and is never committed.
 
 Each miss stands in `signoff/pending` with its figure.
 
+- r59's power check had not finished when r59 was recorded (its two-ink bench run over 90 minutes beside
+  sign-off), so r59 has no idle or two-ink share; `make signoff` passes only when it passes.
 - The power check's two-ink bench run has a limit of 180 minutes. The whole check took 54 minutes on a
   rebuild with nothing beside it, 166 minutes on r45 beside the release run's 8-thread sign-off on a
   loaded machine, and 87 minutes in release 1.2's base run beside a 4-thread sign-off and the ECO's
   8-thread stages, so what runs beside it sets its time. A release run keeps to the 15 cores: one
   `make signoff` at `NUM_CORES=8`, or the base at 4 beside the ECO's stages.
-- A rebuild from a clean checkout does not repeat r45 exactly. The placement stage's
-  `optimize_mirroring` gives a result at eight threads that follows the threads' timing, and one
-  mirrored cell then moves every later stage (`runs/r45_rebuild_mirroring.rst`). On one thread it
-  repeats, but it then mirrors six flops of r45's tree the other way, so the fix waited for the next
-  base. It is in from 2.0 on; a release run's DEF compared with the development run's is still to
-  show that a whole build repeats. Between r45 and a rebuild, setup at slow moved by 0.044 ns (+0.045 and +0.089), the placed
+- A clean build need not repeat on another machine. Two clean builds of 7f66253 on one machine at eight
+  threads, r59 and r59b, gave equal final databases (their DEFs are equal), though the tree stage's
+  mirroring step turned four flops differently in its intermediate database, for a reason not found
+  (`runs/r58_capacitance_margin.rst`). Across machines the loads near their limits differ: clean builds of
+  6a723f0 on two other machines failed sign-off on `place6774/X` at 303.8 fF against 300, where the same
+  commit's build r58, on the machine that the project used before, read 268.8 fF.
+  Between r45 and a rebuild, setup at slow moved by 0.044 ns (+0.045 and +0.089), the placed
   cells by 46, IR drop on VDD by 0.007 points, power by 0.2%, and the idle and two-ink shares by 0.2
   and 0.1 points. The verdicts were the same.
 - The crossbar's tree reaches all six banks and ends about 1 ns after the other units at slow; the
@@ -448,8 +502,8 @@ Each miss stands in `signoff/pending` with its figure.
   in the mask unit, crossbar, job sequencer and SRAM port, at 9 and 256 ns), from the bench's first reset
   that has no falling edge. Seed 1, which `make -C tb` uses, and the zero start of sign-off's bench pass,
   and the netlists, which have no assertions, pass gatesim from random starts.
-- The bench's twelve sign-off runs take about 42 s (41.6 s in r57's sign-off) against the 40 s that
-  sign-off asks for (its note says gatesim and mutants run slower). The new runs added about 1.9 s of it.
+- The bench's twelve sign-off runs take 42 to 51 s (41.6 s in r57's sign-off, 51 s in r59's, beside the
+  own checks) against the 40 s that sign-off asks for (its note says gatesim and mutants run slower). The new runs added about 1.9 s of it.
 - The reserved seam word's copy from the lanes has no spare cycle at the closest group spacing, which the
   crossbar's comment gives, and `n1_seam_word` does not send a forwarded job after a pass with the
   first-pass bit set.
@@ -458,18 +512,20 @@ Each miss stands in `signoff/pending` with its figure.
   the nominal SPEF at every corner; sign-off's clocks check times slew on its own extraction at each.
 - The ECO passes still put the pessimistic hold delay cells before the head outputs, and the head output
   stage replaces them. The mend belongs in the passes (their head output loop, which the stage's insertion
-  loop repeats), and it waits for the next full run, since r57 is built on r53's passes as they are.
+  loop repeats), and is not made there.
 - The mend, fast hold and slew stages each repeat the ECO passes' tail of legalising new cells and
-  routing their nets, and the head output stage's too, rather than sharing it, since moving it out of
-  `flow/eco.tcl` would have rebuilt r53's route. The mend stage times the slow corner alone, so its
+  routing their nets, and the head output stage's too, rather than sharing it. The mend stage times the slow corner alone, so its
   clock leaf moves need the fast hold stage after it, and its route can push nearby long wires over
   their slew limit, which the slew stage then buffers; a rebuild may need another round of either. The
-  mend stage keeps its own copy of the antenna rounds that the slew and hold stages now take from
-  `flow/antenna_rounds.tcl`, since changing its script would have rebuilt r57 from the mend stage on.
+  mend stage keeps its own copy of the antenna rounds that the slew and hold stages take from
+  `flow/antenna_rounds.tcl`.
 - `flow/slew.tcl` names the slow SRAM view's file and the cells' 2.25 ns limit itself, where both could
-  come from the corner table in `flow/setup.tcl` and one setting; it stays as r57 ran it. The slew and
+  come from the corner table in `flow/setup.tcl` and one setting. The slew and
   slow hold stages mend, one after the other, what a hold delay cell driving a long wire into an SRAM pin
-  causes: the cause is the ECO passes' placement of those cells, and the mend belongs there, in the next
-  full run.
+  causes: the cause is the ECO passes' placement of those cells, and the mend belongs there.
+- The slew stage reads the loads once, before its own route, and that route raises nets nearby that the
+  stage did not buffer: in r59, 14 pins end over 90% of their load limit, none of which the stage had
+  read over it, the highest the mask memory's `A_DOUT[7]` at 95.6%. Nothing in the flow reads the loads
+  after the slew stage; sign-off's electrical check is the first to see a pin pushed over its limit.
 - The slew stage holds every SRAM input to the tightest SRAM limit less 10%, which also buffered three
   `A_BIST_EN` pins that were 17% or more under their own limit of 1.0 ns.
