@@ -523,6 +523,12 @@ Each miss stands in `signoff/pending` with its figure.
   come from the corner table in `flow/setup.tcl` and one setting. The slew and
   slow hold stages mend, one after the other, what a hold delay cell driving a long wire into an SRAM pin
   causes: the cause is the ECO passes' placement of those cells, and the mend belongs there.
+- The load margin is mended at the wrong depth: the ECO finishing passes and the stages after them hold
+  loads to the Liberty limits with no margin, and the slew stage buffers what they leave near the limit.
+  The margin belongs in those passes. In the flow scripts the diode test (cell name `sg13g2_antenna*`) is
+  written three times (`net_diodes` in `flow/setup.tcl`, the slew stage's load list, the ECO stage's
+  load count), and the slew stage writes its 90% share twice; one shared test and one setting would do.
+  They stay as r59 ran them, since no build has run a changed script.
 - The slew stage reads the loads once, before its own route, and that route raises nets nearby that the
   stage did not buffer: in r59, 14 pins end over 90% of their load limit, none of which the stage had
   read over it, the highest the mask memory's `A_DOUT[7]` at 95.6%. Nothing in the flow reads the loads
