@@ -79,7 +79,8 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/routing.tcl $(S
 # _fast), which the ECO passes read.
 $(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef $(BUILD_DIR)/eco_3.spef $(BUILD_DIR)/eco_4.spef \
   $(BUILD_DIR)/antenna.spef $(BUILD_DIR)/closing.spef $(BUILD_DIR)/head_fast.spef $(BUILD_DIR)/mend.spef \
-  $(BUILD_DIR)/fast_hold.spef $(BUILD_DIR)/slew.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
+  $(BUILD_DIR)/fast_hold.spef $(BUILD_DIR)/slew.spef $(BUILD_DIR)/slow_hold.spef: \
+  $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/extract.tcl
 	EXTRACT_STAGE=$* EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -148,16 +149,16 @@ $(BUILD_DIR)/mend_chains.txt: $(BUILD_DIR)/mend.odb ;
 
 # Hold is mended again in a session of the fast corner alone on the mend stage's route
 # (flow/corner_hold.tcl).
-$(BUILD_DIR)/fast_hold.odb: $(BUILD_DIR)/mend.odb $(BUILD_DIR)/mend.spef flow/corner_hold.tcl flow/antenna_rounds.tcl \
-  flow/routing.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/fast_hold.odb: $(BUILD_DIR)/mend.odb $(BUILD_DIR)/mend.spef flow/corner_hold.tcl flow/loads.tcl \
+  flow/antenna_rounds.tcl flow/routing.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	VIEW_CORNER=fast HOLD_SOURCE=mend HOLD_TARGET=fast_hold $(OPENROAD) flow/corner_hold.tcl 2>&1 | \
 	  tee $(BUILD_DIR)/logs/fast_hold.log; test $${PIPESTATUS[0]} -eq 0
 
 # Long wires that the mend stage's route left over the slew limit, SRAM pins within 10% of theirs, and
 # output pins whose load is over 90% of their max_capacitance are buffered in a session of the slow corner
-# alone on the fast hold stage's route, with antenna rounds after its route (flow/slew.tcl).
-$(BUILD_DIR)/slew.odb: $(BUILD_DIR)/fast_hold.odb $(BUILD_DIR)/fast_hold.spef flow/slew.tcl flow/antenna_rounds.tcl \
-  flow/routing.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+# alone on the fast hold stage's route, with antenna rounds after its route (flow/slew.tcl, flow/loads.tcl).
+$(BUILD_DIR)/slew.odb: $(BUILD_DIR)/fast_hold.odb $(BUILD_DIR)/fast_hold.spef flow/slew.tcl flow/loads.tcl \
+  flow/antenna_rounds.tcl flow/routing.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	VIEW_CORNER=slow SLEW_SOURCE=fast_hold SLEW_TARGET=slew $(OPENROAD) flow/slew.tcl 2>&1 | \
 	  tee $(BUILD_DIR)/logs/slew.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -165,13 +166,21 @@ $(BUILD_DIR)/slew.odb: $(BUILD_DIR)/fast_hold.odb $(BUILD_DIR)/fast_hold.spef fl
 # faster, and in r56 two SRAM pins then missed hold (-0.048 ns at slow). Hold is mended again on its route
 # in a session of the slow corner alone, with delay cells where setup has 1 ns to spare
 # (flow/corner_hold.tcl).
-$(BUILD_DIR)/slow_hold.odb: $(BUILD_DIR)/slew.odb $(BUILD_DIR)/slew.spef flow/corner_hold.tcl flow/antenna_rounds.tcl \
-  flow/routing.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/slow_hold.odb: $(BUILD_DIR)/slew.odb $(BUILD_DIR)/slew.spef flow/corner_hold.tcl flow/loads.tcl \
+  flow/antenna_rounds.tcl flow/routing.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	VIEW_CORNER=slow HOLD_SETUP_MIN=1.0 HOLD_SOURCE=slew HOLD_TARGET=slow_hold $(OPENROAD) flow/corner_hold.tcl 2>&1 | \
 	  tee $(BUILD_DIR)/logs/slow_hold.log; test $${PIPESTATUS[0]} -eq 0
 
+# The electrical stage reads loads, slews and hold at the slow corner on the slow hold stage's route and
+# mends them in rounds, each on an extraction of the round before, until a reading finds nothing to mend
+# (flow/electrical.tcl). Its rounds' databases and parasitics keep the round's number.
+$(BUILD_DIR)/electrical.odb: $(BUILD_DIR)/slow_hold.odb $(BUILD_DIR)/slow_hold.spef flow/electrical.tcl flow/loads.tcl \
+  flow/extract.tcl flow/antenna_rounds.tcl flow/routing.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	VIEW_CORNER=slow ELECTRICAL_SOURCE=slow_hold ELECTRICAL_TARGET=electrical $(OPENROAD) flow/electrical.tcl 2>&1 | \
+	  tee $(BUILD_DIR)/logs/electrical.log; test $${PIPESTATUS[0]} -eq 0
+
 # FINAL_STAGE=route takes the routed database as it is, without the ECO stage.
-FINAL_STAGE ?= slow_hold
+FINAL_STAGE ?= electrical
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINAL_STAGE).odb flow/final.tcl $(STAGE_SCRIPTS)
 	FINAL_STAGE=$(FINAL_STAGE) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/final.log; test $${PIPESTATUS[0]} -eq 0

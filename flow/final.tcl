@@ -1,6 +1,6 @@
 source flow/setup.tcl
-# The final database comes from the slow hold stage, or from the stage that FINAL_STAGE names.
-load_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "slow_hold"}]
+# The final database comes from the electrical stage, or from the stage that FINAL_STAGE names.
+load_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "electrical"}]
 
 # SUPPLIES
 global_connect

@@ -371,11 +371,11 @@ FIRE_STROBE_CASE := $(CHECKS_OUT)/tests/fire_strobe
 .PHONY: check-fire-strobe test-check-fire-strobe
 
 # $(1) corner, $(2) SPEF
-fire_strobe_spef = $(if $(findstring CORNER,$(2)),$(subst CORNER,$(1),$(2)),$(if $(filter typ,$(1)),$(2),$(basename $(2))_$(1).spef))
+corner_spef = $(if $(findstring CORNER,$(2)),$(subst CORNER,$(1),$(2)),$(if $(filter typ,$(1)),$(2),$(basename $(2))_$(1).spef))
 
 # $(1) corner, $(2) SDC, $(3) database, $(4) SPEF, $(5) log
 define fire_strobe_run
-( CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_ODB=$(3) CHECK_SPEF=$(call fire_strobe_spef,$(1),$(4)) \
+( CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_ODB=$(3) CHECK_SPEF=$(call corner_spef,$(1),$(4)) \
   CHECK_LIBS="$(CHECK_CORNER_LIBS_$(1))" \
   timeout 1800 openroad -no_init -exit -threads 2 scripts/checks/fire_strobe.tcl > $(5) 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL|note:) ' $(5); \
@@ -414,10 +414,66 @@ test-check-fire-strobe:
 	  { echo "FAIL test-check-fire-strobe: the missing database was not named"; exit 1; }
 	@echo "PASS test-check-fire-strobe: the check passes the database under its SDC and fails it under a 60 pF load, with core_clk at 6 ns and when missing"
 
+# ELECTRICAL
+# Every pin's load and slew against the Liberty and SDC limits, at every corner in every mode, on the final
+# database with the flow's extraction: the nominal SPEF at typical and its scaled copies at slow and fast,
+# as the fire strobe check reads them. The SRAMs' views are the flow's run-time copies, whose A_DOUT load
+# limit is in pF (see the Makefile).
+ELECTRICAL_OUT := $(CHECKS_OUT)/electrical
+ELECTRICAL_CASE := $(CHECKS_OUT)/tests/electrical
+electrical_libs = $(filter-out $(CHECK_LIB)/RM_%,$(CHECK_CORNER_LIBS_$(1))) \
+  $(patsubst $(CHECK_LIB)/%,$(BUILD_DIR)/kit/%,$(filter $(CHECK_LIB)/RM_%,$(CHECK_CORNER_LIBS_$(1))))
+
+.PHONY: check-electrical test-check-electrical
+
+# $(1) corner, $(2) mode, $(3) SDC, $(4) database, $(5) SPEF, $(6) libraries, $(7) log
+define electrical_run
+( CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_SDC=$(3) CHECK_ODB=$(4) CHECK_SPEF=$(5) CHECK_LIBS="$(6)" \
+  CHECK_BOARD_PINS="$(CHECK_BOARD_PINS)" CHECK_LOG=$(7) \
+  timeout 1800 openroad -no_init -exit -threads 2 scripts/checks/electrical.tcl > $(7) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|note:) |^  \S' $(7); \
+  if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(7); then echo "FAIL electrical $(1) $(2): openroad exit $$status (log $(7))"; fi; \
+  if [ $$status -eq 0 ] && ! grep -q '^PASS ' $(7); then echo "FAIL electrical $(1) $(2): no verdict (log $(7))"; status=1; fi; \
+  exit $$status )
+endef
+
+check-electrical: $(SRAM_VIEWS)
+	mkdir -p $(ELECTRICAL_OUT)
+	@status=0; \
+	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
+	  $(call electrical_run,$(corner),$(mode),$(CHECK_CONSTRAINTS)/phdp_$(mode).sdc,$(CHECK_ODB),$(call corner_spef,$(corner),$(CHECK_SPEF)),$(call electrical_libs,$(corner)),$(ELECTRICAL_OUT)/$(corner)_$(mode).log) || status=1;)) \
+	exit $$status
+
+# A small placed design must pass as it is, and fail with 150 more inverter inputs on its buf_1's net
+# (about 420 fF against 300), with its SDC's slew limit at 50 ps, and without its SPEF.
+ELECTRICAL_CASE_LIB := $(CHECK_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
+
+test-check-electrical:
+	mkdir -p $(ELECTRICAL_CASE)/good $(ELECTRICAL_CASE)/heavy
+	CASE_OUT=$(ELECTRICAL_CASE)/good openroad -no_init -exit tests/cases/electrical_small.tcl > $(ELECTRICAL_CASE)/good/build.log 2>&1
+	CASE_EXTRA_LOADS=150 CASE_OUT=$(ELECTRICAL_CASE)/heavy openroad -no_init -exit tests/cases/electrical_small.tcl \
+	  > $(ELECTRICAL_CASE)/heavy/build.log 2>&1
+	{ cat tests/cases/electrical_small.sdc; echo 'set_max_transition 0.05 [current_design]'; } > $(ELECTRICAL_CASE)/tight.sdc
+	$(call electrical_run,slow,small,tests/cases/electrical_small.sdc,$(ELECTRICAL_CASE)/good/electrical_small.odb,$(ELECTRICAL_CASE)/good/electrical_small.spef,$(ELECTRICAL_CASE_LIB),$(ELECTRICAL_CASE)/good.log) || \
+	  { echo "FAIL test-check-electrical: the check failed the small design as it is"; exit 1; }
+	if $(call electrical_run,slow,small,tests/cases/electrical_small.sdc,$(ELECTRICAL_CASE)/heavy/electrical_small.odb,$(ELECTRICAL_CASE)/heavy/electrical_small.spef,$(ELECTRICAL_CASE_LIB),$(ELECTRICAL_CASE)/heavy.log); \
+	  then echo "FAIL test-check-electrical: the check passed a buf_1 with 150 more loads"; exit 1; fi
+	grep -q '^  max capacitance u_drive/X ' $(ELECTRICAL_CASE)/heavy.log || \
+	  { echo "FAIL test-check-electrical: the heavy case did not fail on u_drive/X's load"; exit 1; }
+	if $(call electrical_run,slow,tight,$(ELECTRICAL_CASE)/tight.sdc,$(ELECTRICAL_CASE)/good/electrical_small.odb,$(ELECTRICAL_CASE)/good/electrical_small.spef,$(ELECTRICAL_CASE_LIB),$(ELECTRICAL_CASE)/tight.log); \
+	  then echo "FAIL test-check-electrical: the check passed a 50 ps slew limit"; exit 1; fi
+	grep -q '^  max slew ' $(ELECTRICAL_CASE)/tight.log || \
+	  { echo "FAIL test-check-electrical: the 50 ps case did not fail on a slew"; exit 1; }
+	if $(call electrical_run,slow,small,tests/cases/electrical_small.sdc,$(ELECTRICAL_CASE)/good/electrical_small.odb,$(ELECTRICAL_CASE)/missing.spef,$(ELECTRICAL_CASE_LIB),$(ELECTRICAL_CASE)/missing.log); \
+	  then echo "FAIL test-check-electrical: the check passed without its SPEF"; exit 1; fi
+	grep -q '^FAIL electrical slow small: $(ELECTRICAL_CASE)/missing.spef missing' $(ELECTRICAL_CASE)/missing.log || \
+	  { echo "FAIL test-check-electrical: the missing SPEF was not named"; exit 1; }
+	@echo "PASS test-check-electrical: the check passes the small design and fails it with 150 more loads, a 50 ps slew limit and no SPEF"
+
 # ALL CHECKS
 # Every check runs, whatever the ones before it gave, and the last line counts them.
 CHECK_TARGETS := check-xprop check-gating check-bsdl check-tm2 check-scan check-clock-slew check-power \
-  check-top-layer check-square check-fire-strobe
+  check-top-layer check-square check-fire-strobe check-electrical
 TEST_CHECK_TARGETS := $(addprefix test-,$(CHECK_TARGETS))
 
 # $(1) targets, $(2) name of the summary
