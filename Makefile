@@ -324,7 +324,7 @@ early: $(BUILD_DIR)/place.odb
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory early NUM_CORES=$(NUM_CORES)
 
-ci: test-model test-units test-formal
+ci: test-model test-units test-formal test-check-electrical
 	$(MAKE) --no-print-directory -j 2 signoff-ci ci-layout NUM_CORES=$(NUM_CORES)
 
 # POWER AND IR BY WORKLOAD
