@@ -334,7 +334,7 @@ of setup uncertainty and 50 ps of hold uncertainty. The core period is 11.765 ns
      - sampling, the second synchroniser stage, a held cycle, the strobe stage and the head_clk
        edge take five; the sixth holds the enc_pulse pad and wire less the synchroniser's clock
        arrival, and the core_clk insertion to the divider, the head clock tree, the strobe register
-       and the pad into 5 pF (10.27 ns at slow in r59, 5.87 cycles at the pins)
+       and the pad into 5 pF (10.47 ns at slow in r60, 5.89 cycles at the pins)
 
 The SRAM inputs need about 1.05 ns of hold at the slow corner (A_DIN, A_BM) and 0.97 ns
 (A_ADDR), against about 0.38 ns from a wrapper register. Each macro's clock pin is fed 1.1 ns ahead
