@@ -79,3 +79,28 @@ Round 1 read ``wire13689/X`` at 365.1 fF and 2.303 ns, ``A_BIST_ADDR[1]`` at 0.5
 outputs at 274 to 285 fF, ring memory 2's ``A_DOUT[26]`` at 61.2 fF, ring memory 1's ``A_BIST_EN`` at
 0.811 ns and two SRAM data pins at 0.537 and 0.539 ns, and buffered 9 nets; its route started at 196
 violations and ended at 0, and two antenna rounds left no net over the ratio. Round 2 found nothing.
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=8`` ran ``signoff run signoff/phdp.toml -j 8 --record`` from 18:33. When this
+record was written (20:10), every check but DRC had finished:
+
+    PASS  electrical   37 of 37 items passed
+    PASS  slack        81 of 81 items passed
+    PASS  clocks       38 of 38 items passed
+    PASS  lvs          27 of 27 items passed
+    OPEN  routing      5 of 6 items passed (the 70 bond pads on TopMetal2, the tool item in signoff/pending)
+
+and lock, design, size, structure, equiv, crossings, antenna, bench, coverage, grid, placement,
+parasitics, gatesim, corners, constrained, power, exceptions, sdc, macros, ir, rtl and mutants passed,
+26 in all. DRC was still running, so there is no verdict and r60 is not signed off; the record
+(``runs/signoff.csv``) was not written. Worst slack read from sign-off's timing tables: setup +0.229 ns
+at slow in func, mbist and bscan (+28.42 ns in scan_shift), hold +0.049 ns at fast and typical and
++0.089 ns at slow.
+
+The own checks other than power passed, 10 of 10, and the floor plan check: ``check-electrical`` at
+every corner in every mode, scan shift through the nine chains (749, 748, 749, 748, 750, 748, 748, 748
+and 1,290 flops), gating 96.46%, the fire strobe at 10.469 ns at slow (input side -1.832, output side
+12.301 at ``head_fire[2]``; 5.89 cycles, 5.55 typical, 5.37 fast). The power check had finished its
+idle and full-load bench runs (full load in 41 minutes) and not its two-ink run, 65 minutes in.

@@ -129,3 +129,5 @@ r58-electrical,6a723f0,signoff,,,,,,,"clean build of 6a723f0 from synthesis at 8
 r58b-slew,750637f,final,,,,,,,"slew stage with the capacitance part on r58's fast hold route: 77 nets buffered (24 slew, 53 load, 10 SRAM outputs); on the final database 7 cell outputs over their limits (wire13689/X 364 fF, wire13040/X 339, wire13695/X 333) and mask A_DOUT[33] 64.3 fF: the buffers left the antenna diodes on the drivers' nets; sign-off not run"
 r59b-final,7f66253,final,,,,,,,"second clean build of 7f66253 beside r59, 8 threads, to the final database: netlist and placement DEFs equal to r59's; the tree stage's cts_tree.odb differed by 4 link FIFO flops' orientation (mirroring 15,585 against 15,587); cts.odb, the stage logs from the route on and the final DEF equal to r59's"
 r59-signoff,7f66253,signoff,0.318,,0.008,,0,827524,"clean build of 7f66253 from synthesis, make signoff NUM_CORES=8: SIGNOFF OPEN, 28 checks passed, routing open on the bond-pad tool item alone; electrical 37/37, slack 81/81 (setup +0.318 ns at slow, hold +0.008 ns at fast), clocks 38/38, DRC 0, LVS 27/27; slew stage 79 nets buffered (53 for load, A_DOUT[10] read 65.1 fF); at slow no core pin over its load limit, 14 over 90%, highest mask A_DOUT[7] 95.6%; 50.9 mW at full load; own checks 9/9 and floor plan pass; fire strobe 10.270 ns at slow (5.87 cycles, 5.54 typical, 5.36 fast); power check not finished at landing (two-ink run over 90 min)"
+r60-electrical,cb8b5c4,electrical,0.229,,0.089,,0,,"clean clone of 4c6cecf built from synthesis to the fast hold stage's extraction, fast-forwarded to becde62 and cb8b5c4 before the fast hold and slew stages; electrical stage on the slow hold route: round 1 read 9 nets over a slew or load limit (wire13689/X 365.1 fF, bank 3 A_BIST_ADDR[1] 0.597 ns), 0 endpoints short of hold, buffered 9 nets, route 196 violations to 0; round 2 read nothing; slack figures the stage's own at slow; check-electrical on the slow hold database failed on the same two pins (slow and typical, func)"
+r60-signoff,cb8b5c4,signoff,0.229,,0.049,,,,"make signoff NUM_CORES=8 on r60: not finished at landing; 26 checks passed, routing open on the bond-pad tool item, DRC still running; electrical 37/37, slack 81/81 (setup +0.229 ns at slow, hold +0.049 ns at fast and typical), clocks 38/38, LVS 27/27; own checks 10/10 and floor plan pass, check-electrical at every corner and mode; fire strobe 10.469 ns at slow (5.89 cycles); power check two-ink run unfinished"

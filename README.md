@@ -7,26 +7,21 @@ lanes, applies per-pass weave masks and moves the dots of failed nozzles to anot
 streams 2-bit drop codes to the head on 20 serial lanes with four fire strobes. It is one flat
 level, `phdp`, in IHP SG13G2 at an 85 MHz core clock, with 12 SRAM macros and 91 pads.
 
-![Routed chip of r59, the current layout](runs/r59_layout.png)
+![Routed chip of r60, the current layout](runs/r60_layout.png)
 
-The current layout, r59, is a clean build of 7f66253 from synthesis at eight threads. Its flow is r57's
-with the slew stage also buffering each net whose driver's load is over 90% of that pin's own
-max_capacitance, and with every buffer that takes a net's far gates taking the net's antenna diodes too.
-Its sign-off, at 7f66253, gives SIGNOFF OPEN, which is not a pass: 28 checks passed and only the routing
-check's bond-pad item open (a limit of the command, with our own check standing in), as r57's did, and
-the electrical check passes 37 of 37. Setup and hold are met in every mode at every corner (+0.318 ns
-setup at slow, +0.008 ns hold at fast), the fire strobe follows its encoder edge within 5.87 core cycles
-at the pins at slow, and the own checks pass (9 of 9 and the floor plan check). The power check had not
-finished when r59 was recorded: its two-ink bench run was still going after 90 minutes beside sign-off,
-so r59 has no idle or two-ink share (r57's were 12.1% and 41.8% of full load).
+The current layout, r60, is what a clean checkout of cb8b5c4 builds at eight threads on this machine (how
+it was built: `runs/r60_electrical_stage.rst`). Its sign-off gives no verdict yet: when r60 was recorded every sign-off check but DRC had finished, 26 passed and the routing check open on its bond-pad item alone (a limit of the command, with our own check standing in), and DRC was still running, so r60 is not signed off. Setup and hold are met
+in every mode at every corner (+0.229 ns setup at slow, +0.049 ns hold at fast), every pin is within its
+slew and load limits at every corner in every mode, the fire strobe follows its encoder edge within
+5.89 core cycles at the pins at slow, and the own checks other than power pass (10 of 10 and the floor plan check; the power check had not finished).
 
-r57, the layout before it, is a new run of the 2.0 base from a clean checkout of fc95f54, with three RTL
+r57, an earlier layout, is a new run of the 2.0 base from a clean checkout of fc95f54, with three RTL
 faults mended (strobe timing writes during a column, an assertion across `rst_n`, the reserved seam word
 after a forwarded row) and the fire strobe bound measured at the pins, and with four stages after the
 head output stage that mend on its route what r53's sign-off found. Its sign-off, at e440285, gave
 SIGNOFF OPEN, which is not a pass: 28 checks passed and only the routing check's bond-pad item open (a
-limit of the command, with our own check standing in), as release 1.2 did. A clean build of the same
-flow does not keep its loads under their limits on every machine (see r59 below).
+limit of the command, with our own check standing in), as release 1.2 did. A clean build of its flow
+does not keep its loads under their limits on every machine.
 
 Release 1.2 is ECO 1 on release 1.1's database: the STATUS capture
 after a core reset, mended as a functional ECO on the routed chip, and a GDS fill that leaves the
@@ -59,50 +54,43 @@ SRAM views' tightest limit, and each net whose driver's load is over 90% of that
 max_capacitance, and then runs antenna rounds on its route. A buffer that takes a net's far gates takes
 the net's antenna diodes with them. A slow hold stage, the fast hold
 stage's script in a session of the slow corner, then puts a delay cell before each endpoint that the
-slew stage's route left short of hold. The tree stage builds the link port registers' tree from the link_clk
+slew stage's route left short of hold. Every route moves wires beside the ones it lays, so an electrical
+stage then reads loads, slews and hold at the slow corner again and mends them in rounds, with the slew
+and hold stages' margins, each round on an extraction of the round before, until a reading finds nothing
+to mend: no route follows the last reading. The tree stage builds the link port registers' tree from the link_clk
 pad, brings the unit gates' trees towards the mean core_clk arrival and delays the scan chain ends that
 come early, and in the RTL the crossbar, seam store, packet decoder and FIFO read side are clocked only
 on cycles with work.
 
-## r59: the slew stage buffers loads near their capacitance limit
+## r60: loads, slews and hold read again after the last route
 
-Clean builds of 6a723f0 (r57's flow) on two other machines failed sign-off's electrical check at slow in
-every mode, on `place6774/X` at 303.8 fF against 300 fF and on the mask memory's `A_DOUT[10]` at 65.08 fF
-against 64 fF. After the third ECO pass no stage repairs loads with a margin, so a pin can end at its
-limit or over it, and which pins do follows the layout, which differs between machines (open items).
-The slew stage now also buffers each net whose driver's load is over 90% of that pin's own
-max_capacitance, read from the corner's views: 270 fF for most cells, 57.6 fF for an SRAM's `A_DOUT`.
-Its first form left the antenna diodes on the driver's net, at the far end of the old wire, so the driver
-kept a wire as long as before and the new wires detoured others; a clean build of that form (750637f)
-failed 17 of the 37 electrical items (`wire13051/X` 783.1 fF). A buffer that takes a net's far gates now
-takes the net's diodes with them, in the slew stage and in the head output hold stages
-(`runs/r58_capacitance_margin.rst`).
+Clean builds of 4c6cecf failed sign-off's electrical check, 25 of 37 items: the slew stage read loads and
+slews once, before its own route, and that route lengthened nets that it had not buffered
+(`wire13689/X` at 365.1 fF against 300 fF at slow). The electrical stage now reads loads, slews and hold
+at the slow corner after the slow hold stage and mends them in rounds, each on an extraction of the
+round before, until a reading finds nothing to mend. In r60 its first reading found 9 nets (`wire13689/X`
+and the bank 3 error-row SRAM's `A_BIST_ADDR[1]`, the two pins over their limits, among them) and its
+second nothing. `make check-electrical` reads every pin's load and slew at each corner in each mode on
+the final database with the flow's extraction; on the slow hold stage's database it fails on the same two
+pins, and on the final one it passes.
 
-In r59 the slew stage read the mask memory's `A_DOUT[10]` at 65.1 fF, over its limit, as the other
-machines' builds had, and buffered 79 nets, 53 of them for their load (9 SRAM outputs). The slow hold
-stage then put 4 delay cells at pins short of hold on the slew stage's route (-0.331 ns at worst in its
-own timing, +0.045 ns after). On the final database, at slow, no cell output or SRAM pin is over its
-limit and 14 are over 90% of it, the highest the mask memory's `A_DOUT[7]` at 61.2 fF (95.6% of 64 fF)
-and `wire13568/X` at 284.3 fF (94.8% of 300 fF), in our reading with the flow's slow SPEF.
-
-| r59 figure | Limit | r59 |
+| r60 figure | Limit | r60 |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, routing open on the bond-pad item alone (`signoff/pending`) |
-| Setup at slow, every mode | met | +0.318 ns (func, mbist, bscan); scan_shift +24.44 |
-| Hold, every mode | met | +0.008 ns at fast, +0.046 slow, +0.032 typical |
-| Slew, capacitance, fanout | Liberty and SDC limits | every pin within its limits (electrical 37 of 37); at slow no core pin over 95.6% of its load limit (our reading) |
+| Sign-off | SIGNOFF PASS | not finished at landing: 26 checks passed, routing open on the bond-pad item alone (`signoff/pending`), DRC still running |
+| Setup at slow, every mode | met | +0.229 ns (func, mbist, bscan); scan_shift +28.42 |
+| Hold, every mode | met | +0.049 ns at fast and typical, +0.089 slow |
+| Slew, capacitance, fanout | Liberty and SDC limits | every pin within its limits (electrical 37 of 37); `make check-electrical` passes at every corner in every mode |
 | Clocks (port skew, clock-pin slew) | sign-off's limits | 38 of 38 |
-| Fire strobe, pin to pin at slow, typical, fast | 6 core cycles | 5.87, 5.54, 5.36 (`make check-fire-strobe`) |
-| Its physical part at slow | one core period, 11.765 ns | 10.270 ns (input side -2.071, output side 12.340 at `head_fire[2]`) |
+| Fire strobe, pin to pin at slow, typical, fast | 6 core cycles | 5.89, 5.55, 5.37 (`make check-fire-strobe`) |
+| Its physical part at slow | one core period, 11.765 ns | 10.469 ns (input side -1.832, output side 12.301 at `head_fire[2]`) |
 | Bench, coverage, mutants, gatesim | pass | 17 bench items, coverage 3 of 3, mutants 2 of 2, 24 gatesim items |
-| Equivalence, rtl, crossings, IR, antenna, grid, macros | pass | pass (crossings 15 of 15; IR 0.45%, 5.46 mV on VDD) |
-| DRC, LVS | clean | 0 markers counted (1,057 inside the kit's pad cells, where a bond pad meets its cell, not counted); LVS 27 of 27 |
-| Full-load power, cell area | reported | 50.9 mW at typical, pads included (sign-off's power check); 827,524 um2 |
-| Own checks | pass | 9 of 9 (x-propagation, gating 96.46%, BSDL, TopMetal2, scan shift through the nine chains, clock slew, top layer, northeast square, fire strobe) and the floor plan check |
-| Power check (idle, two-ink shares) | 15%, 45% | not finished: the two-ink bench run was still going after 90 minutes |
+| Equivalence, rtl, crossings, IR, antenna, grid, macros | pass | pass (equiv 6 of 6, rtl 7 of 7, crossings 15 of 15, IR 2 of 2, antenna 1 of 1, grid 11 of 11, macros 15 of 15) |
+| DRC, LVS | clean | DRC not finished at landing; LVS 27 of 27 |
+| Full-load power, cell area | reported | sign-off's power check passed, 5 of 5; its figure and the cell area are written with the run's record when sign-off ends, and are not in this table |
+| Power check (idle, two-ink shares) | 15%, 45% | not finished: the two-ink bench run was still going after 65 minutes beside sign-off (full load took 41 minutes) |
+| Own checks | pass | 10 of 10 (x-propagation, gating 96.46%, BSDL, TopMetal2, scan shift through the nine chains, clock slew, top layer, northeast square, fire strobe, electrical) and the floor plan check; the power check had not finished |
 
-The run's sign-off figures are in `runs/signoff.csv`, and the run record is
-`runs/r58_capacitance_margin.rst`.
+The run's figures are in `runs/runs.csv` (rows r60-electrical and r60-signoff); `runs/signoff.csv` still holds r59's record, since r60's sign-off had not ended.
 
 ## r57: three RTL mends, the fire strobe at the pins, and the last misses mended on the route
 
@@ -339,7 +327,7 @@ figures, and the rows marked 1.2 come from it.
 | Idle power | at most 15% of full load | 11.8% (5.294 of 44.769 mW, cells and SRAMs, typical, with SPEF, over the bench's idle window) | own power check, r45 |
 | Two-ink power | at most 45% of full load | 41.7% (18.676 of 44.769 mW) | own power check, r45 |
 | Full-load power | reported | 52.5 mW at typical over the whole full_load run, cells, SRAMs and pads (clock 17.6, pads 12.8, SRAMs 3.5 mW); 39.7 mW without the pads | sign-off's power check, r45 |
-| Fire strobe | within 6 core cycles of the encoder edge | 5.87 core cycles at the pins at slow (5.54 typical, 5.36 fast): the RTL's 5.00 cycles, over every strobe of the bench's runs, and 10.27 of the sixth cycle's 11.76 ns for pads, wires and clock insertion | `make check-fire-strobe`, r59 |
+| Fire strobe | within 6 core cycles of the encoder edge | 5.89 core cycles at the pins at slow (5.55 typical, 5.37 fast): the RTL's 5.00 cycles, over every strobe of the bench's runs, and 10.47 of the sixth cycle's 11.76 ns for pads, wires and clock insertion | `make check-fire-strobe`, r60 |
 | Mutants caught | 85% of 30, 70% of 20 | 93% (28 of 30) and 85% (17 of 20) | sign-off r45 |
 | Coverage, lines and branches | 90% | 99.4% and 97.2% | sign-off r45 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes | `make check-tm2`, r45 |
@@ -347,6 +335,7 @@ figures, and the rows marked 1.2 come from it.
 | Scan shift, every chain | passes | passes on the final netlist (nine chains, 746 to 747 and 1,290 flops) | `make check-scan`, r45 |
 | BSDL, IDCODE, capture value, 12-macro BIST | match | pass on the final netlist (BIST done 252.1 us after the request) | `make check-bsdl`, r45 |
 | Clock slew at every tree pin | Liberty and SDC limits | every pin within its limit at each corner and mode (15,668 clock pins in func) | `make check-clock-slew`, r45 |
+| Load and slew at every pin, on the flow's extraction | Liberty and SDC limits | every pin within its limits at each corner and mode, the pads' board-load pins aside | `make check-electrical`, r60 |
 
 Sign-off on r45 gives SIGNOFF OPEN with 28 checks passed: the one miss is in `signoff/pending`.
 
@@ -389,7 +378,7 @@ their own, so that Verilator's C++ for the bench compiles in 100 s on 4 jobs; as
 The flow runs stage by stage, each from the database of the stage before: `make synth`,
 `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` and `gds` (seal ring and fill). `make
 final` runs the antenna stage, the closing pass, the head output stage, the mend stage, the fast hold
-stage, the slew stage and the slow hold stage after the five ECO passes. The mend stage writes the chain list that its moved scan links give
+stage, the slew stage, the slow hold stage and the electrical stage after the five ECO passes. The mend stage writes the chain list that its moved scan links give
 (`build/phdp/mend_chains.txt`), which the scan shift check reads.
 `make views` writes the hand-off views under `build/phdp/views/`: GDS, LEF, netlist (also with
 supplies, for LVS), SPEF for each corner, a Liberty timing model for each corner and the SDC of each
@@ -406,7 +395,8 @@ full passes r27 and r28 were made.
 
 `make checks` runs our own checks (four-state power-up, gated-flop share, scan shift, BSDL and
 memory BIST through the TAP, TopMetal2 spacing, signals above Metal5, clock slew, power ratios, the
-northeast square on the final GDS, the fire strobe's delay at the pins), and
+northeast square on the final GDS, the fire strobe's delay at the pins, every pin's load and slew at
+each corner in each mode on the flow's extraction), and
 `make test-checks` shows each of them failing on a bad input. `make power-groups` splits the three
 power runs by instance group (clock trunk, trees behind the gates, SRAMs, flops, logic).
 `make power-workloads` runs sign-off's power and IR checks with each workload. `make -C tb all` runs
@@ -444,8 +434,8 @@ a work folder and is never committed.
 
 Each miss stands in `signoff/pending` with its figure.
 
-- r59's power check had not finished when r59 was recorded (its two-ink bench run over 90 minutes beside
-  sign-off), so r59 has no idle or two-ink share; `make signoff` passes only when it passes.
+- r60's power check had not finished when r60 was recorded (its two-ink bench run past 65 minutes beside
+  sign-off), so r60 has no idle or two-ink share; `make signoff` passes only when it passes.
 - The power check's two-ink bench run has a limit of 180 minutes. The whole check took 54 minutes on a
   rebuild with nothing beside it, 166 minutes on r45 beside the release run's 8-thread sign-off on a
   loaded machine, and 87 minutes in release 1.2's base run beside a 4-thread sign-off and the ECO's
@@ -456,7 +446,10 @@ Each miss stands in `signoff/pending` with its figure.
   mirroring step turned four flops differently in its intermediate database, for a reason not found
   (`runs/r58_capacitance_margin.rst`). Across machines the loads near their limits differ: clean builds of
   6a723f0 on two other machines failed sign-off on `place6774/X` at 303.8 fF against 300, where the same
-  commit's build r58, on the machine that the project used before, read 268.8 fF.
+  commit's build r58, on the machine that the project used before, read 268.8 fF. r60's slew stage, on
+  this machine, read what the failing builds of 4c6cecf on two other machines read (77 nets buffered, the
+  mask memory's `A_DOUT[10]` at 62.8 fF), and its slow hold database failed our electrical check on the
+  same two pins as their sign-off. The electrical stage reads the layout as it is, whichever it is.
   Between r45 and a rebuild, setup at slow moved by 0.044 ns (+0.045 and +0.089), the placed
   cells by 46, IR drop on VDD by 0.007 points, power by 0.2%, and the idle and two-ink shares by 0.2
   and 0.1 points. The verdicts were the same.
@@ -513,25 +506,27 @@ Each miss stands in `signoff/pending` with its figure.
 - The ECO passes still put the pessimistic hold delay cells before the head outputs, and the head output
   stage replaces them. The mend belongs in the passes (their head output loop, which the stage's insertion
   loop repeats), and is not made there.
-- The mend, fast hold and slew stages each repeat the ECO passes' tail of legalising new cells and
-  routing their nets, and the head output stage's too, rather than sharing it. The mend stage times the slow corner alone, so its
+- The mend stage and the head output stage repeat the ECO passes' tail of legalising new cells and
+  routing their nets, rather than sharing it with the hold, slew and electrical stages
+  (`flow/loads.tcl`). The mend stage times the slow corner alone, so its
   clock leaf moves need the fast hold stage after it, and its route can push nearby long wires over
   their slew limit, which the slew stage then buffers; a rebuild may need another round of either. The
   mend stage keeps its own copy of the antenna rounds that the slew and hold stages take from
   `flow/antenna_rounds.tcl`.
-- `flow/slew.tcl` names the slow SRAM view's file and the cells' 2.25 ns limit itself, where both could
+- `flow/loads.tcl` names the slow SRAM view's file and the cells' 2.25 ns limit itself, where both could
   come from the corner table in `flow/setup.tcl` and one setting. The slew and
   slow hold stages mend, one after the other, what a hold delay cell driving a long wire into an SRAM pin
   causes: the cause is the ECO passes' placement of those cells, and the mend belongs there.
 - The load margin is mended at the wrong depth: the ECO finishing passes and the stages after them hold
   loads to the Liberty limits with no margin, and the slew stage buffers what they leave near the limit.
   The margin belongs in those passes. In the flow scripts the diode test (cell name `sg13g2_antenna*`) is
-  written three times (`net_diodes` in `flow/setup.tcl`, the slew stage's load list, the ECO stage's
-  load count), and the slew stage writes its 90% share twice; one shared test and one setting would do.
-  They stay as r59 ran them, since no build has run a changed script.
-- The slew stage reads the loads once, before its own route, and that route raises nets nearby that the
-  stage did not buffer: in r59, 14 pins end over 90% of their load limit, none of which the stage had
-  read over it, the highest the mask memory's `A_DOUT[7]` at 95.6%. Nothing in the flow reads the loads
-  after the slew stage; sign-off's electrical check is the first to see a pin pushed over its limit.
+  written three times (`net_diodes` in `flow/setup.tcl`, the buffer's load list in `flow/loads.tcl`, the
+  ECO stage's load count); one shared test would do.
+- The electrical stage reads hold at the slow corner alone. The buffers that it and the slew stage add
+  can make an edge earlier at the fast corner, and no stage after the fast hold stage reads hold there;
+  sign-off is the first to (r60: +0.049 ns at fast and typical).
+- `check-electrical` reads slew and load, not fanout, which sign-off's electrical check also holds. Its
+  PASS line names the worst pin of each check, which on the chip is a board-load pin that it does not
+  count (`pad_tdo/pad`), so the closest counted pin is not printed.
 - The slew stage holds every SRAM input to the tightest SRAM limit less 10%, which also buffered three
   `A_BIST_EN` pins that were 17% or more under their own limit of 1.0 ns.
