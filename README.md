@@ -525,6 +525,9 @@ Each miss stands in `signoff/pending` with its figure.
 - The electrical stage reads hold at the slow corner alone. The buffers that it and the slew stage add
   can make an edge earlier at the fast corner, and no stage after the fast hold stage reads hold there;
   sign-off is the first to (r60: +0.049 ns at fast and typical).
+- Written more than once: every stage session opens with the same six lines (database, SDC, RC, cells
+  left out), the electrical stage's among them, and `check-electrical` opens with the clock slew check's
+  file and Liberty reading; one procedure each would do.
 - `check-electrical` reads slew and load, not fanout, which sign-off's electrical check also holds. Its
   PASS line names the worst pin of each check, which on the chip is a board-load pin that it does not
   count (`pad_tdo/pad`), so the closest counted pin is not printed.
